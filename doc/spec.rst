@@ -1,0 +1,257 @@
+Burst equalizer specification
+=============================
+
+The burst equalizer equalizes the GSM/EDGE uplink of up to 32 carriers for a
+base-station baseband chip in IHP SG13G2. It takes two-branch baseband
+samples from the front end, estimates the channel of each normal burst from
+its midamble, designs and applies a two-branch prefilter, and runs an
+8-state delayed-decision-feedback sequence estimator (DDFSE) on 8PSK that
+writes max-log soft bits for the channel decoder. The downlink modulator's
+72-bit transmit bus passes through the block in its own clock domain. The
+block is one flat level, ``burst_equalizer``, with eight single-port 512x32
+SRAMs. What is seen at the ports and registers is given in
+``doc/interface.rst``.
+
+Units and pipeline
+------------------
+
+Bursts flow through a pipeline of tasks. Each unit works on one burst at a
+time and hands a descriptor to the next. Results that a later unit needs
+travel with the burst, in a descriptor or in the header of the burst's
+combined slot, never in registers that the next burst overwrites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - intake
+     - intake
+     - framing checks, derotation, slot allocation, writes both branches
+   * - channel estimator
+     - channel_estimator
+     - timing search, least-squares estimate of 7 taps per branch, noise power
+   * - prefilter design
+     - prefilter_design
+     - fixed-point Levinson-type recursion, once for each half
+   * - prefilter
+     - prefilter
+     - applies each half's feedforward filters, sums the branches, writes both halves and the header
+   * - trellis
+     - trellis_engine, branch_metric, add_compare_select, soft_decision
+     - DDFSE over both halves, soft bits
+   * - soft output
+     - soft_output
+     - reads the soft-bit SRAMs, streams 64-bit words with tags
+   * - ring
+     - ring_node, ring_bridge
+     - ring protocol, command and reply FIFOs, registers, table access
+   * - transmit pipe
+     - transmit_pipe
+     - two register stages of the 72-bit bus
+   * - wrappers
+     - sram_512x32, clock_gate, synchronizer, reset_synchronizer
+     - kit cells and macros behind project modules
+
+Burst geometry
+~~~~~~~~~~~~~~
+
+Symbol positions *p* count the 148 symbols of a normal burst from 0. Tail
+symbols are 0 to 2 and 145 to 147, the left data symbols 3 to 60, the
+training sequence 61 to 86, and the right data symbols 87 to 144. Sample
+*k* of a burst (0 to 155) nominally holds symbol *k* - 4. The channel
+estimator finds the offset *d* (-4 to +4) at which sample *p* + 4 + *d*
+holds symbol *p* through tap 0 of its channel estimate.
+
+The right half is equalized forward from the training sequence. The left
+half is equalized on the conjugate time-reversed problem: symbol *p* of the
+left half becomes position 147 - *p* of a mirrored burst, whose symbols
+are the conjugates of the originals. Training symbols are real, so the
+mirrored training sequence is the original one reversed, and it sits on
+positions 61 to 86 again. Both halves therefore have the same geometry, and
+the trellis runs the same 61 steps (positions 87 to 147) on each. An 8PSK
+symbol index *l* becomes (8 - *l*) mod 8 under conjugation.
+
+Memories
+--------
+
+All eight SRAMs are RM_IHPSG13_1P_512x32_c2_bm_bist on clk_eq, behind
+``sram_512x32``, with A_DLY tied high and the BIST inputs held inactive.
+Read data is captured in a flop beside the macro, so a read requested in
+cycle *t* is seen by the requester in cycle *t* + 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - contents
+     - writer
+     - readers
+   * - u_buffer0, u_buffer1
+     - branch 0 samples, slots 0 to 2 and 3 to 5
+     - intake
+     - estimator, prefilter
+   * - u_buffer2, u_buffer3
+     - branch 1 samples, slots 0 to 2 and 3 to 5
+     - intake
+     - estimator, prefilter
+   * - u_inverse
+     - inverses, training sequences, training-sequence map
+     - ring
+     - estimator, ring
+   * - u_combined
+     - 3 slots of 168 words: header and both filtered halves
+     - prefilter
+     - trellis
+   * - u_soft0, u_soft1
+     - 11 slots of 44 words: bytes 0 to 3 and 4 to 7 of every soft-bit word
+     - trellis
+     - soft output
+
+Burst buffers
+~~~~~~~~~~~~~
+
+A burst occupies one of six slots. Slots 0 to 2 are bank 0 (u_buffer0 for
+branch 0, u_buffer2 for branch 1) and slots 3 to 5 are bank 1 (u_buffer1
+and u_buffer3). Sample *k* of slot *s* is at address 160 (*s* mod 3) + *k*
+in both macros of its bank, as {Q[15:0], I[15:0]} after derotation. Both
+macros of a bank are always accessed together at one address, so a bank
+behaves as one 64-bit memory with branch 1 in the upper half.
+
+Derotation multiplies sample *k* by e^(-j3πk/8). The phase index 3*k* mod 16
+selects a multiple of π/8. The constants are cos(π/8), sin(π/8) and cos(π/4)
+in Q1.14 (15137, 6270 and 11585), the products are rounded to the nearest
+integer (halves away from zero) and saturated to 16 bits.
+
+Table memory
+~~~~~~~~~~~~
+
+The least-squares inverse of training sequence *t* maps the 16 derotated
+observations at positions 69 to 84 (sample 73 + *d* to 88 + *d*) to the 7
+taps. Coefficient *P[j][m]* (tap *j*, observation *m*) is at address
+56 *t* + 8 *j* + *m* / 2, in bits [15:0] for even *m* and [31:16] for odd
+*m*, as a signed 16-bit value scaled by 2^17. The tap estimate is
+h[j] = Σ_m P[j][m] r[m] / 2^17, rounded to the nearest integer.
+Words 448 to 455 hold the training sequences and 456 to 487 the
+training-sequence map (``doc/interface.rst``). ``model/tables.py`` computes the
+inverses from the training sequences.
+
+Combined memory
+~~~~~~~~~~~~~~~
+
+Slot *c* (0 to 2) starts at address 168 *c*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - contents
+   * - 0 to 6
+     - right-half channel g[0] to g[6], {Q[15:0], I[15:0]}
+   * - 7 to 13
+     - left-half channel g[0] to g[6]
+   * - 14
+     - soft-bit scale: right half [15:0], left half [31:16], unsigned
+   * - 15
+     - the 26 training bits of the burst, bit *i* in [*i*]
+   * - 16 to 76
+     - right-half samples y at positions 87 to 147, {Q[15:0], I[15:0]}
+   * - 77 to 137
+     - left-half samples of the mirrored burst at positions 87 to 147
+   * - 138 to 167
+     - unused
+
+The prefilter scales each half so that the energy Σ|g[j]|² of its channel
+lies in [2^20, 2^22), and saturates y and g to ±8191.
+
+Soft-bit memories
+~~~~~~~~~~~~~~~~~
+
+Soft slot *s* (0 to 10) starts at address 44 *s*. Soft bit *b* of a burst
+(0 to 347, in burst order) is in u_soft0 when (*b* / 4) is even and in
+u_soft1 when it is odd, at word 44 *s* + *b* / 8, bits [8(*b* mod 4)+7 : 8(*b* mod 4)].
+The soft output then reads word *w* of both memories for soft-bit word
+*w*, with u_soft0 in [31:0] and u_soft1 in [63:32]. The trellis writes each
+byte alone, with the bit mask. Word 44 *s* + 43 of u_soft1 is never written,
+and the soft output sends zeros in its place.
+
+Datapath rules
+--------------
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+The estimator reads the training-sequence map for the burst's carrier and
+timeslot, then computes the least-squares estimate of both branches at every
+offset *d* from -4 to +4. It keeps the offset whose estimate has the largest
+energy Σ_b Σ_j |h_b[j]|², the lower offset winning a tie. The noise power
+is the mean of |e|² over the 32 residuals e = r - Σ_j h[j] x (16 per
+branch) at that offset, divided by 2^8, truncated and saturated to 16 bits.
+Tap values are saturated to 16 bits.
+
+Trellis
+~~~~~~~
+
+A state is the previous 8PSK symbol. At the step for position *n*, for every
+previous state *s* and hypothesis *x*, the branch metric uses the state's
+own survivor for the tail:
+
+    z_s = y[n] - g[1] s - Σ_{j=2..6} g[j] x̂_s[n - j]
+
+    BM(s, x) = min(4095, ⌊(Re(e)² + Im(e)²) / 2^8⌋), e = z_s - g[0] x
+
+The path metrics are 14-bit and modulo. The new state *x* takes the
+previous state that minimises PM(s) + BM(s, x), comparing by the sign of
+the 14-bit difference, the lower *s* winning a tie. At the first step the
+state is the last training symbol, with path metric 0 and the training
+symbols as survivor.
+
+The soft bits of the state symbol (position *n* - 1) come from the 64
+candidates PM(s) + BM(s, x) of the step. For each bit of *s*, the soft
+value is
+
+    soft = sat127(round(Δ · scale / 2^16)), Δ = min(bit = 1) - min(bit = 0)
+
+where the minima are taken by modulo comparison and Δ is their 14-bit
+difference. Steps 88 to 145 give the data symbols 87 to 144.
+The scale is 2^26 / σ², saturated to 16 bits, where σ² is the noise power
+of y in LSB², so that one soft unit is a quarter of a natural
+log-likelihood ratio.
+
+Unit connections
+----------------
+
+Every unit runs on clk_eq with the synchronized reset, and gates its own
+datapath clock through ``clock_gate`` with scan_en as the test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+   * - intake
+     - estimator
+     - burst descriptor queue: valid, ready, slot, carrier, timeslot
+   * - prefilter
+     - intake
+     - slot release: pulse and slot, once the prefilter has read the burst
+   * - estimator
+     - prefilter design
+     - estimate: valid, ready, descriptor, training bits, offset, 2 x 7 taps, noise power
+   * - prefilter
+     - trellis
+     - combined-slot queue: valid, ready, slot, carrier, timeslot
+   * - trellis
+     - prefilter
+     - combined-slot release: pulse and slot
+   * - trellis
+     - soft output
+     - done: pulse, soft slot, carrier, timeslot
+   * - soft output
+     - trellis
+     - soft-slot release: pulse and slot
+   * - ring bridge
+     - estimator, intake
+     - enable; table port to u_inverse
