@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work by working concrete
+cases through it. Each finding below held for the plan. The table gives the
+failing case, its severity, the fix that the design carries, and the test or
+run that covers it. Bench runs are named by their plusargs (``test=workload``),
+model tests by their file under ``tests/model/``, and flow runs by their
+record in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A half stepping every 16 cycles at 8 branch-metric units needs
+       state 7's survivor 9 cycles after its decision, so a 10 to 13 cycle
+       loop reads stale survivors.
+     - high
+     - Each half steps every max(2I, I - 1 + L) cycles with I = 64/N, and
+       the two halves alternate.
+     - ``model/schedule.py`` table; trellis unit test at N = 4 and 8;
+       ``test=workload`` figure
+   * - 2
+     - Running backward from the midamble, the left half sees a reversed,
+       non-minimum-phase channel, so its soft bits are near random.
+     - high
+     - Prefilter design also runs on the conjugate time-reversed problem,
+       and the left half is written mirrored with its own channel.
+     - ``tests/model/`` error rates per half; ``test=late_taps``
+   * - 3
+     - With bursts queued, prefilter design overwrites the channel of a
+       burst that still waits for the trellis.
+     - medium
+     - Channels and soft-bit scales travel in the header of the combined
+       slot, and the offset in the descriptor.
+     - ``test=workload`` (a different channel in every burst) and
+       ``test=stalls``
+   * - 4
+     - Intake write, estimator read and prefilter read meet on one burst
+       buffer.
+     - medium
+     - Fixed priority intake, estimator, prefilter, with the loser asking
+       again.
+     - ``test=workload`` at one sample a cycle, and its cycles per burst
+   * - 5
+     - A back-to-back table load loses writes, since a crossing takes 5 to
+       10 ring cycles and the ring cannot stall.
+     - high
+     - Four-entry asynchronous command and reply FIFOs, frames marked taken
+       or refused at their last byte, retry by the master, ring wins the
+       table memory.
+     - ``test=table`` (512 words back to back, read back)
+   * - 6
+     - A reset of one side during a ring access overwrites word 0 or breaks
+       the SRAM address hold.
+     - high
+     - Commands cross through the FIFO, either reset clears both FIFO sides,
+       frames are refused while clk_eq is in reset, and rst_eq_n clears
+       ``enable``.
+     - ``test=reset_min`` (each reset in each cycle of a ring transfer)
+   * - 7
+     - A 10 ns shift budget is below the ring's 15 ns, and a false path on
+       scan_out removes its hold check.
+     - medium
+     - 15 ns each way in shift, 4.3 ns on scan ports in func.
+     - ``signoff run --early`` in CI, both modes
+   * - 8
+     - Path metrics of 12 or 13 bits wrap after a few saturated branch
+       metrics, and a wrapped metric looks smallest.
+     - medium
+     - 14-bit modulo path metrics compared by the sign of their
+       difference, branch metrics saturated at 4095.
+     - ``test=max_metrics``; trellis unit test with saturated metrics
+   * - 9
+     - 6,000 scan flops alone take 0.38 mm2, so the planned outline gives
+       56 to 58% once scan is added.
+     - high
+     - Starting utilization counts the scan-replaced netlist with the SRAMs.
+     - the first floorplan's utilization, held by ``scripts/check_floorplan.py``
+   * - 10
+     - At 4 branch-metric units the trellis needs about 2,000 cycles, over
+       the 1,800-cycle stage rule.
+     - medium
+     - The stage rule holds at 8 units, and the model states the burst
+       period for every N from 4 to 8.
+     - ``model/schedule.py`` table; ``scripts/regress.sh`` at N = 4 and 8
+   * - 11
+     - At a 0.19 ns clock slew the SRAM inputs need 1.0 ns of hold at the
+       slow corner, so a 0.4 ns early clock leaves 0.35 ns short.
+     - medium
+     - SRAM clock pins 0.6 to 0.8 ns early, one delay cell per SRAM input
+       budgeted.
+     - hold at the SRAM pins after the clock tree (first full pass)
+   * - 12
+     - The units summed to 31,500 cells.
+     - low
+     - Wrappers, queues and glue listed at 1,100, ring at 1,600.
+     - first synthesis count by unit in ``runs/``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - A reset of one side of a ring FIFO leaves the other pointer in
+       place, so old commands, ``enable`` among them, run again, and a
+       short reset can go unseen by clk_ring.
+     - high
+     - Either reset clears both sides of both FIFOs and discards replies.
+       Frames are refused until both sides are out of reset. Minimum reset
+       lengths cover a clk_ring cycle.
+     - ``test=reset_min``, ``test=reset_eq``, ``test=reset_ring``
+   * - 14
+     - No unit removes the 3π/8 rotation of EDGE 8PSK, so real samples give
+       wrong channels and metrics while unrotated test bursts pass.
+     - high
+     - The intake derotates sample *k* by e^(-j3πk/8). The model's bursts
+       carry the standard's rotation.
+     - every bench run with bursts; intake unit test
+   * - 15
+     - Read data has no defined way back onto a ring that cannot stall.
+     - high
+     - A collect frame carries the oldest reply, and reads beyond four
+       outstanding are refused.
+     - ``test=table``
+   * - 16
+     - A ring reset in mid-frame leaves this node, or the next, reading
+       frames shifted by some bytes.
+     - high
+     - A frame is one run of exactly eight valid bytes followed by idle.
+       Other runs are not acted on, and after a reset the node waits for
+       valid low.
+     - ``test=reset_ring``, ``test=table``
+   * - 17
+     - Order and sign of the soft bits on soft_data are open, so a decoder
+       built to another reading fails on every burst.
+     - medium
+     - Burst order, byte position, padding and sign are specified.
+     - every bench run with bursts (exact soft words)
