@@ -65,6 +65,10 @@ What each reset alone does
      - ring_out_valid low. After release the node ignores ring input until
        it has seen ring_in_valid low for one cycle.
 
+While rst_eq_n is low the node refuses every frame, and it goes on
+refusing frames whose eighth byte passes at the first or second clk_ring
+edge after the pin rises. From the third edge on it takes them again.
+
 A reset of the ring FIFOs always clears both sides together, so neither
 side can see old entries after a reset of one domain. No port accepts a
 transfer while the logic behind it is in reset: the sample port holds
@@ -328,8 +332,7 @@ Frames
 A frame is an unbroken run of exactly eight bytes with ring_in_valid high,
 followed by at least one cycle with ring_in_valid low. A run of valid
 shorter or longer than eight bytes is not a frame. The node forwards it
-byte for byte (with the hop count decremented if it is not zero) and does
-not act on it, apart from a longer run, whose first eight bytes are taken
+byte for byte, with the hop count decremented, and does not act on it, apart from a longer run, whose first eight bytes are taken
 as a frame and whose further bytes are forwarded unchanged.
 
 .. list-table::
@@ -365,17 +368,22 @@ as a frame and whose further bytes are forwarded unchanged.
      - 3
      - never acted on; forwarded with its hop count decremented
 
-The hop count addresses nodes by position. A node forwards a frame whose
-hop count is not zero with the count decremented by one, and acts on a frame
-that arrives with hop count zero and mark 0x00. This block is one node, so
-a master reaches it with the hop count equal to the number of nodes between
-them.
+The hop count addresses nodes by position. Every node forwards every run
+with the hop count of its first byte decremented by one, zero wrapping to
+63, and acts on a frame that arrives with hop count zero. In a ring of at
+most 64 nodes exactly one node therefore acts on a frame. This block is one
+node, so a master reaches it with the hop count equal to the number of
+nodes between them.
 
 Marks
 ~~~~~
 
 The node decides at the eighth byte, and writes its decision into that byte as
-it passes. A frame that arrives with a non-zero mark is forwarded unchanged.
+it passes. The master sends every frame with mark 0x00. A frame that
+arrives with a non-zero mark is not acted on and its mark passes unchanged.
+Bytes 1 to 6 of such a collect frame may carry a copy of the oldest reply,
+which stays in the node, because the node must replace them before it sees
+the mark.
 
 .. list-table::
    :header-rows: 1

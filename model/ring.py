@@ -85,14 +85,12 @@ def decode(run):
 def forwarded(run):
     """A run as it leaves a node that does not act on it.
 
-    The first byte of every run has its hop count decremented unless it is
-    already zero, and every other byte passes unchanged.
+    The first byte of every run has its hop count decremented modulo 64,
+    and every other byte passes unchanged.
     """
     if not run:
         return []
-    header = run[0]
-    if header & 0x3F:
-        header -= 1
+    header = (run[0] & 0xC0) | ((run[0] - 1) & 0x3F)
     return [header] + list(run[1:])
 
 

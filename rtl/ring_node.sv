@@ -137,7 +137,9 @@ module ring_node (
   end
 
   always_comb begin
-    if (header & (hop != 6'd0)) begin
+    // every node decrements the hop count, zero wrapping to 63, so only the
+    // addressed node of a ring of up to 64 nodes ever sees zero
+    if (header) begin
       out_byte = {command, hop - 6'd1};
     end else if (substitute) begin
       out_byte = reply_byte;

@@ -26,7 +26,7 @@ def test_decode_inverts_frame(command):
 def test_forwarded_decrements_only_the_first_byte():
     run = ring.write_frame(0x0102, 0x01010101, hop=1)
     assert ring.forwarded(run) == [0x00] + run[1:]
-    assert ring.forwarded(ring.forwarded(run)) == [0x00] + run[1:]
+    assert ring.forwarded(ring.forwarded(run)) == [0x3F] + run[1:]
     assert ring.forwarded([0x42, 0x05, 0x07]) == [0x41, 0x05, 0x07]
 
 
