@@ -1,0 +1,315 @@
+#!/usr/bin/env python3
+"""Channel estimator RTL against model/estimator.py, with stalls on both read ports.
+
+Usage: tests/unit/estimator/run_test.py [--seeds N]
+"""
+
+import argparse
+import cmath
+import math
+import os
+import random
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, ROOT)
+
+from model import burst, channel, estimator, intake, tables  # noqa: E402
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+BUILD = os.path.join(ROOT, "build", "unit", "estimator")
+SOURCES = [
+    "rtl/channel_estimator.sv",
+    "rtl/clock_gate.sv",
+    "tests/unit/estimator/estimator_memory.sv",
+    "tests/unit/estimator/estimator_tb.sv",
+]
+SLOT_WORDS = 160
+RANDOM_TABLE = 1
+EXTREME_TABLE = 2
+EXTREME_CODE = 5
+SLOTS = 6
+
+
+def training_map():
+    return [[(5 * carrier + 3 * timeslot + 1) % 8 for timeslot in range(tables.TIMESLOTS)] for carrier in range(tables.CARRIERS)]
+
+
+def random_table(rng):
+    """Any 32-bit content; a few words pin the coefficient extremes."""
+    image = [rng.getrandbits(32) for _ in range(tables.TABLE_WORDS)]
+    image[0] = 0x7FFF8000
+    image[9] = 0x80008000
+    image[17] = 0x7FFF7FFF
+    return image
+
+
+def extreme_table(rng):
+    """Random content, except that sequence 5 has the coefficient extremes and every map entry selects it."""
+    image = random_table(rng)
+    first = tables.WORDS_PER_SEQUENCE * EXTREME_CODE
+    for j in range(burst.CHANNEL_TAPS):
+        for pair in range(tables.WORDS_PER_TAP):
+            image[first + tables.WORDS_PER_TAP * j + pair] = 0x80008000 if j % 2 == 0 else 0x7FFF7FFF
+    for carrier in range(tables.CARRIERS):
+        image[tables.MAP_FIRST_WORD + carrier] = 0x55555555
+    return image
+
+
+def pack_words(lanes):
+    return [channel.pack_sample(*values) for values in lanes]
+
+
+def full_scale_words(rng):
+    return pack_words([[rng.randint(-32768, 32767) for _ in range(4)] for _ in range(burst.SAMPLES_PER_BURST)])
+
+
+def channel_words(seed, code, profile, offset, snr):
+    generated = channel.generate(seed, code, profile, offset, snr)
+    return intake.burst_words(generated["samples"])
+
+
+def strong_channel_words(rng, code, offset):
+    """Noiseless derotated samples through seven taps of equal power, so one offset holds all the energy."""
+    signs = tables.training_signs(code)
+    symbols = [cmath.exp(2j * math.pi * rng.randrange(8) / 8) for _ in range(burst.SYMBOLS_PER_BURST)]
+    for index, sign in enumerate(signs):
+        symbols[burst.TRAINING_FIRST + index] = sign
+    taps = [1500 * cmath.exp(2j * math.pi * rng.random()) for _ in range(burst.CHANNEL_TAPS)]
+    lanes = []
+    for k in range(burst.SAMPLES_PER_BURST):
+        value = 0
+        for j, tap in enumerate(taps):
+            p = k - burst.GUARD_SAMPLES - offset - j
+            if 0 <= p < burst.SYMBOLS_PER_BURST:
+                value += tap * symbols[p]
+        i = channel.quantize(value.real)
+        q = channel.quantize(value.imag)
+        lanes.append([i, q, -q, i])
+    return pack_words(lanes), taps
+
+
+def model_checks():
+    """The estimator finds the offset of a channel that fills all seven taps, and the tie rule holds."""
+    rng = random.Random(7)
+    table = tables.table_image(training_map())
+    problems = []
+    for offset in range(-burst.OFFSET_RANGE, burst.OFFSET_RANGE + 1):
+        code = (offset + 4) % 8
+        words, taps = strong_channel_words(rng, code, offset)
+        result = estimator.estimate(words, code, table)
+        if result["offset"] != offset:
+            problems.append("strong channel at offset %d found at %d" % (offset, result["offset"]))
+        for j, tap in enumerate(taps):
+            got = complex(*result["channel0"][j])
+            if abs(got - tap) > 2:
+                problems.append("offset %d tap %d: %s for %s" % (offset, j, got, tap))
+        if result["noise"] != 0:
+            problems.append("offset %d: noise %d without noise" % (offset, result["noise"]))
+
+    constant = [channel.pack_sample(1000, -700, 300, 20)] * burst.SAMPLES_PER_BURST
+    if estimator.estimate(constant, 3, table)["offset"] != -burst.OFFSET_RANGE:
+        problems.append("equal energies do not give the lowest offset")
+    return problems
+
+
+def cases(rng):
+    """(words, table index, stalls) of every burst; the first three run without stalls."""
+    table = tables.table_image(training_map())
+    plan = []
+    for index, offset in enumerate((-4, 0, 4)):
+        plan.append(("urban", offset, 25, False))
+    for index, (profile, offset, snr) in enumerate((
+        ("hilly", -3, 20),
+        ("rural", -2, 30),
+        ("two_path", -1, 12),
+        ("late_taps", 1, None),
+        ("flat", 2, 6),
+        ("urban", 3, 18),
+    )):
+        plan.append((profile, offset, snr, True))
+
+    result = []
+    for index, (profile, offset, snr, stalls) in enumerate(plan):
+        carrier = rng.randrange(tables.CARRIERS)
+        timeslot = rng.randrange(tables.TIMESLOTS)
+        code = tables.training_code(table, carrier, timeslot)
+        words = channel_words(100 + index, code, profile, offset, snr)
+        result.append((words, 0, carrier, timeslot, stalls))
+
+    def anywhere():
+        return rng.randrange(tables.CARRIERS), rng.randrange(tables.TIMESLOTS)
+
+    result.append(([channel.pack_sample(1000, -700, 300, 20)] * burst.SAMPLES_PER_BURST, 0, *anywhere(), True))
+    result.append(([0] * burst.SAMPLES_PER_BURST, 0, *anywhere(), True))
+    result.append((full_scale_words(rng), 0, *anywhere(), True))
+    result.append((full_scale_words(rng), RANDOM_TABLE, *anywhere(), True))
+    result.append((channel_words(200, rng.randrange(8), "urban", -2, 20), RANDOM_TABLE, *anywhere(), True))
+    result.append((full_scale_words(rng), RANDOM_TABLE, *anywhere(), True))
+
+    # 16 products of -32768 and -32768 make 2^34, the largest sum
+    result.append(([channel.pack_sample(-32768, -32768, -32768, -32768)] * burst.SAMPLES_PER_BURST, EXTREME_TABLE, *anywhere(), True))
+    result.append(([channel.pack_sample(32767, -32768, 32767, 32767)] * burst.SAMPLES_PER_BURST, EXTREME_TABLE, *anywhere(), True))
+    return result
+
+
+def signed_field(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+def expected_word(result):
+    word = 0
+    for j, (i, q) in enumerate(result["channel0"]):
+        word |= (signed_field(i, 16) | (signed_field(q, 16) << 16)) << (32 * j)
+    for j, (i, q) in enumerate(result["channel1"]):
+        word |= (signed_field(i, 16) | (signed_field(q, 16) << 16)) << (224 + 32 * j)
+    word |= result["noise"] << 448
+    word |= result["training"] << 464
+    word |= signed_field(result["offset"], 4) << 490
+    return word
+
+
+def largest_residual(words, result, table, code):
+    received = estimator.observations(words, result["offset"])
+    channels = [result["channel0"], result["channel1"]]
+    training = tables.training_bits(table, code)
+    largest = 0
+    for branch in range(estimator.BRANCHES):
+        for m in range(estimator.OBSERVATIONS):
+            error = complex(*received[branch][m])
+            for j in range(burst.CHANNEL_TAPS):
+                symbol = estimator.training_symbol(training, estimator.FIRST_OBSERVATION + m - j)
+                error -= symbol * complex(*channels[branch][j])
+            largest = max(largest, abs(error.real), abs(error.imag))
+    return largest
+
+
+def write_vectors(directory, rng, corrupt):
+    images = [tables.table_image(training_map()), random_table(rng), extreme_table(rng)]
+    bursts = cases(rng)
+    samples = []
+    info = []
+    expected = []
+    extremes = {"saturated tap": 0, "clipped residual": 0, "lowest offset": 0, "highest offset": 0}
+    slot = rng.randrange(SLOTS)
+    for words, table_index, carrier, timeslot, stalls in bursts:
+        # consecutive bursts never share a slot, as with the intake
+        slot = (slot + 1 + rng.randrange(SLOTS - 1)) % SLOTS
+        image = images[table_index]
+        code = tables.training_code(image, carrier, timeslot)
+        result = estimator.estimate(words, code, image)
+        samples.extend(words + [rng.getrandbits(64) for _ in range(SLOT_WORDS - len(words))])
+        info.append(table_index | (slot << 2) | (carrier << 5) | (timeslot << 10) | (int(stalls) << 13))
+        expected.append(expected_word(result))
+        taps = result["channel0"] + result["channel1"]
+        extremes["saturated tap"] += sum(value in (-32768, 32767) for tap in taps for value in tap)
+        extremes["clipped residual"] += largest_residual(words, result, image, code) > 32767
+        extremes["lowest offset"] += result["offset"] == -burst.OFFSET_RANGE
+        extremes["highest offset"] += result["offset"] == burst.OFFSET_RANGE
+
+    # the cases must keep reaching every limit of the datapath
+    for name, count in extremes.items():
+        if count == 0:
+            raise SystemExit("FAIL no case reaches %s" % name)
+    if corrupt:
+        expected[len(expected) // 2] ^= 1 << 448
+
+    os.makedirs(directory, exist_ok=True)
+    with open(os.path.join(directory, "tables.hex"), "w") as handle:
+        handle.writelines("%08x\n" % word for image in images for word in image)
+    with open(os.path.join(directory, "samples.hex"), "w") as handle:
+        handle.writelines("%016x\n" % word for word in samples)
+    with open(os.path.join(directory, "info.hex"), "w") as handle:
+        handle.writelines("%08x\n" % word for word in info)
+    with open(os.path.join(directory, "expected.hex"), "w") as handle:
+        handle.writelines("%0128x\n" % word for word in expected)
+    return len(bursts)
+
+
+def compile_bench():
+    cells = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
+    library = os.path.join(cells, "sg13g2_stdcell.v")
+    if not os.path.exists(library):
+        raise SystemExit("FAIL no cell library at %s" % library)
+    if shutil.which("iverilog") is None:
+        raise SystemExit("FAIL iverilog not found")
+
+    # Icarus rejects parts of the kit's cell library, so only the clock gate cell is taken
+    os.makedirs(BUILD, exist_ok=True)
+    gate = os.path.join(BUILD, "sg13g2_slgcp_1.v")
+    with open(library) as handle:
+        text = handle.read()
+    start = text.find("module sg13g2_slgcp_1 ")
+    end = text.find("endmodule", start)
+    if start < 0 or end < 0:
+        raise SystemExit("FAIL no sg13g2_slgcp_1 in %s" % library)
+    with open(gate, "w") as handle:
+        handle.write("`timescale 1ns/10ps\n" + text[start:end] + "endmodule\n")
+
+    binary = os.path.join(BUILD, "estimator_tb.vvp")
+    command = ["iverilog", "-g2012", "-s", "estimator_tb", "-o", binary]
+    command += [os.path.join(ROOT, source) for source in SOURCES]
+    command += [gate, os.path.join(cells, "sg13g2_udp.v")]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.stdout.write(result.stdout + result.stderr)
+        raise SystemExit("FAIL compile")
+    return binary
+
+
+def run(binary, directory, bursts, seed):
+    command = [
+        "vvp", "-n", binary,
+        "+vectors=" + directory,
+        "+bursts=%d" % bursts,
+        "+seed=%d" % seed,
+        "+latency=%d" % estimator.latency(),
+        "+period=%d" % estimator.cycles(),
+    ]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=900)
+    except subprocess.TimeoutExpired:
+        return "FAIL", ["simulation timed out"]
+    lines = result.stdout.splitlines()
+    verdict = next((line for line in reversed(lines) if line in ("PASS", "FAIL")), "FAIL")
+    return verdict, lines
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--seeds", type=int, default=2)
+    arguments = parser.parse_args()
+
+    problems = model_checks()
+    for problem in problems:
+        print("MISS model:", problem)
+
+    binary = compile_bench()
+    failed = len(problems) > 0
+    for seed in range(1, arguments.seeds + 1):
+        directory = os.path.join(BUILD, "seed%d" % seed)
+        bursts = write_vectors(directory, random.Random(seed), corrupt=False)
+        verdict, lines = run(binary, directory, bursts, seed)
+        for line in lines:
+            if line.startswith("MISS") or line.startswith("bursts"):
+                print(line)
+        print("seed %d: %s" % (seed, verdict))
+        failed |= verdict != "PASS"
+
+    # one corrupted expectation must be caught
+    directory = os.path.join(BUILD, "corrupt")
+    bursts = write_vectors(directory, random.Random(1), corrupt=True)
+    verdict, lines = run(binary, directory, bursts, 1)
+    caught = verdict == "FAIL" and any(line.startswith("MISS") and "noise" in line for line in lines)
+    print("corrupted expectation: %s" % ("caught" if caught else "NOT caught"))
+    failed |= not caught
+
+    print("estimator cycles per burst %d, latency %d" % (estimator.cycles(), estimator.latency()))
+    print("FAIL" if failed else "PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
