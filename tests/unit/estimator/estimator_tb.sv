@@ -103,6 +103,7 @@ module estimator_tb;
   int           seed;
   int           cycle = 0;
   int           checked = 0;
+  int           resets = 0;
   int           misses = 0;
   int           progress = 0;
   logic         stalls_on = 1'b0;
@@ -190,6 +191,32 @@ module estimator_tb;
       accepted = n + 1;
       @(negedge clk);
       burst_valid = 1'b0;
+
+      // reset in mid-burst, then the same burst again in the first cycle after the reset
+      if (info[n][14]) begin
+        gap = $urandom_range(1200, 20);
+        repeat (gap) @(negedge clk);
+        if (checked != n) begin
+          $display("MISS burst %0d finished before its reset", n);
+          misses = misses + 1;
+        end
+        rst_n = 1'b0;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+        resets = resets + 1;
+        burst_valid = 1'b1;
+        @(posedge clk);
+        if (!burst_ready) begin
+          $display("MISS burst %0d not taken in the first cycle after reset", n);
+          misses = misses + 1;
+        end
+        while (!burst_ready) begin
+          @(posedge clk);
+        end
+        accept_cycle[n] = cycle;
+        @(negedge clk);
+        burst_valid = 1'b0;
+      end
       burst_slot = 3'($urandom);
       burst_carrier = 5'($urandom);
       burst_timeslot = 3'($urandom);
@@ -290,6 +317,10 @@ module estimator_tb;
       held_table_addr <= inverse_read_addr;
       held_estimate <= estimate_valid & ~estimate_ready;
       held_estimate_value <= ({estimate_slot, estimate_carrier, estimate_timeslot, estimate_training, estimate_offset, estimate_channel0, estimate_channel1, estimate_noise});
+    end else begin
+      held_buffer <= 1'b0;
+      held_table <= 1'b0;
+      held_estimate <= 1'b0;
     end
   end
 
@@ -300,7 +331,7 @@ module estimator_tb;
       misses = misses + 1;
     end
     if (bursts > 0 && checked == bursts) begin
-      $display("bursts %0d misses %0d cycles %0d", checked, misses, cycle);
+      $display("bursts %0d resets %0d misses %0d cycles %0d", checked, resets, misses, cycle);
       $display("%s", misses == 0 ? "PASS" : "FAIL");
       $finish;
     end

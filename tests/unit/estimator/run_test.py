@@ -18,7 +18,6 @@ sys.path.insert(0, ROOT)
 
 from model import burst, channel, estimator, intake, tables  # noqa: E402
 
-HERE = os.path.dirname(os.path.abspath(__file__))
 BUILD = os.path.join(ROOT, "build", "unit", "estimator")
 SOURCES = [
     "rtl/channel_estimator.sv",
@@ -27,10 +26,13 @@ SOURCES = [
     "tests/unit/estimator/estimator_tb.sv",
 ]
 SLOT_WORDS = 160
+SLOTS = 6
 RANDOM_TABLE = 1
 EXTREME_TABLE = 2
 EXTREME_CODE = 5
-SLOTS = 6
+
+# bursts that see a reset at a random point, and are then sent again
+RESET_BURSTS = (4, 7)
 
 
 def training_map():
@@ -116,19 +118,19 @@ def model_checks():
 
 
 def cases(rng):
-    """(words, table index, stalls) of every burst; the first three run without stalls."""
+    """(words, table index, carrier, timeslot, stalls, reset) of every burst; the first three run without stalls."""
     table = tables.table_image(training_map())
     plan = []
-    for index, offset in enumerate((-4, 0, 4)):
+    for offset in (-4, 0, 4):
         plan.append(("urban", offset, 25, False))
-    for index, (profile, offset, snr) in enumerate((
+    for profile, offset, snr in (
         ("hilly", -3, 20),
         ("rural", -2, 30),
         ("two_path", -1, 12),
         ("late_taps", 1, None),
         ("flat", 2, 6),
         ("urban", 3, 18),
-    )):
+    ):
         plan.append((profile, offset, snr, True))
 
     result = []
@@ -137,21 +139,21 @@ def cases(rng):
         timeslot = rng.randrange(tables.TIMESLOTS)
         code = tables.training_code(table, carrier, timeslot)
         words = channel_words(100 + index, code, profile, offset, snr)
-        result.append((words, 0, carrier, timeslot, stalls))
+        result.append((words, 0, carrier, timeslot, stalls, index in RESET_BURSTS))
 
     def anywhere():
         return rng.randrange(tables.CARRIERS), rng.randrange(tables.TIMESLOTS)
 
-    result.append(([channel.pack_sample(1000, -700, 300, 20)] * burst.SAMPLES_PER_BURST, 0, *anywhere(), True))
-    result.append(([0] * burst.SAMPLES_PER_BURST, 0, *anywhere(), True))
-    result.append((full_scale_words(rng), 0, *anywhere(), True))
-    result.append((full_scale_words(rng), RANDOM_TABLE, *anywhere(), True))
-    result.append((channel_words(200, rng.randrange(8), "urban", -2, 20), RANDOM_TABLE, *anywhere(), True))
-    result.append((full_scale_words(rng), RANDOM_TABLE, *anywhere(), True))
+    result.append(([channel.pack_sample(1000, -700, 300, 20)] * burst.SAMPLES_PER_BURST, 0, *anywhere(), True, False))
+    result.append(([0] * burst.SAMPLES_PER_BURST, 0, *anywhere(), True, False))
+    result.append((full_scale_words(rng), 0, *anywhere(), True, False))
+    result.append((full_scale_words(rng), RANDOM_TABLE, *anywhere(), True, False))
+    result.append((channel_words(200, rng.randrange(8), "urban", -2, 20), RANDOM_TABLE, *anywhere(), True, False))
+    result.append((full_scale_words(rng), RANDOM_TABLE, *anywhere(), True, False))
 
     # 16 products of -32768 and -32768 make 2^34, the largest sum
-    result.append(([channel.pack_sample(-32768, -32768, -32768, -32768)] * burst.SAMPLES_PER_BURST, EXTREME_TABLE, *anywhere(), True))
-    result.append(([channel.pack_sample(32767, -32768, 32767, 32767)] * burst.SAMPLES_PER_BURST, EXTREME_TABLE, *anywhere(), True))
+    result.append(([channel.pack_sample(-32768, -32768, -32768, -32768)] * burst.SAMPLES_PER_BURST, EXTREME_TABLE, *anywhere(), True, False))
+    result.append(([channel.pack_sample(32767, -32768, 32767, 32767)] * burst.SAMPLES_PER_BURST, EXTREME_TABLE, *anywhere(), True, False))
     return result
 
 
@@ -194,14 +196,14 @@ def write_vectors(directory, rng, corrupt):
     expected = []
     extremes = {"saturated tap": 0, "clipped residual": 0, "lowest offset": 0, "highest offset": 0}
     slot = rng.randrange(SLOTS)
-    for words, table_index, carrier, timeslot, stalls in bursts:
+    for words, table_index, carrier, timeslot, stalls, reset in bursts:
         # consecutive bursts never share a slot, as with the intake
         slot = (slot + 1 + rng.randrange(SLOTS - 1)) % SLOTS
         image = images[table_index]
         code = tables.training_code(image, carrier, timeslot)
         result = estimator.estimate(words, code, image)
         samples.extend(words + [rng.getrandbits(64) for _ in range(SLOT_WORDS - len(words))])
-        info.append(table_index | (slot << 2) | (carrier << 5) | (timeslot << 10) | (int(stalls) << 13))
+        info.append(table_index | (slot << 2) | (carrier << 5) | (timeslot << 10) | (int(stalls) << 13) | (int(reset) << 14))
         expected.append(expected_word(result))
         taps = result["channel0"] + result["channel1"]
         extremes["saturated tap"] += sum(value in (-32768, 32767) for tap in taps for value in tap)
@@ -293,7 +295,7 @@ def main():
         bursts = write_vectors(directory, random.Random(seed), corrupt=False)
         verdict, lines = run(binary, directory, bursts, seed)
         for line in lines:
-            if line.startswith("MISS") or line.startswith("bursts"):
+            if line.startswith(("MISS", "bursts")):
                 print(line)
         print("seed %d: %s" % (seed, verdict))
         failed |= verdict != "PASS"
