@@ -1,6 +1,5 @@
 #!/bin/sh
-# Unit tests of the intake, soft output, transmit pipe and wrappers.
-# Usage: run.sh [build directory]
+# usage: run.sh [build directory]
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
