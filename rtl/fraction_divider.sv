@@ -1,0 +1,57 @@
+module fraction_divider #(
+  parameter int WIDTH = 36
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             start,
+  input  logic [WIDTH-1:0] numerator,
+  input  logic [WIDTH-1:0] denominator,
+  output logic             done,
+  output logic [16:0]      quotient
+);
+
+  // floor(numerator 2^16 / denominator), one bit a cycle from bit 16 down;
+  // bit 16 alone tells whether numerator >= denominator, and the lower bits
+  // are exact for numerator < denominator < 2^(WIDTH-3)
+
+  // non-restoring steps, so that the sign of the last partial remainder
+  // picks add or subtract ahead of the adder instead of a mux behind it
+  logic signed [WIDTH:0] partial;
+  logic [WIDTH-1:0]      divisor;
+  logic [4:0]            count;
+  logic                  running;
+  logic signed [WIDTH:0] step;
+  logic signed [WIDTH:0] operand;
+
+  assign operand = signed'({1'b0, divisor});
+  assign step = partial[WIDTH] ? (partial + operand) : (partial - operand);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial <= '0;
+      divisor <= '0;
+      quotient <= '0;
+      count <= '0;
+      running <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (start) begin
+        partial <= signed'({1'b0, numerator});
+        divisor <= denominator;
+        quotient <= '0;
+        count <= 5'd16;
+        running <= 1'b1;
+      end else if (running) begin
+        quotient <= {quotient[15:0], ~step[WIDTH]};
+        partial <= step <<< 1;
+        count <= count - 5'd1;
+        if (count == 5'd0) begin
+          running <= 1'b0;
+          done <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

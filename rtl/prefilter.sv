@@ -1,0 +1,617 @@
+module prefilter (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         record_valid,
+  input  logic         record_half,
+  output logic         record_taken,
+  input  logic [383:0] record_coefficients,
+  input  logic [195:0] record_channel,
+  input  logic [5:0]   record_shift,
+  input  logic [15:0]  record_scale,
+  input  logic [25:0]  record_training,
+  input  logic [2:0]   record_slot,
+  input  logic [4:0]   record_carrier,
+  input  logic [2:0]   record_timeslot,
+  input  logic [3:0]   record_offset,
+  input  logic         design_busy,
+
+  output logic         buffer_read,
+  output logic         buffer_read_bank,
+  output logic [8:0]   buffer_read_addr,
+  input  logic         buffer_read_gnt,
+  input  logic [63:0]  buffer_read_data,
+
+  output logic         slot_release,
+  output logic [2:0]   slot_release_id,
+
+  output logic         combined_write,
+  output logic [8:0]   combined_write_addr,
+  output logic [31:0]  combined_write_data,
+  input  logic         combined_write_gnt,
+
+  output logic         frame_valid,
+  input  logic         frame_ready,
+  output logic [1:0]   frame_slot,
+  output logic [4:0]   frame_carrier,
+  output logic [2:0]   frame_timeslot,
+
+  input  logic         combined_release,
+  input  logic [1:0]   combined_release_id,
+
+  output logic         occupied
+);
+
+  localparam int FILTER_TAPS = 12;
+  localparam int POSITIONS = 61;
+  localparam int QUEUE_DEPTH = 4;
+  localparam int HEADER_WORDS = 15;
+
+  typedef enum logic [2:0] {
+    PF_IDLE,
+    PF_HEADER,
+    PF_FILTER,
+    PF_LEFT,
+    PF_FINISH
+  } state_t;
+
+  state_t state;
+  logic   half;
+  logic   take_right;
+  logic   take_left;
+
+  // combined slots and the frame queue
+  logic [2:0] free;
+  logic [1:0] slot;
+  logic [1:0] first_free;
+
+  always_comb begin
+    first_free = 2'd0;
+    if (!free[0]) begin
+      first_free = free[1] ? 2'd1 : 2'd2;
+    end
+  end
+
+  // clock gate
+  logic datapath_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      ((state != PF_IDLE) | take_right),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  // write queue toward u_combined
+  logic [8:0]  queue_addr [QUEUE_DEPTH];
+  logic [31:0] queue_data [QUEUE_DEPTH];
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+  logic [2:0]  queue_count;
+  logic        queue_push;
+  logic [8:0]  push_addr;
+  logic [31:0] push_data;
+  logic        queue_pop;
+
+  assign combined_write = (queue_count != 3'd0);
+  assign combined_write_addr = queue_addr[queue_head];
+  assign combined_write_data = queue_data[queue_head];
+  assign queue_pop = combined_write & combined_write_gnt;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+      for (int index = 0; index < QUEUE_DEPTH; index++) begin
+        queue_addr[index] <= '0;
+        queue_data[index] <= '0;
+      end
+    end else begin
+      if (queue_push) begin
+        queue_addr[queue_tail] <= push_addr;
+        queue_data[queue_tail] <= push_data;
+        queue_tail <= queue_tail + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 2'd1;
+      end
+      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+    end
+  end
+
+  // burst held for the whole slot
+  logic [2:0]        buffer_slot;
+  logic signed [3:0] offset;
+  logic [4:0]        carrier;
+  logic [2:0]        timeslot;
+  logic signed [5:0] out_shift;
+  logic [15:0]       scale_right;
+  logic [3:0]        header_index;
+  logic [8:0]        combined_base;
+
+  assign combined_base = (slot == 2'd0) ? 9'd0 : ((slot == 2'd1) ? 9'd168 : 9'd336);
+
+  // read issue
+  logic [5:0]         position;
+  logic [3:0]         tap;
+  logic               issue_done;
+  logic [2:0]         windows_open;
+  logic signed [9:0]  sample_index;
+  logic               in_range;
+  logic               window_allowed;
+  logic               advance;
+  logic [8:0]         buffer_base;
+
+  assign take_right = (state == PF_IDLE) & record_valid & ~record_half & (free != 3'b000);
+  assign take_left = (state == PF_LEFT) & record_valid & record_half & (windows_open == 3'd0) & (queue_count < 3'(QUEUE_DEPTH));
+
+  always_comb begin
+    if (half) begin
+      sample_index = 10'sd59 + 10'(offset) - signed'({4'b0000, position}) + signed'({6'b000000, tap});
+    end else begin
+      sample_index = 10'sd91 + 10'(offset) + signed'({4'b0000, position}) + signed'({6'b000000, tap});
+    end
+    in_range = (sample_index >= 10'sd0) & (sample_index <= 10'sd155);
+    window_allowed = (tap != 4'd0) | ((queue_count + windows_open) < 3'(QUEUE_DEPTH));
+    buffer_base = (buffer_slot == 3'd0 || buffer_slot == 3'd3) ? 9'd0 : ((buffer_slot == 3'd1 || buffer_slot == 3'd4) ? 9'd160 : 9'd320);
+    buffer_read = (state == PF_FILTER) & ~issue_done & window_allowed & in_range;
+    buffer_read_bank = (buffer_slot >= 3'd3);
+    buffer_read_addr = 9'(buffer_base + 9'(sample_index));
+    advance = (state == PF_FILTER) & ~issue_done & window_allowed & (~in_range | buffer_read_gnt);
+  end
+
+  // reads in flight: data arrives two cycles after the grant
+  logic tag1_valid;
+  logic tag1_zero;
+  logic tag1_first;
+  logic tag1_last;
+  logic tag2_valid;
+  logic tag2_zero;
+  logic tag2_first;
+  logic tag2_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag1_valid <= 1'b0;
+      tag1_zero <= 1'b0;
+      tag1_first <= 1'b0;
+      tag1_last <= 1'b0;
+      tag2_valid <= 1'b0;
+      tag2_zero <= 1'b0;
+      tag2_first <= 1'b0;
+      tag2_last <= 1'b0;
+    end else begin
+      tag1_valid <= advance;
+      tag1_zero <= ~in_range;
+      tag1_first <= (tap == 4'd0);
+      tag1_last <= (tap == 4'(FILTER_TAPS - 1));
+      tag2_valid <= tag1_valid;
+      tag2_zero <= tag1_zero;
+      tag2_first <= tag1_first;
+      tag2_last <= tag1_last;
+    end
+  end
+
+  // coefficient rings, rotated by one for every sample that enters
+  logic signed [7:0] ring_re [2][FILTER_TAPS];
+  logic signed [7:0] ring_im [2][FILTER_TAPS];
+  logic              ring_load;
+
+  assign ring_load = take_right | take_left;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int branch = 0; branch < 2; branch++) begin
+        for (int index = 0; index < FILTER_TAPS; index++) begin
+          ring_re[branch][index] <= '0;
+          ring_im[branch][index] <= '0;
+        end
+      end
+    end else if (ring_load) begin
+      for (int branch = 0; branch < 2; branch++) begin
+        for (int index = 0; index < FILTER_TAPS; index++) begin
+          ring_re[branch][index] <= record_coefficients[16*(FILTER_TAPS*branch+index) +: 8];
+          ring_im[branch][index] <= record_coefficients[16*(FILTER_TAPS*branch+index)+8 +: 8];
+        end
+      end
+    end else if (tag2_valid) begin
+      for (int branch = 0; branch < 2; branch++) begin
+        for (int index = 0; index < FILTER_TAPS - 1; index++) begin
+          ring_re[branch][index] <= ring_re[branch][index+1];
+          ring_im[branch][index] <= ring_im[branch][index+1];
+        end
+        ring_re[branch][FILTER_TAPS-1] <= ring_re[branch][0];
+        ring_im[branch][FILTER_TAPS-1] <= ring_im[branch][0];
+      end
+    end
+  end
+
+  // samples and coefficients of one step
+  logic               sample_valid;
+  logic               sample_first;
+  logic               sample_last;
+  logic signed [15:0] r0_re;
+  logic signed [15:0] r0_im;
+  logic signed [15:0] r1_re;
+  logic signed [15:0] r1_im;
+  logic signed [7:0]  c0_re;
+  logic signed [7:0]  c0_im;
+  logic signed [7:0]  c1_re;
+  logic signed [7:0]  c1_im;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_first <= 1'b0;
+      sample_last <= 1'b0;
+      r0_re <= '0;
+      r0_im <= '0;
+      r1_re <= '0;
+      r1_im <= '0;
+      c0_re <= '0;
+      c0_im <= '0;
+      c1_re <= '0;
+      c1_im <= '0;
+    end else begin
+      sample_valid <= tag2_valid;
+      sample_first <= tag2_first;
+      sample_last <= tag2_last;
+      if (tag2_valid) begin
+        if (tag2_zero) begin
+          r0_re <= '0;
+          r0_im <= '0;
+          r1_re <= '0;
+          r1_im <= '0;
+        end else begin
+          r0_re <= buffer_read_data[15:0];
+          r0_im <= buffer_read_data[31:16];
+          r1_re <= buffer_read_data[47:32];
+          r1_im <= buffer_read_data[63:48];
+        end
+        c0_re <= ring_re[0][0];
+        c0_im <= ring_im[0][0];
+        c1_re <= ring_re[1][0];
+        c1_im <= ring_im[1][0];
+      end
+    end
+  end
+
+  // products of both branches
+  logic               product_valid;
+  logic               product_first;
+  logic               product_last;
+  logic signed [23:0] product [8];
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_last <= 1'b0;
+      for (int index = 0; index < 8; index++) begin
+        product[index] <= '0;
+      end
+    end else begin
+      product_valid <= sample_valid;
+      product_first <= sample_first;
+      product_last <= sample_last;
+      if (sample_valid) begin
+        product[0] <= c0_re * r0_re;
+        product[1] <= c0_im * r0_im;
+        product[2] <= c1_re * r1_re;
+        product[3] <= c1_im * r1_im;
+        product[4] <= c0_re * r0_im;
+        product[5] <= c0_im * r0_re;
+        product[6] <= c1_re * r1_im;
+        product[7] <= c1_im * r1_re;
+      end
+    end
+  end
+
+  // sum over the branches
+  logic               sum_valid;
+  logic               sum_first;
+  logic               sum_last;
+  logic signed [25:0] sum_re;
+  logic signed [25:0] sum_im;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_first <= 1'b0;
+      sum_last <= 1'b0;
+      sum_re <= '0;
+      sum_im <= '0;
+    end else begin
+      sum_valid <= product_valid;
+      sum_first <= product_first;
+      sum_last <= product_last;
+      if (product_valid) begin
+        sum_re <= 26'(product[0]) - 26'(product[1]) + 26'(product[2]) - 26'(product[3]);
+        sum_im <= 26'(product[4]) + 26'(product[5]) + 26'(product[6]) + 26'(product[7]);
+      end
+    end
+  end
+
+  // accumulation over the window
+  logic               acc_done;
+  logic signed [29:0] acc_re;
+  logic signed [29:0] acc_im;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_done <= 1'b0;
+      acc_re <= '0;
+      acc_im <= '0;
+    end else begin
+      acc_done <= sum_valid & sum_last;
+      if (sum_valid) begin
+        acc_re <= (sum_first ? 30'sd0 : acc_re) + 30'(sum_re);
+        acc_im <= (sum_first ? 30'sd0 : acc_im) + 30'(sum_im);
+      end
+    end
+  end
+
+  // output scaling: shift, then round and limit
+  logic signed [43:0] left_re;
+  logic signed [43:0] left_im;
+  logic signed [29:0] right_re;
+  logic signed [29:0] right_im;
+  logic               output_valid;
+  logic               scaled_round;
+  logic signed [43:0] scaled_re;
+  logic signed [43:0] scaled_im;
+  logic signed [43:0] rounded_re;
+  logic signed [43:0] rounded_im;
+  logic signed [13:0] y_re;
+  logic signed [13:0] y_im;
+  logic [4:0]         right_first;
+
+  function automatic logic signed [13:0] limit(input logic signed [43:0] value);
+    if (value > 44'sd8191) begin
+      return 14'sd8191;
+    end
+    if (value < -44'sd8191) begin
+      return -14'sd8191;
+    end
+    return 14'(value);
+  endfunction
+
+  always_comb begin
+    right_first = 5'(out_shift - 6'sd1);
+    left_re = 44'(acc_re) <<< (-out_shift);
+    left_im = 44'(acc_im) <<< (-out_shift);
+    right_re = acc_re >>> right_first;
+    right_im = acc_im >>> right_first;
+  end
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+      scaled_round <= 1'b0;
+      scaled_re <= '0;
+      scaled_im <= '0;
+    end else begin
+      output_valid <= acc_done;
+      scaled_round <= (out_shift > 6'sd0);
+      if (acc_done) begin
+        if (out_shift > 6'sd0) begin
+          scaled_re <= 44'(right_re);
+          scaled_im <= 44'(right_im);
+        end else begin
+          scaled_re <= left_re;
+          scaled_im <= left_im;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    rounded_re = scaled_round ? ((scaled_re + 44'sd1) >>> 1) : scaled_re;
+    rounded_im = scaled_round ? ((scaled_im + 44'sd1) >>> 1) : scaled_im;
+    y_re = limit(rounded_re);
+    y_im = half ? -limit(rounded_im) : limit(rounded_im);
+  end
+
+  // queue input
+  logic [5:0]  out_position;
+  logic [7:0]  out_word;
+  logic [4:0]  channel_tap;
+  logic [27:0] channel_word;
+
+  always_comb begin
+    out_word = half ? 8'(8'd77 + out_position) : 8'(8'd16 + out_position);
+    channel_tap = (header_index >= 4'd7) ? 5'(header_index - 7) : 5'(header_index);
+    channel_word = record_channel[28*channel_tap +: 28];
+    queue_push = 1'b0;
+    push_addr = '0;
+    push_data = '0;
+    if (state == PF_HEADER && queue_count < 3'(QUEUE_DEPTH)) begin
+      queue_push = 1'b1;
+      if (header_index == 4'd14) begin
+        push_addr = 9'(combined_base + 9'd15);
+        push_data = {6'b000000, record_training};
+      end else begin
+        push_addr = 9'(combined_base + 9'(header_index));
+        push_data = {{2{channel_word[27]}}, channel_word[27:14], {2{channel_word[13]}}, channel_word[13:0]};
+      end
+    end
+    if (take_left) begin
+      queue_push = 1'b1;
+      push_addr = 9'(combined_base + 9'd14);
+      push_data = {record_scale, scale_right};
+    end
+    if (output_valid) begin
+      queue_push = 1'b1;
+      push_addr = 9'(combined_base + 9'(out_word));
+      push_data = {{2{y_im[13]}}, y_im, {2{y_re[13]}}, y_re};
+    end
+  end
+
+  // burst control
+  logic [1:0] frame_count;
+  logic [1:0] frame_head;
+  logic [1:0] frame_tail;
+  logic [1:0] frame_slot_queue [3];
+  logic [4:0] frame_carrier_queue [3];
+  logic [2:0] frame_timeslot_queue [3];
+  logic       frame_push;
+  logic       frame_pop;
+  logic       window_start;
+  logic       window_end;
+
+  assign window_start = advance & (tap == 4'd0);
+  assign window_end = output_valid;
+  assign frame_push = (state == PF_FINISH);
+  assign frame_pop = frame_valid & frame_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= PF_IDLE;
+      half <= 1'b0;
+      free <= 3'b111;
+      slot <= '0;
+      buffer_slot <= '0;
+      offset <= '0;
+      carrier <= '0;
+      timeslot <= '0;
+      out_shift <= '0;
+      scale_right <= '0;
+      header_index <= '0;
+      position <= '0;
+      tap <= '0;
+      issue_done <= 1'b0;
+      windows_open <= '0;
+      out_position <= '0;
+      record_taken <= 1'b0;
+      slot_release <= 1'b0;
+      slot_release_id <= '0;
+    end else begin
+      record_taken <= 1'b0;
+      slot_release <= 1'b0;
+
+      if (combined_release) begin
+        free[combined_release_id] <= 1'b1;
+      end
+
+      windows_open <= windows_open + 3'(window_start) - 3'(window_end);
+
+      if (output_valid) begin
+        out_position <= out_position + 6'd1;
+      end
+
+      if (advance) begin
+        if (tap == 4'(FILTER_TAPS - 1)) begin
+          tap <= '0;
+          position <= position + 6'd1;
+          if (position == 6'(POSITIONS - 1)) begin
+            issue_done <= 1'b1;
+            if (half) begin
+              slot_release <= 1'b1;
+              slot_release_id <= buffer_slot;
+            end
+          end
+        end else begin
+          tap <= tap + 4'd1;
+        end
+      end
+
+      case (state)
+        PF_IDLE: begin
+          if (take_right) begin
+            state <= PF_HEADER;
+            slot <= first_free;
+            free[first_free] <= 1'b0;
+            buffer_slot <= record_slot;
+            offset <= record_offset;
+            carrier <= record_carrier;
+            timeslot <= record_timeslot;
+            out_shift <= record_shift;
+            scale_right <= record_scale;
+            header_index <= '0;
+            half <= 1'b0;
+          end
+        end
+
+        PF_HEADER: begin
+          if (queue_push) begin
+            header_index <= header_index + 4'd1;
+            if (header_index == 4'(HEADER_WORDS - 1)) begin
+              state <= PF_FILTER;
+              record_taken <= 1'b1;
+              position <= '0;
+              tap <= '0;
+              issue_done <= 1'b0;
+              out_position <= '0;
+            end
+          end
+        end
+
+        PF_FILTER: begin
+          if (issue_done & (windows_open == 3'd0)) begin
+            if (half) begin
+              if (queue_count == 3'd0) begin
+                state <= PF_FINISH;
+              end
+            end else begin
+              state <= PF_LEFT;
+            end
+          end
+        end
+
+        PF_LEFT: begin
+          if (take_left) begin
+            state <= PF_FILTER;
+            half <= 1'b1;
+            record_taken <= 1'b1;
+            position <= '0;
+            tap <= '0;
+            issue_done <= 1'b0;
+            out_position <= '0;
+          end
+        end
+
+        PF_FINISH: begin
+          state <= PF_IDLE;
+        end
+
+        default: begin
+          state <= PF_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+      frame_head <= '0;
+      frame_tail <= '0;
+      for (int index = 0; index < 3; index++) begin
+        frame_slot_queue[index] <= '0;
+        frame_carrier_queue[index] <= '0;
+        frame_timeslot_queue[index] <= '0;
+      end
+    end else begin
+      if (frame_push) begin
+        frame_slot_queue[frame_tail] <= slot;
+        frame_carrier_queue[frame_tail] <= carrier;
+        frame_timeslot_queue[frame_tail] <= timeslot;
+        frame_tail <= (frame_tail == 2'd2) ? 2'd0 : frame_tail + 2'd1;
+      end
+      if (frame_pop) begin
+        frame_head <= (frame_head == 2'd2) ? 2'd0 : frame_head + 2'd1;
+      end
+      frame_count <= frame_count + 2'(frame_push) - 2'(frame_pop);
+    end
+  end
+
+  assign frame_valid = (frame_count != 2'd0);
+  assign frame_slot = frame_slot_queue[frame_head];
+  assign frame_carrier = frame_carrier_queue[frame_head];
+  assign frame_timeslot = frame_timeslot_queue[frame_head];
+
+  assign occupied = (state != PF_IDLE) | (queue_count != 3'd0) | frame_valid | design_busy;
+
+endmodule

@@ -1,0 +1,1498 @@
+module prefilter_design (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         estimate_valid,
+  output logic         estimate_ready,
+  input  logic [2:0]   estimate_slot,
+  input  logic [4:0]   estimate_carrier,
+  input  logic [2:0]   estimate_timeslot,
+  input  logic [25:0]  estimate_training,
+  input  logic [3:0]   estimate_offset,
+  input  logic [223:0] estimate_channel0,
+  input  logic [223:0] estimate_channel1,
+  input  logic [15:0]  estimate_noise,
+
+  output logic         record_valid,
+  output logic         record_half,
+  input  logic         record_taken,
+  output logic [383:0] record_coefficients,
+  output logic [195:0] record_channel,
+  output logic [5:0]   record_shift,
+  output logic [15:0]  record_scale,
+  output logic [25:0]  record_training,
+  output logic [2:0]   record_slot,
+  output logic [4:0]   record_carrier,
+  output logic [2:0]   record_timeslot,
+  output logic [3:0]   record_offset,
+  output logic         design_busy
+);
+
+  localparam int ORDER = 8;
+  localparam int TAPS = 7;
+  localparam int FILTER_TAPS = 12;
+  localparam int COEFFICIENTS = 2 * FILTER_TAPS;
+  localparam logic signed [17:0] UNIT = 18'sd32768;
+
+  typedef enum logic [4:0] {
+    ST_IDLE,
+    ST_PHI0,
+    ST_NORM_WAIT,
+    ST_NORM_SHIFT,
+    ST_NORM,
+    ST_PHI,
+    ST_NUM,
+    ST_NUM_WAIT,
+    ST_DIVIDE_START,
+    ST_DIVIDE,
+    ST_UPDATE,
+    ST_ERROR_WAIT,
+    ST_ERROR,
+    ST_GA_WAIT,
+    ST_GA,
+    ST_SQUARE_WAIT,
+    ST_SQUARE,
+    ST_EXPONENT_WAIT,
+    ST_EXPONENT,
+    ST_SHIFT,
+    ST_HALF_WAIT,
+    ST_HALF,
+    ST_PRODUCT_WAIT,
+    ST_PRODUCT,
+    ST_G,
+    ST_FINISH
+  } state_t;
+
+  typedef enum logic [1:0] {
+    KIND_A,
+    KIND_B,
+    KIND_S
+  } kind_t;
+
+  typedef enum logic [1:0] {
+    FORM_XY,
+    FORM_XCY,
+    FORM_CXY
+  } form_t;
+
+  typedef enum logic [3:0] {
+    DEST_NONE,
+    DEST_NUM,
+    DEST_RAW,
+    DEST_NORM,
+    DEST_PHI,
+    DEST_A,
+    DEST_ERROR,
+    DEST_GA,
+    DEST_ENERGY,
+    DEST_COEFFICIENT,
+    DEST_G,
+    DEST_M
+  } dest_t;
+
+  typedef enum logic [2:0] {
+    SCALE_IDLE,
+    SCALE_NORMALIZE,
+    SCALE_START,
+    SCALE_DIVIDE,
+    SCALE_DONE
+  } scale_state_t;
+
+  function automatic logic [5:0] bit_length(input logic [39:0] value);
+    logic [5:0] length;
+    length = 6'd0;
+    for (int position = 0; position < 40; position++) begin
+      if (value[position]) begin
+        length = 6'(position + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  // clock gate
+  logic datapath_enable;
+  logic datapath_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  state_t state;
+  logic   accept;
+
+  assign estimate_ready = (state == ST_IDLE);
+  assign accept = estimate_valid & estimate_ready;
+  assign datapath_enable = (state != ST_IDLE) | estimate_valid;
+  assign design_busy = (state != ST_IDLE) | record_valid;
+
+  // captured estimate
+  logic signed [15:0] h_re [14];
+  logic signed [15:0] h_im [14];
+  logic        [15:0] noise;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < 14; index++) begin
+        h_re[index] <= '0;
+        h_im[index] <= '0;
+      end
+      noise <= '0;
+      record_training <= '0;
+      record_slot <= '0;
+      record_carrier <= '0;
+      record_timeslot <= '0;
+      record_offset <= '0;
+    end else if (accept) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        h_re[tap] <= estimate_channel0[32*tap +: 16];
+        h_im[tap] <= estimate_channel0[32*tap+16 +: 16];
+        h_re[TAPS+tap] <= estimate_channel1[32*tap +: 16];
+        h_im[TAPS+tap] <= estimate_channel1[32*tap+16 +: 16];
+      end
+      noise <= estimate_noise;
+      record_training <= estimate_training;
+      record_slot <= estimate_slot;
+      record_carrier <= estimate_carrier;
+      record_timeslot <= estimate_timeslot;
+      record_offset <= estimate_offset;
+    end
+  end
+
+  // working registers
+  logic signed [17:0] phi_re [TAPS];
+  logic signed [17:0] phi_im [TAPS];
+  logic signed [17:0] loaded;
+  logic signed [17:0] a_re [1:ORDER];
+  logic signed [17:0] a_im [1:ORDER];
+  logic        [39:0] error;
+  logic        [39:0] energy;
+  logic        [4:0]  phi_shift;
+  logic signed [4:0]  channel_shift;
+  logic        [4:0]  exponent;
+  logic signed [5:0]  out_shift;
+  logic        [19:0] coefficient_energy;
+  logic               half;
+  logic        [15:0] coefficient_stage [COEFFICIENTS];
+  logic        [35:0] channel_stage [TAPS];
+
+  // issue counters
+  logic [3:0] outer;
+  logic       branch;
+  logic [3:0] term;
+  logic [1:0] step;
+
+  // pipeline: operands, partial products, terms, accumulators, shift,
+  // round and limit, then write back
+  logic               valid1;
+  kind_t              kind1;
+  form_t              form1;
+  logic               first1;
+  logic               last1;
+  dest_t              dest1;
+  logic [3:0]         index1;
+  logic signed [17:0] m1a;
+  logic signed [17:0] m1b;
+  logic signed [17:0] m2a;
+  logic signed [17:0] m2b;
+
+  logic               valid2;
+  kind_t              kind2;
+  form_t              form2;
+  logic               first2;
+  logic               last2;
+  dest_t              dest2;
+  logic [3:0]         index2;
+  logic signed [27:0] low1;
+  logic signed [26:0] high1;
+  logic signed [27:0] low2;
+  logic signed [26:0] high2;
+
+  logic               valid3;
+  kind_t              kind3;
+  logic               first3;
+  logic               last3;
+  dest_t              dest3;
+  logic [3:0]         index3;
+  logic signed [39:0] term_a;
+  logic signed [39:0] term_b;
+
+  logic               valid4;
+  dest_t              dest4;
+  logic [3:0]         index4;
+  logic signed [39:0] acc_re;
+  logic signed [39:0] acc_im;
+
+  logic               valid5;
+  dest_t              dest5;
+  logic [3:0]         index5;
+  logic               round5;
+  logic signed [39:0] shifted_re;
+  logic signed [39:0] shifted_im;
+
+  logic               valid6;
+  dest_t              dest6;
+  logic [3:0]         index6;
+  logic signed [39:0] post_re;
+  logic signed [39:0] post_im;
+
+  logic               valid7;
+  logic        [13:0] square_re;
+  logic        [13:0] square_im;
+
+  logic pipeline_empty;
+  logic        [39:0] loaded_raw;
+
+  assign pipeline_empty = ~(valid1 | valid2 | valid3 | valid4 | valid5 | valid6 | valid7);
+
+  // term bounds of the current state
+  logic [3:0] order;
+  logic [3:0] term_low;
+  logic [3:0] term_high;
+  logic [3:0] update_index;
+  logic [3:0] half_tap;
+  logic [3:0] last_outer;
+  logic       single;
+
+  assign order = outer;
+
+  always_comb begin
+    half_tap = half ? 4'(11 - outer) : outer;
+    update_index = term[0] ? 4'(order - 1 - (term >> 1)) : 4'(1 + (term >> 1));
+    term_low = '0;
+    term_high = '0;
+    last_outer = '0;
+    case (state)
+      ST_PHI0: begin
+        term_high = 4'(TAPS - 1);
+      end
+      ST_PHI: begin
+        term_high = 4'(TAPS - 1 - outer);
+        last_outer = 4'(TAPS - 1);
+      end
+      ST_NUM: begin
+        term_low = (order > 4'd6) ? 4'(order - 6) : 4'd0;
+        term_high = 4'(order - 1);
+      end
+      ST_UPDATE: begin
+        term_high = 4'(order - 2);
+      end
+      ST_ERROR: begin
+        term_high = (order > 4'd6) ? 4'd6 : order;
+      end
+      ST_GA, ST_G: begin
+        term_high = 4'(TAPS - 1 - outer);
+        last_outer = 4'(TAPS - 1);
+      end
+      ST_HALF: begin
+        term_low = (half_tap > 4'd6) ? 4'(half_tap - 6) : 4'd0;
+        term_high = (half_tap > 4'(ORDER)) ? 4'(ORDER) : half_tap;
+        last_outer = 4'(FILTER_TAPS - 1);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // operand selection: every state names its sources and indices, and each
+  // register file is read once per port
+  typedef enum logic [2:0] {
+    X_H,
+    X_A,
+    X_UNIT,
+    X_STAGE,
+    X_NOISE
+  } x_source_t;
+
+  typedef enum logic [2:0] {
+    Y_H,
+    Y_PHI,
+    Y_LOADED,
+    Y_A,
+    Y_STAGE,
+    Y_ENERGY
+  } y_source_t;
+
+  logic               issue;
+  kind_t              issue_kind;
+  form_t              issue_form;
+  logic               issue_first;
+  logic               issue_last;
+  logic               term_last;
+  dest_t              issue_dest;
+  logic [3:0]         issue_index;
+  x_source_t          x_source;
+  y_source_t          y_source;
+  logic [3:0]         x_h_index;
+  logic [3:0]         y_h_index;
+  logic [3:0]         x_a_index;
+  logic [3:0]         y_a_index;
+  logic [2:0]         y_phi_index;
+  logic signed [17:0] unit_im;
+  logic [2:0]         tap_index;
+  logic signed [17:0] x_re;
+  logic signed [17:0] x_im;
+  logic signed [17:0] y_re;
+  logic signed [17:0] y_im;
+
+  always_comb begin
+    issue = 1'b0;
+    issue_kind = KIND_A;
+    issue_form = FORM_XY;
+    issue_first = 1'b0;
+    issue_last = 1'b0;
+    term_last = 1'b0;
+    issue_dest = DEST_NONE;
+    issue_index = '0;
+    x_source = X_UNIT;
+    y_source = Y_H;
+    x_h_index = '0;
+    y_h_index = '0;
+    x_a_index = term;
+    y_a_index = '0;
+    y_phi_index = '0;
+    unit_im = UNIT;
+    tap_index = '0;
+    single = 1'b0;
+
+    case (state)
+      ST_PHI0: begin
+        issue = 1'b1;
+        issue_form = FORM_XCY;
+        x_source = X_H;
+        y_source = Y_H;
+        x_h_index = branch ? 4'(TAPS + term) : term;
+        y_h_index = x_h_index;
+        issue_first = ~branch & (term == 4'd0);
+        term_last = 1'b1;
+        issue_last = branch & (term == term_high);
+        issue_dest = DEST_RAW;
+      end
+
+      ST_PHI: begin
+        issue = 1'b1;
+        if (step[0]) begin
+          issue_kind = KIND_B;
+        end
+        issue_form = FORM_XCY;
+        x_source = X_H;
+        y_source = Y_H;
+        y_h_index = branch ? 4'(TAPS + term) : term;
+        x_h_index = 4'(y_h_index + outer);
+        issue_first = ~branch & (term == 4'd0);
+        term_last = step[0];
+        issue_last = branch & (term == term_high) & step[0];
+        issue_dest = DEST_PHI;
+        issue_index = outer;
+      end
+
+      ST_NUM: begin
+        issue = 1'b1;
+        single = (term == 4'd0);
+        if (single) begin
+          issue_kind = KIND_S;
+        end else begin
+          x_source = X_A;
+          if (step[0]) begin
+            issue_kind = KIND_B;
+          end
+        end
+        y_source = Y_PHI;
+        y_phi_index = 3'(order - term);
+        issue_first = (term == term_low);
+        term_last = single | step[0];
+        issue_last = (term == term_high) & term_last;
+        issue_dest = DEST_NUM;
+      end
+
+      ST_UPDATE: begin
+        issue = 1'b1;
+        issue_form = FORM_XCY;
+        y_source = Y_A;
+        if (step == 2'd0) begin
+          issue_kind = KIND_S;
+          y_a_index = update_index;
+        end else begin
+          if (step == 2'd2) begin
+            issue_kind = KIND_B;
+          end
+          x_source = X_A;
+          x_a_index = order;
+          y_a_index = 4'(order - update_index);
+        end
+        issue_first = (step == 2'd0);
+        term_last = (step == 2'd2);
+        issue_last = term_last;
+        issue_dest = DEST_A;
+        issue_index = update_index;
+      end
+
+      ST_ERROR: begin
+        issue = 1'b1;
+        issue_form = FORM_XCY;
+        if (term == 4'd0) begin
+          unit_im = '0;
+          y_source = Y_LOADED;
+        end else begin
+          x_source = X_A;
+          y_source = Y_PHI;
+          y_phi_index = term[2:0];
+        end
+        issue_first = (term == 4'd0);
+        term_last = 1'b1;
+        issue_last = (term == term_high);
+        issue_dest = DEST_ERROR;
+      end
+
+      ST_GA, ST_G: begin
+        issue = 1'b1;
+        issue_form = FORM_CXY;
+        single = (term == 4'd0);
+        if (single) begin
+          issue_kind = KIND_S;
+        end else begin
+          x_source = X_A;
+          if (step[0]) begin
+            issue_kind = KIND_B;
+          end
+        end
+        y_source = Y_PHI;
+        y_phi_index = 3'(outer + term);
+        issue_first = (term == 4'd0);
+        term_last = single | step[0];
+        issue_last = (term == term_high) & term_last;
+        if (state == ST_GA) begin
+          issue_dest = DEST_GA;
+        end else begin
+          issue_dest = DEST_G;
+        end
+      end
+
+      ST_SQUARE: begin
+        issue = 1'b1;
+        issue_form = FORM_XCY;
+        x_source = X_STAGE;
+        y_source = Y_STAGE;
+        issue_first = (outer == 4'd0);
+        term_last = 1'b1;
+        issue_last = (outer == 4'(TAPS - 1));
+        issue_dest = DEST_ENERGY;
+      end
+
+      ST_HALF: begin
+        issue = 1'b1;
+        if (half) begin
+          issue_form = FORM_XCY;
+          tap_index = 3'(6 - (half_tap - term));
+        end else begin
+          tap_index = 3'(half_tap - term);
+        end
+        single = (term == 4'd0);
+        if (single) begin
+          issue_kind = KIND_S;
+          if (half) begin
+            unit_im = -UNIT;
+          end
+        end else begin
+          x_source = X_A;
+          if (step[0]) begin
+            issue_kind = KIND_B;
+          end
+        end
+        y_source = Y_H;
+        y_h_index = branch ? 4'(TAPS + tap_index) : 4'(tap_index);
+        issue_first = (term == term_low);
+        term_last = single | step[0];
+        issue_last = (term == term_high) & term_last;
+        issue_dest = DEST_COEFFICIENT;
+      end
+
+      ST_PRODUCT: begin
+        issue = 1'b1;
+        x_source = X_NOISE;
+        y_source = Y_ENERGY;
+        issue_first = 1'b1;
+        term_last = 1'b1;
+        issue_last = 1'b1;
+        issue_dest = DEST_M;
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  logic signed [15:0] x_h_re;
+  logic signed [15:0] x_h_im;
+  logic signed [15:0] y_h_re;
+  logic signed [15:0] y_h_im;
+  logic signed [17:0] x_a_re;
+  logic signed [17:0] x_a_im;
+  logic signed [17:0] y_a_re;
+  logic signed [17:0] y_a_im;
+  logic signed [17:0] y_phi_re;
+  logic signed [17:0] y_phi_im;
+
+  assign x_h_re = h_re[x_h_index];
+  assign x_h_im = h_im[x_h_index];
+  assign y_h_re = h_re[y_h_index];
+  assign y_h_im = h_im[y_h_index];
+  assign x_a_re = a_re[x_a_index];
+  assign x_a_im = a_im[x_a_index];
+  assign y_a_re = a_re[y_a_index];
+  assign y_a_im = a_im[y_a_index];
+  assign y_phi_re = phi_re[y_phi_index];
+  assign y_phi_im = phi_im[y_phi_index];
+
+  always_comb begin
+    case (x_source)
+      X_H: begin
+        x_re = 18'(x_h_re);
+        x_im = 18'(x_h_im);
+      end
+      X_A: begin
+        x_re = x_a_re;
+        x_im = x_a_im;
+      end
+      X_STAGE: begin
+        x_re = channel_stage[0][17:0];
+        x_im = channel_stage[0][35:18];
+      end
+      X_NOISE: begin
+        x_re = 18'(noise);
+        x_im = '0;
+      end
+      default: begin
+        x_re = UNIT;
+        x_im = unit_im;
+      end
+    endcase
+    case (y_source)
+      Y_PHI: begin
+        y_re = y_phi_re;
+        y_im = y_phi_im;
+      end
+      Y_LOADED: begin
+        y_re = loaded;
+        y_im = '0;
+      end
+      Y_A: begin
+        y_re = y_a_re;
+        y_im = y_a_im;
+      end
+      Y_STAGE: begin
+        y_re = channel_stage[0][17:0];
+        y_im = channel_stage[0][35:18];
+      end
+      Y_ENERGY: begin
+        y_re = 18'(coefficient_energy >> 3);
+        y_im = '0;
+      end
+      default: begin
+        y_re = 18'(y_h_re);
+        y_im = 18'(y_h_im);
+      end
+    endcase
+  end
+
+  // dividers, shared by the reflection coefficients and the soft-bit scale
+  localparam logic [35:0] NUMERATOR_LIMIT = 36'h3_FFFF_FFFF;
+
+  logic        divide_start;
+  logic [35:0] divide_numerator_re;
+  logic [35:0] divide_numerator_im;
+  logic [35:0] divide_denominator;
+  logic        divide_done;
+  logic        divide_done_im;
+  logic [16:0] quotient_re;
+  logic [16:0] quotient_im;
+  logic        negative_re;
+  logic        negative_im;
+  logic [35:0] numerator_re;
+  logic [35:0] numerator_im;
+  logic [39:0] magnitude_re;
+  logic [39:0] magnitude_im;
+
+  fraction_divider #(.WIDTH(36)) u_divider_re (
+    .clk         (datapath_clk),
+    .rst_n       (rst_n),
+    .start       (divide_start),
+    .numerator   (divide_numerator_re),
+    .denominator (divide_denominator),
+    .done        (divide_done),
+    .quotient    (quotient_re)
+  );
+
+  fraction_divider #(.WIDTH(36)) u_divider_im (
+    .clk         (datapath_clk),
+    .rst_n       (rst_n),
+    .start       (divide_start),
+    .numerator   (divide_numerator_im),
+    .denominator (divide_denominator),
+    .done        (divide_done_im),
+    .quotient    (quotient_im)
+  );
+
+  // soft-bit scale
+  scale_state_t scale_state;
+  logic [32:0]  scale_value;
+  logic [5:0]   scale_zeros;
+  logic [4:0]   scale_count;
+  logic [15:0]  scale;
+  logic         scale_zero;
+  logic signed [7:0] scale_right;
+
+  assign magnitude_re = acc_re[39] ? 40'(-acc_re) : 40'(acc_re);
+  assign magnitude_im = acc_im[39] ? 40'(-acc_im) : 40'(acc_im);
+
+  always_comb begin
+    divide_start = (state == ST_DIVIDE_START);
+    divide_numerator_re = numerator_re;
+    divide_numerator_im = numerator_im;
+    divide_denominator = error[35:0];
+    if (scale_state == SCALE_START) begin
+      divide_start = 1'b1;
+      divide_numerator_re = 36'h1_0000_0000;
+      divide_denominator = 36'(scale_value);
+    end
+  end
+
+  // reflection coefficient, saturated inside the unit circle
+  logic signed [17:0] reflection_re;
+  logic signed [17:0] reflection_im;
+  logic [15:0]        size_re;
+  logic [15:0]        size_im;
+
+  assign size_re = quotient_re[16] ? 16'd32767 : quotient_re[16:1];
+  assign size_im = quotient_im[16] ? 16'd32767 : quotient_im[16:1];
+  assign reflection_re = negative_re ? 18'(size_re) : -18'(size_re);
+  assign reflection_im = negative_im ? 18'(size_im) : -18'(size_im);
+
+  // issue control
+  logic       term_done;
+  logic       outer_done;
+  logic [3:0] next_term_low;
+
+  assign term_done = (term == term_high);
+  assign outer_done = (outer == last_outer);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= ST_IDLE;
+      outer <= '0;
+      branch <= 1'b0;
+      term <= '0;
+      step <= '0;
+      half <= 1'b0;
+      record_valid <= 1'b0;
+      record_half <= 1'b0;
+      negative_re <= 1'b0;
+      negative_im <= 1'b0;
+      numerator_re <= '0;
+      numerator_im <= '0;
+    end else begin
+      if (record_taken) begin
+        record_valid <= 1'b0;
+      end
+
+      if (issue) begin
+        if (!term_last) begin
+          step <= step + 2'd1;
+        end else begin
+          step <= '0;
+        end
+      end
+
+      case (state)
+        ST_IDLE: begin
+          if (accept) begin
+            state <= ST_PHI0;
+            branch <= 1'b0;
+            term <= '0;
+            step <= '0;
+          end
+        end
+
+        ST_PHI0: begin
+          if (term_done) begin
+            term <= '0;
+            branch <= ~branch;
+            if (branch) begin
+              state <= ST_NORM_WAIT;
+            end
+          end else begin
+            term <= term + 4'd1;
+          end
+        end
+
+        ST_NORM_WAIT: begin
+          if (pipeline_empty) begin
+            state <= ST_NORM_SHIFT;
+          end
+        end
+
+        ST_NORM_SHIFT: begin
+          state <= ST_NORM;
+        end
+
+        ST_NORM: begin
+          state <= ST_PHI;
+          outer <= 4'd1;
+          branch <= 1'b0;
+          term <= '0;
+        end
+
+        ST_PHI: begin
+          if (term_last) begin
+            if (term_done) begin
+              term <= '0;
+              branch <= ~branch;
+              if (branch) begin
+                outer <= outer + 4'd1;
+                if (outer_done) begin
+                  state <= ST_ERROR_WAIT;
+                  outer <= 4'd0;
+                end
+              end
+            end else begin
+              term <= term + 4'd1;
+            end
+          end
+        end
+
+        ST_NUM: begin
+          if (term_last) begin
+            if (term_done) begin
+              state <= ST_NUM_WAIT;
+            end else begin
+              term <= term + 4'd1;
+            end
+          end
+        end
+
+        ST_NUM_WAIT: begin
+          if (valid4 && dest4 == DEST_NUM) begin
+            state <= ST_DIVIDE_START;
+            negative_re <= acc_re[39];
+            negative_im <= acc_im[39];
+            numerator_re <= (magnitude_re > 40'(NUMERATOR_LIMIT)) ? NUMERATOR_LIMIT : magnitude_re[35:0];
+            numerator_im <= (magnitude_im > 40'(NUMERATOR_LIMIT)) ? NUMERATOR_LIMIT : magnitude_im[35:0];
+          end
+        end
+
+        ST_DIVIDE_START: begin
+          state <= ST_DIVIDE;
+        end
+
+        ST_DIVIDE: begin
+          if (divide_done) begin
+            term <= '0;
+            if (order == 4'd1) begin
+              state <= ST_ERROR_WAIT;
+            end else begin
+              state <= ST_UPDATE;
+            end
+          end
+        end
+
+        ST_UPDATE: begin
+          if (term_last) begin
+            if (term_done) begin
+              state <= ST_ERROR_WAIT;
+              term <= '0;
+            end else begin
+              term <= term + 4'd1;
+            end
+          end
+        end
+
+        ST_ERROR_WAIT: begin
+          term <= '0;
+          if (pipeline_empty) begin
+            if (outer == 4'd0) begin
+              state <= ST_NUM;
+              outer <= 4'd1;
+            end else begin
+              state <= ST_ERROR;
+            end
+          end
+        end
+
+        ST_ERROR: begin
+          if (term_done) begin
+            term <= '0;
+            if (order == 4'(ORDER)) begin
+              state <= ST_GA_WAIT;
+              outer <= '0;
+            end else begin
+              state <= ST_NUM;
+              outer <= outer + 4'd1;
+              term <= (outer >= 4'd6) ? 4'(outer - 5) : 4'd0;
+            end
+          end else begin
+            term <= term + 4'd1;
+          end
+        end
+
+        ST_GA_WAIT: begin
+          if (pipeline_empty) begin
+            state <= ST_GA;
+          end
+        end
+
+        ST_GA: begin
+          if (term_last) begin
+            if (term_done) begin
+              term <= '0;
+              outer <= outer + 4'd1;
+              if (outer_done) begin
+                state <= ST_SQUARE_WAIT;
+                outer <= '0;
+              end
+            end else begin
+              term <= term + 4'd1;
+            end
+          end
+        end
+
+        ST_SQUARE_WAIT: begin
+          if (pipeline_empty) begin
+            state <= ST_SQUARE;
+          end
+        end
+
+        ST_SQUARE: begin
+          outer <= outer + 4'd1;
+          if (outer == 4'(TAPS - 1)) begin
+            state <= ST_EXPONENT_WAIT;
+            outer <= '0;
+          end
+        end
+
+        ST_EXPONENT_WAIT: begin
+          if (pipeline_empty) begin
+            state <= ST_EXPONENT;
+          end
+        end
+
+        ST_EXPONENT: begin
+          state <= ST_SHIFT;
+        end
+
+        ST_SHIFT: begin
+          state <= ST_HALF_WAIT;
+          half <= 1'b0;
+        end
+
+        ST_HALF_WAIT: begin
+          if (!record_valid) begin
+            state <= ST_HALF;
+            outer <= '0;
+            branch <= 1'b0;
+            term <= next_term_low;
+          end
+        end
+
+        ST_HALF: begin
+          if (term_last) begin
+            if (term_done) begin
+              if (outer_done) begin
+                outer <= '0;
+                branch <= ~branch;
+                if (branch) begin
+                  state <= ST_PRODUCT_WAIT;
+                end
+                term <= next_term_low;
+              end else begin
+                outer <= outer + 4'd1;
+                term <= next_term_low;
+              end
+            end else begin
+              term <= term + 4'd1;
+            end
+          end
+        end
+
+        ST_PRODUCT_WAIT: begin
+          if (pipeline_empty) begin
+            state <= ST_PRODUCT;
+          end
+        end
+
+        ST_PRODUCT: begin
+          outer <= '0;
+          term <= '0;
+          if (half) begin
+            state <= ST_FINISH;
+          end else begin
+            state <= ST_G;
+          end
+        end
+
+        ST_G: begin
+          if (term_last) begin
+            if (term_done) begin
+              term <= '0;
+              outer <= outer + 4'd1;
+              if (outer_done) begin
+                state <= ST_FINISH;
+              end
+            end else begin
+              term <= term + 4'd1;
+            end
+          end
+        end
+
+        ST_FINISH: begin
+          if (pipeline_empty & (scale_state == SCALE_DONE)) begin
+            record_valid <= 1'b1;
+            record_half <= half;
+            if (half) begin
+              state <= ST_IDLE;
+            end else begin
+              state <= ST_HALF_WAIT;
+              half <= 1'b1;
+            end
+          end
+        end
+
+        default: begin
+          state <= ST_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // first term of the next filter tap in the half phase
+  logic [3:0] next_tap;
+  logic [3:0] next_position;
+
+  always_comb begin
+    if (state == ST_HALF_WAIT) begin
+      next_tap = '0;
+    end else if (outer_done) begin
+      next_tap = '0;
+    end else begin
+      next_tap = 4'(outer + 1);
+    end
+    next_position = half ? 4'(11 - next_tap) : next_tap;
+    next_term_low = (next_position > 4'd6) ? 4'(next_position - 6) : 4'd0;
+  end
+
+  // stage 1: operands
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid1 <= 1'b0;
+      kind1 <= KIND_A;
+      form1 <= FORM_XY;
+      first1 <= 1'b0;
+      last1 <= 1'b0;
+      dest1 <= DEST_NONE;
+      index1 <= '0;
+      m1a <= '0;
+      m1b <= '0;
+      m2a <= '0;
+      m2b <= '0;
+    end else begin
+      valid1 <= issue;
+      kind1 <= issue_kind;
+      form1 <= issue_form;
+      first1 <= issue_first;
+      last1 <= issue_last;
+      dest1 <= issue_dest;
+      index1 <= issue_index;
+      if (issue) begin
+        m1a <= x_re;
+        m2a <= x_im;
+        if (issue_kind == KIND_B) begin
+          m1b <= y_im;
+          m2b <= y_re;
+        end else begin
+          m1b <= y_re;
+          m2b <= y_im;
+        end
+      end
+    end
+  end
+
+  // stage 2: partial products against the low and high halves of b
+  logic signed [9:0] low_b1;
+  logic signed [9:0] low_b2;
+  logic signed [8:0] high_b1;
+  logic signed [8:0] high_b2;
+
+  assign low_b1 = signed'({1'b0, m1b[8:0]});
+  assign low_b2 = signed'({1'b0, m2b[8:0]});
+  assign high_b1 = m1b[17:9];
+  assign high_b2 = m2b[17:9];
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid2 <= 1'b0;
+      kind2 <= KIND_A;
+      form2 <= FORM_XY;
+      first2 <= 1'b0;
+      last2 <= 1'b0;
+      dest2 <= DEST_NONE;
+      index2 <= '0;
+      low1 <= '0;
+      high1 <= '0;
+      low2 <= '0;
+      high2 <= '0;
+    end else begin
+      valid2 <= valid1;
+      kind2 <= kind1;
+      form2 <= form1;
+      first2 <= first1;
+      last2 <= last1;
+      dest2 <= dest1;
+      index2 <= index1;
+      if (valid1) begin
+        low1 <= m1a * low_b1;
+        high1 <= m1a * high_b1;
+        low2 <= m2a * low_b2;
+        high2 <= m2a * high_b2;
+      end
+    end
+  end
+
+  // stage 3: products combined into the terms of the sum; each product is
+  // negated by inverting its two parts and adding two, so that the whole
+  // term is a single carry-save sum
+  logic               negate1;
+  logic               negate2;
+  logic               keep2;
+  logic signed [39:0] mask1;
+  logic signed [39:0] mask2;
+  logic signed [39:0] low1_term;
+  logic signed [39:0] high1_term;
+  logic signed [39:0] low2_term;
+  logic signed [39:0] high2_term;
+  logic signed [39:0] combined;
+  logic signed [39:0] p2;
+
+  always_comb begin
+    negate1 = (kind2 == KIND_B) & (form2 == FORM_XCY);
+    negate2 = ((kind2 == KIND_A) & (form2 == FORM_XY)) | ((kind2 == KIND_B) & (form2 == FORM_CXY));
+    keep2 = (kind2 != KIND_S);
+    mask1 = {40{negate1}};
+    mask2 = {40{negate2}};
+    low1_term = 40'(low1) ^ mask1;
+    high1_term = (40'(high1) <<< 9) ^ mask1;
+    low2_term = (40'(low2) ^ mask2) & {40{keep2}};
+    high2_term = ((40'(high2) <<< 9) ^ mask2) & {40{keep2}};
+    combined = low1_term + high1_term + low2_term + high2_term + 40'({negate1, 1'b0}) + 40'({negate2, 1'b0});
+  end
+
+  assign p2 = 40'(low2) + (40'(high2) <<< 9);
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid3 <= 1'b0;
+      kind3 <= KIND_A;
+      first3 <= 1'b0;
+      last3 <= 1'b0;
+      dest3 <= DEST_NONE;
+      index3 <= '0;
+      term_a <= '0;
+      term_b <= '0;
+    end else begin
+      valid3 <= valid2;
+      kind3 <= kind2;
+      first3 <= first2;
+      last3 <= last2;
+      dest3 <= dest2;
+      index3 <= index2;
+      if (valid2) begin
+        term_a <= combined;
+        term_b <= p2;
+      end
+    end
+  end
+
+  // stage 4: accumulators
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_re <= '0;
+      acc_im <= '0;
+      valid4 <= 1'b0;
+      dest4 <= DEST_NONE;
+      index4 <= '0;
+    end else begin
+      valid4 <= valid3 & last3;
+      dest4 <= dest3;
+      index4 <= index3;
+      if (valid3 & (kind3 != KIND_B)) begin
+        acc_re <= (first3 ? 40'sd0 : acc_re) + term_a;
+      end
+      if (valid3 & (kind3 == KIND_B)) begin
+        acc_im <= (first3 ? 40'sd0 : acc_im) + term_a;
+      end
+      if (valid3 & (kind3 == KIND_S)) begin
+        acc_im <= (first3 ? 40'sd0 : acc_im) + term_b;
+      end
+    end
+  end
+
+  // stage 5: shift, less one place where the result is rounded
+  logic               norm_inject;
+  dest_t              shift_dest;
+  logic signed [39:0] shift_in_re;
+  logic signed [39:0] shift_in_im;
+  logic [4:0]         shift_amount;
+  logic               shift_round;
+  logic [4:0]         shift_first;
+
+  assign norm_inject = (state == ST_NORM);
+
+  always_comb begin
+    if (norm_inject) begin
+      shift_dest = DEST_NORM;
+    end else begin
+      shift_dest = dest4;
+    end
+    shift_in_re = norm_inject ? 40'(energy) : acc_re;
+    shift_in_im = norm_inject ? loaded_raw : acc_im;
+    case (shift_dest)
+      DEST_NORM, DEST_PHI: begin
+        shift_amount = phi_shift;
+        shift_round = 1'b0;
+      end
+      DEST_A, DEST_GA: begin
+        shift_amount = 5'd15;
+        shift_round = 1'b1;
+      end
+      DEST_G: begin
+        shift_amount = 5'(5'sd15 + channel_shift);
+        shift_round = 1'b1;
+      end
+      DEST_COEFFICIENT: begin
+        shift_amount = exponent;
+        shift_round = (exponent != 5'd0);
+      end
+      default: begin
+        shift_amount = '0;
+        shift_round = 1'b0;
+      end
+    endcase
+    shift_first = shift_round ? 5'(shift_amount - 1) : shift_amount;
+  end
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid5 <= 1'b0;
+      dest5 <= DEST_NONE;
+      index5 <= '0;
+      round5 <= 1'b0;
+      shifted_re <= '0;
+      shifted_im <= '0;
+    end else begin
+      valid5 <= valid4 | norm_inject;
+      dest5 <= shift_dest;
+      index5 <= index4;
+      round5 <= shift_round;
+      if (valid4 | norm_inject) begin
+        shifted_re <= shift_in_re >>> shift_first;
+        shifted_im <= shift_in_im >>> shift_first;
+      end
+    end
+  end
+
+  // stage 6: round and limit
+  logic signed [39:0] rounded_re;
+  logic signed [39:0] rounded_im;
+  logic signed [39:0] limited_re;
+  logic signed [39:0] limited_im;
+
+  function automatic logic signed [39:0] limit(input logic signed [39:0] value, input logic signed [39:0] low, input logic signed [39:0] high);
+    if (value > high) begin
+      return high;
+    end
+    if (value < low) begin
+      return low;
+    end
+    return value;
+  endfunction
+
+  always_comb begin
+    rounded_re = round5 ? ((shifted_re + 40'sd1) >>> 1) : shifted_re;
+    rounded_im = round5 ? ((shifted_im + 40'sd1) >>> 1) : shifted_im;
+    case (dest5)
+      DEST_A, DEST_GA: begin
+        limited_re = limit(rounded_re, -40'sd131072, 40'sd131071);
+        limited_im = limit(rounded_im, -40'sd131072, 40'sd131071);
+      end
+      DEST_G: begin
+        limited_re = limit(rounded_re, -40'sd8191, 40'sd8191);
+        limited_im = limit(rounded_im, -40'sd8191, 40'sd8191);
+      end
+      DEST_COEFFICIENT: begin
+        limited_re = limit(rounded_re, -40'sd127, 40'sd127);
+        limited_im = limit(rounded_im, -40'sd127, 40'sd127);
+      end
+      DEST_ERROR: begin
+        limited_re = limit(rounded_re, 40'sd1, 40'sd8589934591);
+        limited_im = rounded_im;
+      end
+      default: begin
+        limited_re = rounded_re;
+        limited_im = rounded_im;
+      end
+    endcase
+  end
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid6 <= 1'b0;
+      dest6 <= DEST_NONE;
+      index6 <= '0;
+      post_re <= '0;
+      post_im <= '0;
+    end else begin
+      valid6 <= valid5;
+      dest6 <= dest5;
+      index6 <= index5;
+      if (valid5) begin
+        post_re <= limited_re;
+        post_im <= limited_im;
+      end
+    end
+  end
+
+  // write back
+  logic signed [7:0] coefficient_re;
+  logic signed [7:0] coefficient_im;
+  logic signed [7:0] coefficient_square_im;
+  logic              coefficient_write;
+
+  assign coefficient_re = post_re[7:0];
+  assign coefficient_im = half ? post_im[7:0] : -post_im[7:0];
+  assign coefficient_square_im = post_im[7:0];
+  assign coefficient_write = valid6 & (dest6 == DEST_COEFFICIENT);
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < TAPS; index++) begin
+        phi_re[index] <= '0;
+        phi_im[index] <= '0;
+        channel_stage[index] <= '0;
+      end
+      for (int index = 1; index <= ORDER; index++) begin
+        a_re[index] <= '0;
+        a_im[index] <= '0;
+      end
+      for (int index = 0; index < COEFFICIENTS; index++) begin
+        coefficient_stage[index] <= '0;
+      end
+      loaded <= '0;
+      error <= '0;
+      energy <= '0;
+      coefficient_energy <= '0;
+      scale_value <= '0;
+      valid7 <= 1'b0;
+      square_re <= '0;
+      square_im <= '0;
+    end else begin
+      valid7 <= coefficient_write;
+      if (coefficient_write) begin
+        square_re <= 14'(coefficient_re * coefficient_re);
+        square_im <= 14'(coefficient_square_im * coefficient_square_im);
+      end
+      if (valid7) begin
+        coefficient_energy <= coefficient_energy + 20'(square_re) + 20'(square_im);
+      end
+      if (state == ST_DIVIDE && divide_done) begin
+        a_re[order] <= reflection_re;
+        a_im[order] <= reflection_im;
+      end
+      if (state == ST_ERROR_WAIT && outer == 4'd0 && pipeline_empty) begin
+        if (loaded == 18'sd0) begin
+          error <= 40'd1;
+        end else begin
+          error <= 40'(loaded) << 15;
+        end
+      end
+      if (state == ST_HALF_WAIT) begin
+        coefficient_energy <= '0;
+      end
+      if (scale_state == SCALE_NORMALIZE && !scale_value[32]) begin
+        scale_value <= {scale_value[31:0], 1'b0};
+      end
+      if (state == ST_SQUARE) begin
+        for (int index = 0; index < TAPS - 1; index++) begin
+          channel_stage[index] <= channel_stage[index+1];
+        end
+        channel_stage[TAPS-1] <= channel_stage[0];
+      end
+      if (valid6) begin
+        case (dest6)
+          DEST_RAW: begin
+            energy <= post_re;
+          end
+          DEST_NORM: begin
+            phi_re[0] <= post_re[17:0];
+            phi_im[0] <= '0;
+            loaded <= post_im[17:0];
+          end
+          DEST_PHI: begin
+            phi_re[index6[2:0]] <= post_re[17:0];
+            phi_im[index6[2:0]] <= post_im[17:0];
+          end
+          DEST_A: begin
+            a_re[index6] <= post_re[17:0];
+            a_im[index6] <= post_im[17:0];
+          end
+          DEST_ERROR: begin
+            error <= post_re;
+          end
+          DEST_ENERGY: begin
+            energy <= post_re;
+          end
+          DEST_GA, DEST_G: begin
+            for (int index = 0; index < TAPS - 1; index++) begin
+              channel_stage[index] <= channel_stage[index+1];
+            end
+            channel_stage[TAPS-1] <= {post_im[17:0], post_re[17:0]};
+          end
+          DEST_COEFFICIENT: begin
+            for (int index = 0; index < COEFFICIENTS - 1; index++) begin
+              coefficient_stage[index] <= coefficient_stage[index+1];
+            end
+            coefficient_stage[COEFFICIENTS-1] <= {coefficient_im, coefficient_re};
+          end
+          DEST_M: begin
+            scale_value <= post_re[32:0];
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < COEFFICIENTS; index++) begin
+      record_coefficients[16*index +: 16] = coefficient_stage[index];
+    end
+    for (int index = 0; index < TAPS; index++) begin
+      record_channel[28*index +: 28] = {channel_stage[index][31:18], channel_stage[index][13:0]};
+    end
+  end
+
+  // shifts of the burst
+  logic [5:0]        energy_length;
+  logic [5:0]        error_length;
+  logic [5:0]        loaded_length;
+  logic signed [6:0] channel_length;
+  logic [6:0]        exponent_bound;
+  logic signed [7:0] shift_sum;
+
+  assign energy_length = bit_length(energy);
+  assign error_length = bit_length(error);
+  assign loaded_length = bit_length(loaded_raw);
+  assign channel_length = signed'({1'b0, energy_length}) - 7'sd21;
+  assign exponent_bound = (7'd15 + 7'(phi_shift) + 7'(error_length) + 7'd1) >> 1;
+  assign shift_sum = 8'sd15 - signed'({3'b000, exponent}) + signed'({3'b000, phi_shift}) + 8'(channel_shift);
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phi_shift <= '0;
+      loaded_raw <= '0;
+      channel_shift <= '0;
+      exponent <= '0;
+      out_shift <= '0;
+      record_shift <= '0;
+      record_scale <= '0;
+    end else begin
+      if (state == ST_NORM_WAIT) begin
+        loaded_raw <= energy + (40'(noise) << 8);
+      end
+      if (state == ST_NORM_SHIFT) begin
+        phi_shift <= (loaded_length > 6'd17) ? 5'(loaded_length - 17) : 5'd0;
+      end
+      if (state == ST_EXPONENT) begin
+        channel_shift <= 5'(channel_length >>> 1);
+        exponent <= (exponent_bound > 7'd7) ? 5'(exponent_bound - 7) : 5'd0;
+      end
+      if (state == ST_SHIFT) begin
+        if (shift_sum < -8'sd14) begin
+          out_shift <= -6'sd14;
+        end else if (shift_sum > 8'sd30) begin
+          out_shift <= 6'sd30;
+        end else begin
+          out_shift <= 6'(shift_sum);
+        end
+      end
+      if (state == ST_HALF_WAIT && !record_valid) begin
+        record_shift <= out_shift;
+      end
+      if (state == ST_FINISH && pipeline_empty && scale_state == SCALE_DONE) begin
+        record_scale <= scale;
+      end
+    end
+  end
+
+  // soft-bit scale: 2^(15 + 2 shift) / (noise coefficient energy / 8)
+  logic signed [7:0] scale_length;
+  logic signed [7:0] scale_double;
+
+  assign scale_length = 8'sd33 - signed'({2'b00, scale_zeros});
+  assign scale_double = signed'({out_shift[5], out_shift, 1'b0});
+  assign scale_right = scale_length - scale_double;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_state <= SCALE_IDLE;
+      scale_zeros <= '0;
+      scale_count <= '0;
+      scale_zero <= 1'b0;
+      scale <= '0;
+    end else begin
+      case (scale_state)
+        SCALE_IDLE: begin
+          if (valid6 && dest6 == DEST_M) begin
+            scale_zeros <= '0;
+            scale_count <= '0;
+            scale_zero <= (post_re[32:0] == 33'd0);
+            scale_state <= SCALE_NORMALIZE;
+          end
+        end
+        SCALE_NORMALIZE: begin
+          scale_count <= scale_count + 5'd1;
+          if (!scale_value[32]) begin
+            scale_zeros <= scale_zeros + 6'd1;
+          end
+          if (scale_count == 5'd31) begin
+            scale_state <= SCALE_START;
+          end
+        end
+        SCALE_START: begin
+          scale_state <= SCALE_DIVIDE;
+        end
+        SCALE_DIVIDE: begin
+          if (divide_done) begin
+            scale_state <= SCALE_DONE;
+            if (scale_zero || scale_right < 8'sd0) begin
+              scale <= 16'hFFFF;
+            end else if (scale_right > 8'sd17) begin
+              scale <= '0;
+            end else if ((quotient_re >> scale_right) > 17'd65535) begin
+              scale <= 16'hFFFF;
+            end else begin
+              scale <= 16'(quotient_re >> scale_right);
+            end
+          end
+        end
+        default: begin
+          if (state == ST_FINISH && pipeline_empty) begin
+            scale_state <= SCALE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
