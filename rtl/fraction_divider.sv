@@ -1,5 +1,5 @@
 module fraction_divider #(
-  parameter int WIDTH = 36
+  parameter int WIDTH = 34
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,17 +14,21 @@ module fraction_divider #(
   // bit 16 alone tells whether numerator >= denominator, and the lower bits
   // are exact for numerator < denominator < 2^(WIDTH-3)
 
-  // non-restoring steps, so that the sign of the last partial remainder
-  // picks add or subtract ahead of the adder instead of a mux behind it
+  // non-restoring steps: both the sum and the difference are formed at
+  // once, and the sign of the partial remainder only picks one of them
   logic signed [WIDTH:0] partial;
   logic [WIDTH-1:0]      divisor;
   logic [4:0]            count;
   logic                  running;
-  logic signed [WIDTH:0] step;
   logic signed [WIDTH:0] operand;
+  logic signed [WIDTH:0] sum;
+  logic signed [WIDTH:0] difference;
+  logic signed [WIDTH:0] step;
 
   assign operand = signed'({1'b0, divisor});
-  assign step = partial[WIDTH] ? (partial + operand) : (partial - operand);
+  assign sum = partial + operand;
+  assign difference = partial - operand;
+  assign step = partial[WIDTH] ? sum : difference;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -201,7 +201,9 @@ module prefilter_design (
 
   logic               valid2;
   kind_t              kind2;
-  form_t              form2;
+  logic               negate1;
+  logic               negate2;
+  logic               keep2;
   logic               first2;
   logic               last2;
   dest_t              dest2;
@@ -599,24 +601,26 @@ module prefilter_design (
   end
 
   // dividers, shared by the reflection coefficients and the soft-bit scale
-  localparam logic [35:0] NUMERATOR_LIMIT = 36'h3_FFFF_FFFF;
+  // numerators at or above the error limit saturate the reflection
+  // coefficient anyway, so they are cut to the divider's width
+  localparam logic [33:0] NUMERATOR_LIMIT = 34'h1_FFFF_FFFF;
 
   logic        divide_start;
-  logic [35:0] divide_numerator_re;
-  logic [35:0] divide_numerator_im;
-  logic [35:0] divide_denominator;
+  logic [33:0] divide_numerator_re;
+  logic [33:0] divide_numerator_im;
+  logic [33:0] divide_denominator;
   logic        divide_done;
   logic        divide_done_im;
   logic [16:0] quotient_re;
   logic [16:0] quotient_im;
   logic        negative_re;
   logic        negative_im;
-  logic [35:0] numerator_re;
-  logic [35:0] numerator_im;
+  logic [33:0] numerator_re;
+  logic [33:0] numerator_im;
   logic [39:0] magnitude_re;
   logic [39:0] magnitude_im;
 
-  fraction_divider #(.WIDTH(36)) u_divider_re (
+  fraction_divider #(.WIDTH(34)) u_divider_re (
     .clk         (datapath_clk),
     .rst_n       (rst_n),
     .start       (divide_start),
@@ -626,7 +630,7 @@ module prefilter_design (
     .quotient    (quotient_re)
   );
 
-  fraction_divider #(.WIDTH(36)) u_divider_im (
+  fraction_divider #(.WIDTH(34)) u_divider_im (
     .clk         (datapath_clk),
     .rst_n       (rst_n),
     .start       (divide_start),
@@ -652,11 +656,11 @@ module prefilter_design (
     divide_start = (state == ST_DIVIDE_START);
     divide_numerator_re = numerator_re;
     divide_numerator_im = numerator_im;
-    divide_denominator = error[35:0];
+    divide_denominator = error[33:0];
     if (scale_state == SCALE_START) begin
       divide_start = 1'b1;
-      divide_numerator_re = 36'h1_0000_0000;
-      divide_denominator = 36'(scale_value);
+      divide_numerator_re = 34'h1_0000_0000;
+      divide_denominator = 34'(scale_value);
     end
   end
 
@@ -778,8 +782,8 @@ module prefilter_design (
             state <= ST_DIVIDE_START;
             negative_re <= acc_re[39];
             negative_im <= acc_im[39];
-            numerator_re <= (magnitude_re > 40'(NUMERATOR_LIMIT)) ? NUMERATOR_LIMIT : magnitude_re[35:0];
-            numerator_im <= (magnitude_im > 40'(NUMERATOR_LIMIT)) ? NUMERATOR_LIMIT : magnitude_im[35:0];
+            numerator_re <= (magnitude_re > 40'(NUMERATOR_LIMIT)) ? NUMERATOR_LIMIT : magnitude_re[33:0];
+            numerator_im <= (magnitude_im > 40'(NUMERATOR_LIMIT)) ? NUMERATOR_LIMIT : magnitude_im[33:0];
           end
         end
 
@@ -1033,7 +1037,9 @@ module prefilter_design (
     if (!rst_n) begin
       valid2 <= 1'b0;
       kind2 <= KIND_A;
-      form2 <= FORM_XY;
+      negate1 <= 1'b0;
+      negate2 <= 1'b0;
+      keep2 <= 1'b0;
       first2 <= 1'b0;
       last2 <= 1'b0;
       dest2 <= DEST_NONE;
@@ -1045,7 +1051,9 @@ module prefilter_design (
     end else begin
       valid2 <= valid1;
       kind2 <= kind1;
-      form2 <= form1;
+      negate1 <= (kind1 == KIND_B) & (form1 == FORM_XCY);
+      negate2 <= ((kind1 == KIND_A) & (form1 == FORM_XY)) | ((kind1 == KIND_B) & (form1 == FORM_CXY));
+      keep2 <= (kind1 != KIND_S);
       first2 <= first1;
       last2 <= last1;
       dest2 <= dest1;
@@ -1062,9 +1070,6 @@ module prefilter_design (
   // stage 3: products combined into the terms of the sum; each product is
   // negated by inverting its two parts and adding two, so that the whole
   // term is a single carry-save sum
-  logic               negate1;
-  logic               negate2;
-  logic               keep2;
   logic signed [39:0] mask1;
   logic signed [39:0] mask2;
   logic signed [39:0] low1_term;
@@ -1075,9 +1080,6 @@ module prefilter_design (
   logic signed [39:0] p2;
 
   always_comb begin
-    negate1 = (kind2 == KIND_B) & (form2 == FORM_XCY);
-    negate2 = ((kind2 == KIND_A) & (form2 == FORM_XY)) | ((kind2 == KIND_B) & (form2 == FORM_CXY));
-    keep2 = (kind2 != KIND_S);
     mask1 = {40{negate1}};
     mask2 = {40{negate2}};
     low1_term = 40'(low1) ^ mask1;
@@ -1201,47 +1203,73 @@ module prefilter_design (
     end
   end
 
-  // stage 6: round and limit
+  // stage 6: round and limit; the limits are compared with the value
+  // before rounding, against thresholds moved to match, so that the
+  // compare does not wait for the rounding carry
   logic signed [39:0] rounded_re;
   logic signed [39:0] rounded_im;
   logic signed [39:0] limited_re;
   logic signed [39:0] limited_im;
-
-  function automatic logic signed [39:0] limit(input logic signed [39:0] value, input logic signed [39:0] low, input logic signed [39:0] high);
-    if (value > high) begin
-      return high;
-    end
-    if (value < low) begin
-      return low;
-    end
-    return value;
-  endfunction
+  logic signed [39:0] low;
+  logic signed [39:0] high;
+  logic signed [39:0] below;
+  logic signed [39:0] above;
+  logic               limited;
+  logic               limited_imaginary;
 
   always_comb begin
-    rounded_re = round5 ? ((shifted_re + 40'sd1) >>> 1) : shifted_re;
-    rounded_im = round5 ? ((shifted_im + 40'sd1) >>> 1) : shifted_im;
+    limited = 1'b1;
+    limited_imaginary = 1'b1;
     case (dest5)
       DEST_A, DEST_GA: begin
-        limited_re = limit(rounded_re, -40'sd131072, 40'sd131071);
-        limited_im = limit(rounded_im, -40'sd131072, 40'sd131071);
+        low = -40'sd131072;
+        high = 40'sd131071;
       end
       DEST_G: begin
-        limited_re = limit(rounded_re, -40'sd8191, 40'sd8191);
-        limited_im = limit(rounded_im, -40'sd8191, 40'sd8191);
+        low = -40'sd8191;
+        high = 40'sd8191;
       end
       DEST_COEFFICIENT: begin
-        limited_re = limit(rounded_re, -40'sd127, 40'sd127);
-        limited_im = limit(rounded_im, -40'sd127, 40'sd127);
+        low = -40'sd127;
+        high = 40'sd127;
       end
       DEST_ERROR: begin
-        limited_re = limit(rounded_re, 40'sd1, 40'sd8589934591);
-        limited_im = rounded_im;
+        low = 40'sd1;
+        high = 40'sd8589934591;
+        limited_imaginary = 1'b0;
       end
       default: begin
-        limited_re = rounded_re;
-        limited_im = rounded_im;
+        low = '0;
+        high = '0;
+        limited = 1'b0;
+        limited_imaginary = 1'b0;
       end
     endcase
+    if (round5) begin
+      below = (low <<< 1) - 40'sd1;
+      above = high <<< 1;
+    end else begin
+      below = low;
+      above = high;
+    end
+    rounded_re = round5 ? ((shifted_re + 40'sd1) >>> 1) : shifted_re;
+    rounded_im = round5 ? ((shifted_im + 40'sd1) >>> 1) : shifted_im;
+    limited_re = rounded_re;
+    limited_im = rounded_im;
+    if (limited) begin
+      if (shifted_re > above) begin
+        limited_re = high;
+      end else if (shifted_re < below) begin
+        limited_re = low;
+      end
+    end
+    if (limited_imaginary) begin
+      if (shifted_im > above) begin
+        limited_im = high;
+      end else if (shifted_im < below) begin
+        limited_im = low;
+      end
+    end
   end
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
