@@ -278,7 +278,8 @@ module prefilter (
     end
   end
 
-  // products of both branches
+  // products of both branches; data registers load every cycle, and the
+  // valid flags beside them say which values count
   logic               product_valid;
   logic               product_first;
   logic               product_last;
@@ -296,16 +297,14 @@ module prefilter (
       product_valid <= sample_valid;
       product_first <= sample_first;
       product_last <= sample_last;
-      if (sample_valid) begin
-        product[0] <= c0_re * r0_re;
-        product[1] <= c0_im * r0_im;
-        product[2] <= c1_re * r1_re;
-        product[3] <= c1_im * r1_im;
-        product[4] <= c0_re * r0_im;
-        product[5] <= c0_im * r0_re;
-        product[6] <= c1_re * r1_im;
-        product[7] <= c1_im * r1_re;
-      end
+      product[0] <= c0_re * r0_re;
+      product[1] <= c0_im * r0_im;
+      product[2] <= c1_re * r1_re;
+      product[3] <= c1_im * r1_im;
+      product[4] <= c0_re * r0_im;
+      product[5] <= c0_im * r0_re;
+      product[6] <= c1_re * r1_im;
+      product[7] <= c1_im * r1_re;
     end
   end
 
@@ -327,10 +326,8 @@ module prefilter (
       sum_valid <= product_valid;
       sum_first <= product_first;
       sum_last <= product_last;
-      if (product_valid) begin
-        sum_re <= 26'(product[0]) - 26'(product[1]) + 26'(product[2]) - 26'(product[3]);
-        sum_im <= 26'(product[4]) + 26'(product[5]) + 26'(product[6]) + 26'(product[7]);
-      end
+      sum_re <= 26'(product[0]) - 26'(product[1]) + 26'(product[2]) - 26'(product[3]);
+      sum_im <= 26'(product[4]) + 26'(product[5]) + 26'(product[6]) + 26'(product[7]);
     end
   end
 
@@ -395,14 +392,12 @@ module prefilter (
     end else begin
       output_valid <= acc_done;
       scaled_round <= (out_shift > 6'sd0);
-      if (acc_done) begin
-        if (out_shift > 6'sd0) begin
-          scaled_re <= 44'(right_re);
-          scaled_im <= 44'(right_im);
-        end else begin
-          scaled_re <= left_re;
-          scaled_im <= left_im;
-        end
+      if (out_shift > 6'sd0) begin
+        scaled_re <= 44'(right_re);
+        scaled_im <= 44'(right_im);
+      end else begin
+        scaled_re <= left_re;
+        scaled_im <= left_im;
       end
     end
   end

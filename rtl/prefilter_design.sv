@@ -186,7 +186,8 @@ module prefilter_design (
   logic [1:0] step;
 
   // pipeline: operands, partial products, terms, accumulators, shift,
-  // round and limit, then write back
+  // round and limit, then write back; data registers load every cycle, and
+  // the valid flags beside them say which values count
   logic               valid1;
   kind_t              kind1;
   form_t              form1;
@@ -1008,16 +1009,14 @@ module prefilter_design (
       last1 <= issue_last;
       dest1 <= issue_dest;
       index1 <= issue_index;
-      if (issue) begin
-        m1a <= x_re;
-        m2a <= x_im;
-        if (issue_kind == KIND_B) begin
-          m1b <= y_im;
-          m2b <= y_re;
-        end else begin
-          m1b <= y_re;
-          m2b <= y_im;
-        end
+      m1a <= x_re;
+      m2a <= x_im;
+      if (issue_kind == KIND_B) begin
+        m1b <= y_im;
+        m2b <= y_re;
+      end else begin
+        m1b <= y_re;
+        m2b <= y_im;
       end
     end
   end
@@ -1058,12 +1057,10 @@ module prefilter_design (
       last2 <= last1;
       dest2 <= dest1;
       index2 <= index1;
-      if (valid1) begin
-        low1 <= m1a * low_b1;
-        high1 <= m1a * high_b1;
-        low2 <= m2a * low_b2;
-        high2 <= m2a * high_b2;
-      end
+      low1 <= m1a * low_b1;
+      high1 <= m1a * high_b1;
+      low2 <= m2a * low_b2;
+      high2 <= m2a * high_b2;
     end
   end
 
@@ -1108,10 +1105,8 @@ module prefilter_design (
       last3 <= last2;
       dest3 <= dest2;
       index3 <= index2;
-      if (valid2) begin
-        term_a <= combined;
-        term_b <= p2;
-      end
+      term_a <= combined;
+      term_b <= p2;
     end
   end
 
@@ -1196,10 +1191,8 @@ module prefilter_design (
       dest5 <= shift_dest;
       index5 <= index4;
       round5 <= shift_round;
-      if (valid4 | norm_inject) begin
-        shifted_re <= shift_in_re >>> shift_first;
-        shifted_im <= shift_in_im >>> shift_first;
-      end
+      shifted_re <= shift_in_re >>> shift_first;
+      shifted_im <= shift_in_im >>> shift_first;
     end
   end
 
@@ -1283,10 +1276,8 @@ module prefilter_design (
       valid6 <= valid5;
       dest6 <= dest5;
       index6 <= index5;
-      if (valid5) begin
-        post_re <= limited_re;
-        post_im <= limited_im;
-      end
+      post_re <= limited_re;
+      post_im <= limited_im;
     end
   end
 
@@ -1325,10 +1316,8 @@ module prefilter_design (
       square_im <= '0;
     end else begin
       valid7 <= coefficient_write;
-      if (coefficient_write) begin
-        square_re <= 14'(coefficient_re * coefficient_re);
-        square_im <= 14'(coefficient_square_im * coefficient_square_im);
-      end
+      square_re <= 14'(coefficient_re * coefficient_re);
+      square_im <= 14'(coefficient_square_im * coefficient_square_im);
       if (valid7) begin
         coefficient_energy <= coefficient_energy + 20'(square_re) + 20'(square_im);
       end
