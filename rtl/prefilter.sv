@@ -228,52 +228,56 @@ module prefilter (
     end
   end
 
-  // samples and coefficients of one step
+  // samples and coefficients of one step, with the sums that let each
+  // complex product take three multiplies: re = r_re (c_re + c_im) - c_im
+  // (r_re + r_im) and im = r_re (c_re + c_im) + c_re (r_im - r_re)
   logic               sample_valid;
   logic               sample_first;
   logic               sample_last;
-  logic signed [15:0] r0_re;
-  logic signed [15:0] r0_im;
-  logic signed [15:0] r1_re;
-  logic signed [15:0] r1_im;
-  logic signed [7:0]  c0_re;
-  logic signed [7:0]  c0_im;
-  logic signed [7:0]  c1_re;
-  logic signed [7:0]  c1_im;
+  logic signed [15:0] r_re [2];
+  logic signed [16:0] r_sum [2];
+  logic signed [16:0] r_difference [2];
+  logic signed [7:0]  c_re [2];
+  logic signed [7:0]  c_im [2];
+  logic signed [8:0]  c_sum [2];
+  logic signed [15:0] data_re [2];
+  logic signed [15:0] data_im [2];
+
+  assign data_re[0] = buffer_read_data[15:0];
+  assign data_im[0] = buffer_read_data[31:16];
+  assign data_re[1] = buffer_read_data[47:32];
+  assign data_im[1] = buffer_read_data[63:48];
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
       sample_first <= 1'b0;
       sample_last <= 1'b0;
-      r0_re <= '0;
-      r0_im <= '0;
-      r1_re <= '0;
-      r1_im <= '0;
-      c0_re <= '0;
-      c0_im <= '0;
-      c1_re <= '0;
-      c1_im <= '0;
+      for (int branch = 0; branch < 2; branch++) begin
+        r_re[branch] <= '0;
+        r_sum[branch] <= '0;
+        r_difference[branch] <= '0;
+        c_re[branch] <= '0;
+        c_im[branch] <= '0;
+        c_sum[branch] <= '0;
+      end
     end else begin
       sample_valid <= tag2_valid;
       sample_first <= tag2_first;
       sample_last <= tag2_last;
-      if (tag2_valid) begin
+      for (int branch = 0; branch < 2; branch++) begin
         if (tag2_zero) begin
-          r0_re <= '0;
-          r0_im <= '0;
-          r1_re <= '0;
-          r1_im <= '0;
+          r_re[branch] <= '0;
+          r_sum[branch] <= '0;
+          r_difference[branch] <= '0;
         end else begin
-          r0_re <= buffer_read_data[15:0];
-          r0_im <= buffer_read_data[31:16];
-          r1_re <= buffer_read_data[47:32];
-          r1_im <= buffer_read_data[63:48];
+          r_re[branch] <= data_re[branch];
+          r_sum[branch] <= 17'(data_re[branch]) + 17'(data_im[branch]);
+          r_difference[branch] <= 17'(data_im[branch]) - 17'(data_re[branch]);
         end
-        c0_re <= ring_re[0][0];
-        c0_im <= ring_im[0][0];
-        c1_re <= ring_re[1][0];
-        c1_im <= ring_im[1][0];
+        c_re[branch] <= ring_re[branch][0];
+        c_im[branch] <= ring_im[branch][0];
+        c_sum[branch] <= 9'(ring_re[branch][0]) + 9'(ring_im[branch][0]);
       end
     end
   end
@@ -283,28 +287,29 @@ module prefilter (
   logic               product_valid;
   logic               product_first;
   logic               product_last;
-  logic signed [23:0] product [8];
+  logic signed [24:0] common [2];
+  logic signed [24:0] real_part [2];
+  logic signed [24:0] imaginary_part [2];
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_first <= 1'b0;
       product_last <= 1'b0;
-      for (int index = 0; index < 8; index++) begin
-        product[index] <= '0;
+      for (int branch = 0; branch < 2; branch++) begin
+        common[branch] <= '0;
+        real_part[branch] <= '0;
+        imaginary_part[branch] <= '0;
       end
     end else begin
       product_valid <= sample_valid;
       product_first <= sample_first;
       product_last <= sample_last;
-      product[0] <= c0_re * r0_re;
-      product[1] <= c0_im * r0_im;
-      product[2] <= c1_re * r1_re;
-      product[3] <= c1_im * r1_im;
-      product[4] <= c0_re * r0_im;
-      product[5] <= c0_im * r0_re;
-      product[6] <= c1_re * r1_im;
-      product[7] <= c1_im * r1_re;
+      for (int branch = 0; branch < 2; branch++) begin
+        common[branch] <= r_re[branch] * c_sum[branch];
+        real_part[branch] <= c_im[branch] * r_sum[branch];
+        imaginary_part[branch] <= c_re[branch] * r_difference[branch];
+      end
     end
   end
 
@@ -326,8 +331,8 @@ module prefilter (
       sum_valid <= product_valid;
       sum_first <= product_first;
       sum_last <= product_last;
-      sum_re <= 26'(product[0]) - 26'(product[1]) + 26'(product[2]) - 26'(product[3]);
-      sum_im <= 26'(product[4]) + 26'(product[5]) + 26'(product[6]) + 26'(product[7]);
+      sum_re <= 26'(common[0]) - 26'(real_part[0]) + 26'(common[1]) - 26'(real_part[1]);
+      sum_im <= 26'(common[0]) + 26'(imaginary_part[0]) + 26'(common[1]) + 26'(imaginary_part[1]);
     end
   end
 
