@@ -21,6 +21,9 @@ module prefilter_tb;
   int     estimate_gap;
   int     release_delay;
   int     serial;
+  int     reset_at;
+  int     restart;
+  int     expected_frames;
   int     timeout_cycles;
   logic [31:0] random_state;
   string  vectors;
@@ -290,14 +293,43 @@ module prefilter_tb;
     estimate_channel1 <= 'x;
   endtask
 
-  initial begin
-    wait (rst_n);
-    for (int number = 0; number < bursts; number++) begin
-      while (serial != 0 && (frames < number || occupied)) begin
+  task automatic present_from(input int first);
+    for (int number = first; number < bursts; number++) begin
+      while (serial != 0 && (frames < number - first || occupied)) begin
         @(negedge clk);
       end
       present(number);
       repeat (next_random(estimate_gap + 1)) @(negedge clk);
+    end
+  endtask
+
+  initial begin : presenting
+    wait (rst_n);
+    present_from(0);
+  end
+
+  // reset in mid-traffic: everything in flight is dropped, and the bursts
+  // from the restart number on must come out as if the run began there
+  initial begin
+    wait (rst_n);
+    if (reset_at > 0) begin
+      wait (cycle >= reset_at);
+      @(negedge clk);
+      disable presenting;
+      rst_n = 1'b0;
+      estimate_valid = 1'b0;
+      $display("RESET %0d", cycle);
+      for (int index = 0; index < 6; index++) begin
+        slot_busy[index] = 1'b0;
+      end
+      for (int index = 0; index < 3; index++) begin
+        release_at[index] = -1;
+      end
+      frames = 0;
+      expected_frames = bursts - restart;
+      repeat (3) @(negedge clk);
+      rst_n = 1'b1;
+      present_from(restart);
     end
   end
 
@@ -309,6 +341,9 @@ module prefilter_tb;
     if (!$value$plusargs("estimate_gap=%d", estimate_gap)) estimate_gap = 0;
     if (!$value$plusargs("release_delay=%d", release_delay)) release_delay = 0;
     if (!$value$plusargs("serial=%d", serial)) serial = 0;
+    if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = 0;
+    if (!$value$plusargs("restart=%d", restart)) restart = 0;
+    expected_frames = bursts;
     if (!$value$plusargs("seed=%d", random_state)) random_state = 1;
     if (!$value$plusargs("vectors=%s", vectors)) vectors = "build/unit/prefilter";
     random_state = random_state * 32'd2654435761 + 32'd12345;
@@ -330,13 +365,13 @@ module prefilter_tb;
     rst_n = 1'b1;
     @(posedge clk);
 
-    while (frames < bursts && cycle < timeout_cycles) begin
+    while (frames < expected_frames && cycle < timeout_cycles) begin
       @(posedge clk);
     end
 
     repeat (10) @(posedge clk);
-    if (frames < bursts) begin
-      $display("ERROR timeout after %0d cycles with %0d of %0d frames", cycle, frames, bursts);
+    if (frames < expected_frames) begin
+      $display("ERROR timeout after %0d cycles with %0d of %0d frames", cycle, frames, expected_frames);
       errors++;
     end
     if (occupied) begin

@@ -22,11 +22,15 @@ CELLS = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "
 SOURCES = ["rtl/prefilter_design.sv", "rtl/prefilter.sv", "rtl/fraction_divider.sv", "rtl/clock_gate.sv"]
 WRITES_PER_BURST = 15 + 2 * prefilter.POSITIONS + 1
 
-# name, read grant, write grant, frame grant, estimate gap, release delay, one burst at a time
+# name, read grant, write grant, frame grant, estimate gap, release delay,
+# one burst at a time, reset cycle (0 for none), first burst after the reset
 RUNS = (
-    ("serial", 100, 100, 100, 0, 0, 1),
-    ("back_to_back", 100, 100, 100, 0, 0, 0),
-    ("stall", 55, 45, 20, 400, 1500, 0),
+    ("serial", 100, 100, 100, 0, 0, 1, 0, 0),
+    ("back_to_back", 100, 100, 100, 0, 0, 0, 0, 0),
+    ("stall", 55, 45, 20, 400, 1500, 0, 0, 0),
+    ("reset_in_design", 70, 60, 50, 0, 300, 0, 400, 1),
+    ("reset_in_header", 100, 100, 100, 0, 0, 0, 913, 2),
+    ("reset_in_filter", 80, 70, 50, 0, 200, 0, 2600, 3),
 )
 
 
@@ -161,11 +165,12 @@ def compile_bench(directory):
 
 
 def simulate(directory, name, settings, bursts, seed):
-    read_grant, write_grant, frame_grant, gap, delay, serial = settings
+    read_grant, write_grant, frame_grant, gap, delay, serial, reset_at, restart = settings
     command = ["vvp", "-n", os.path.join(directory, "prefilter_tb.vvp"),
                "+bursts=%d" % bursts, "+read_grant=%d" % read_grant, "+write_grant=%d" % write_grant,
                "+frame_grant=%d" % frame_grant, "+estimate_gap=%d" % gap, "+release_delay=%d" % delay,
-               "+serial=%d" % serial, "+seed=%d" % seed, "+vectors=%s" % directory]
+               "+serial=%d" % serial, "+reset_at=%d" % reset_at, "+restart=%d" % restart,
+               "+seed=%d" % seed, "+vectors=%s" % directory]
     result = subprocess.run(command, capture_output=True, text=True, timeout=1200)
     with open(os.path.join(directory, name + ".log"), "w") as handle:
         handle.write(result.stdout + result.stderr)
@@ -194,13 +199,16 @@ def record_fields(coefficients_hex, channel_hex):
     return taps, channel_taps
 
 
-def check(lines, chosen, designs, name):
+def check(lines, chosen, designs, name, first):
     misses = []
     events = {"ACCEPT": [], "RECORD": [], "TAKE": [], "WRITE": [], "FRAME": [], "RELEASE": [], "START": []}
     end = None
     for line in lines:
         head = line.split(" ", 1)[0]
-        if head in events:
+        if head == "RESET":
+            for kind in events:
+                events[kind] = []
+        elif head in events:
             events[head].append(line.split()[1:])
         elif head == "ERROR":
             misses.append(line)
@@ -210,6 +218,9 @@ def check(lines, chosen, designs, name):
         misses.append("no END line")
     elif end[2] != "0":
         misses.append("bench reported %s errors" % end[2])
+    numbers = list(range(first, len(chosen)))
+    chosen = chosen[first:]
+    designs = designs[first:]
     bursts = len(chosen)
 
     if len(events["RECORD"]) != 2 * bursts:
@@ -252,7 +263,7 @@ def check(lines, chosen, designs, name):
         misses.append("%d frames for %d bursts" % (len(frames), bursts))
 
     releases = [int(release[1]) for release in events["RELEASE"]]
-    if releases != [number % 6 for number in range(bursts)]:
+    if releases != [number % 6 for number in numbers]:
         misses.append("buffer slot releases %s" % releases)
 
     figures = {}
@@ -290,7 +301,7 @@ def main():
     failed = not held
     for name, *settings in RUNS:
         lines = simulate(arguments.out, name, settings, len(chosen), arguments.seed)
-        misses, figures = check(lines, chosen, designs, name)
+        misses, figures = check(lines, chosen, designs, name, settings[-1])
         for miss in misses[:20]:
             print("MISS %s: %s" % (name, miss))
         if name == "serial":
