@@ -12,7 +12,7 @@ module fraction_divider #(
 
   // floor(numerator 2^16 / denominator), one bit a cycle from bit 16 down;
   // bit 16 alone tells whether numerator >= denominator, and the lower bits
-  // are exact for numerator < denominator < 2^(WIDTH-3)
+  // are exact for numerator < denominator < 2^(WIDTH-1)
 
   // non-restoring steps: both the sum and the difference are formed at
   // once, and the sign of the partial remainder only picks one of them

@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Prefilter design and prefilter against model/prefilter.py, with and without port stalls.
-
-usage: python3 tests/unit/prefilter/run.py [--out DIR] [--seed N]
-"""
+"""usage: python3 tests/unit/prefilter/run.py [--out DIR] [--seed N] [--corrupt]"""
 
 import argparse
 import math
