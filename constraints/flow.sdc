@@ -1,0 +1,16 @@
+set shift_mode 0
+source constraints/clocks.sdc
+
+# scan_en and test_mode stay free, so that repair also sees the shift paths
+# and the reset bypass; sign-off holds them by case analysis in each mode
+source constraints/environment.sdc
+source constraints/ports.sdc
+source constraints/crossings.sdc
+
+# scan_en and test_mode carry an input delay against every clock. With them
+# free, the copy launched by clk_tx would otherwise be timed into clk_eq and
+# clk_ring registers at the few picoseconds where the unrelated edges meet.
+set_false_path -from [get_clocks clk_tx] -to [get_clocks {clk_eq clk_ring}]
+
+# The same holds for the copies that reach clk_tx registers.
+set_false_path -from [get_clocks {clk_eq clk_ring}] -to [get_clocks clk_tx]

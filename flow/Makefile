@@ -1,0 +1,77 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(ROOT)/flow/config.mk
+
+export RTL_FILES := $(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+export THREADS ?= 8
+export PYTHONUNBUFFERED = 1
+
+OPENROAD = cd $(ROOT) && openroad -no_init -threads $(THREADS) -exit
+PYTHON = cd $(ROOT) && openroad -no_init -threads $(THREADS) -python -exit
+DIR := $(if $(filter /%,$(OUT)),$(OUT),$(ROOT)/$(OUT))
+LOG = $(DIR)/logs
+
+SYNTH = $(DIR)/1_synth.v
+NETLIST = $(DIR)/2_1_netlist.odb
+FLOORPLAN = $(DIR)/2_2_floorplan.odb
+GRID = $(DIR)/2_3_grid.odb
+GLOBAL = $(DIR)/3_1_global.odb
+STITCHED = $(DIR)/3_2_stitched.odb
+RESIZED = $(DIR)/3_3_resized.odb
+PLACED = $(DIR)/3_4_placed.odb
+CONSTRAINTS = $(wildcard $(ROOT)/constraints/*.sdc)
+
+.PHONY: all synth netlist floorplan grid global stitch resize place ci checks checks-placed
+
+all: $(PLACED)
+synth: $(SYNTH)
+netlist: $(NETLIST)
+floorplan: $(FLOORPLAN)
+grid: $(GRID)
+global: $(GLOBAL)
+stitch: $(STITCHED)
+resize: $(RESIZED)
+place: $(PLACED)
+
+$(DIR)/.dirs:
+	mkdir -p $(DIR)/logs $(DIR)/reports
+	touch $@
+
+$(SYNTH): $(foreach file,$(RTL_FILES),$(if $(filter /%,$(file)),$(file),$(ROOT)/$(file))) $(ROOT)/flow/synth.tcl $(ROOT)/flow/abc.script | $(DIR)/.dirs
+	cd $(ROOT) && yosys -c flow/synth.tcl > $(LOG)/1_synth.log 2>&1 || { tail -20 $(LOG)/1_synth.log; exit 1; }
+
+$(NETLIST): $(SYNTH) $(ROOT)/flow/netlist.py $(ROOT)/flow/config.mk
+	$(PYTHON) flow/netlist.py > $(LOG)/2_1_netlist.log 2>&1 || { tail -20 $(LOG)/2_1_netlist.log; exit 1; }
+
+$(FLOORPLAN): $(NETLIST) $(ROOT)/flow/floorplan.py $(ROOT)/flow/config.mk
+	$(PYTHON) flow/floorplan.py > $(LOG)/2_2_floorplan.log 2>&1 || { tail -20 $(LOG)/2_2_floorplan.log; exit 1; }
+
+$(GRID): $(FLOORPLAN) $(ROOT)/flow/grid.tcl
+	$(OPENROAD) flow/grid.tcl > $(LOG)/2_3_grid.log 2>&1 || { tail -20 $(LOG)/2_3_grid.log; exit 1; }
+
+$(GLOBAL): $(GRID) $(ROOT)/flow/global_place.tcl $(CONSTRAINTS)
+	$(OPENROAD) flow/global_place.tcl > $(LOG)/3_1_global.log 2>&1 || { tail -20 $(LOG)/3_1_global.log; exit 1; }
+
+$(STITCHED): $(GLOBAL) $(ROOT)/flow/stitch.py
+	$(PYTHON) flow/stitch.py > $(LOG)/3_2_stitched.log 2>&1 || { tail -20 $(LOG)/3_2_stitched.log; exit 1; }
+
+$(RESIZED): $(STITCHED) $(ROOT)/flow/resize.tcl $(CONSTRAINTS)
+	$(OPENROAD) flow/resize.tcl > $(LOG)/3_3_resized.log 2>&1 || { tail -20 $(LOG)/3_3_resized.log; exit 1; }
+
+$(PLACED): $(RESIZED) $(ROOT)/flow/repair.tcl $(CONSTRAINTS)
+	$(OPENROAD) flow/repair.tcl > $(LOG)/3_4_placed.log 2>&1 || { tail -20 $(LOG)/3_4_placed.log; exit 1; }
+
+# CI: through global placement, scan stitching and legalization
+ci: $(RESIZED)
+	$(MAKE) -f $(ROOT)/flow/Makefile checks CHECKED=$(RESIZED)
+
+CHECKED ?= $(PLACED)
+check = cd $(ROOT) && CHECK_DB=$(CHECKED) CHECK_SDC=constraints/$(1).sdc openroad -no_init -threads $(THREADS) -exit flow/checks.tcl \
+	> $(LOG)/checks_$(1).log 2>&1 || { tail -20 $(LOG)/checks_$(1).log; exit 1; }
+
+checks: $(CHECKED)
+	$(call check,func)
+	$(call check,shift)
+	$(call check,flow)
+	cd $(ROOT) && signoff run signoff/burst_equalizer.toml --early $(CHECKED)
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN) --placed $(CHECKED)
+	$(PYTHON) tests/flow/check_floorplan_bad_input.py --floorplan $(FLOORPLAN) --placed $(CHECKED) --scratch $(DIR)/bad_input

@@ -1,0 +1,50 @@
+export DESIGN = burst_equalizer
+export DESIGN_JSON ?= design.json
+export OUT ?= build/flow
+
+# kit
+export KIT_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM = RM_IHPSG13_1P_512x32_c2_bm_bist
+export TECH_LEF = $(KIT_DIR)/lef/sg13g2_tech.lef
+export CELL_LEF = $(KIT_DIR)/lef/sg13g2_stdcell.lef
+export SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM).lef
+export SLOW_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export RC_SETTINGS = $(KIT_DIR)/setRC.tcl
+
+# synthesis
+export SYNTH_PERIOD_PS = 8547
+export ADDER_MAP = $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl*
+export ABC_DRIVER = sg13g2_buf_4
+export ABC_LOAD_FF = 6.0
+
+# floorplan
+export CORE_UTILIZATION = 52
+export UTILIZATION_TOLERANCE = 1.0
+export ASPECT_RATIO = 1.6
+export CORE_MARGIN = 7.56
+export MACRO_CHANNEL = 20.16
+export MACRO_HALO = 15.12
+export NORTH_ROW = u_buffer0 u_buffer1 u_buffer2 u_buffer3
+export SOUTH_ROW = u_inverse u_combined u_soft0 u_soft1
+export PIN_LAYERS_VERTICAL = Metal2 Metal4
+export PIN_LAYERS_HORIZONTAL = Metal3 Metal5
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export SUPPLY_PIN_LAYER = TopMetal1
+export TX_STAGE_REACH = 100
+
+# scan
+export SCAN_REPLACE = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_CHAINS = clk_eq:0-7 clk_tx:8 clk_ring:9
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# repair
+export DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+export SETUP_MARGIN = 0.05
+export HOLD_MARGIN = 0.03
+export MAX_WIRE_LENGTH = 600
