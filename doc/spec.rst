@@ -128,14 +128,14 @@ Table memory
 ~~~~~~~~~~~~
 
 The least-squares inverse of training sequence *t* maps the 16 derotated
-observations at positions 69 to 84 (sample 73 + *d* to 88 + *d*) to the 7
+observations at positions 69 to 84 (samples 73 + *d* to 88 + *d*) to the 7
 taps. Coefficient *P[j][m]* (tap *j*, observation *m*) is at address
 56 *t* + 8 *j* + *m* / 2, in bits [15:0] for even *m* and [31:16] for odd
-*m*, as a signed 16-bit value scaled by 2^17. The tap estimate is
-h[j] = Σ_m P[j][m] r[m] / 2^17, rounded to the nearest integer.
-Words 448 to 455 hold the training sequences and 456 to 487 the
-training-sequence map (``doc/interface.rst``). ``model/tables.py`` computes the
-inverses from the training sequences.
+*m*, as a signed 16-bit value scaled by 2^17. Any 16-bit value is accepted,
+so a table loaded over the ring need not be an exact inverse. Words 448 to
+455 hold the training sequences and 456 to 487 the training-sequence map
+(``doc/interface.rst``). ``model/tables.py`` computes the inverses from the
+training sequences.
 
 Combined memory
 ~~~~~~~~~~~~~~~
@@ -182,13 +182,82 @@ Datapath rules
 Channel estimate
 ~~~~~~~~~~~~~~~~
 
-The estimator reads the training-sequence map for the burst's carrier and
-timeslot, then computes the least-squares estimate of both branches at every
-offset *d* from -4 to +4. It keeps the offset whose estimate has the largest
-energy Σ_b Σ_j |h_b[j]|², the lower offset winning a tie. The noise power
-is the mean of |e|² over the 32 residuals e = r - Σ_j h[j] x (16 per
-branch) at that offset, divided by 2^8, truncated and saturated to 16 bits.
-Tap values are saturated to 16 bits.
+The estimator reads the training-sequence map word for the burst's carrier
+and timeslot, then the burst's training bits. With x(*p*) = +1 for training
+bit 1 and -1 for bit 0 at position *p*, and r_b(*k*) the derotated sample *k*
+of branch *b*, the correlation of tap *j* at offset *d* is
+
+    c_b[j] = Σ_{m=0..15} x(69 + m - j) r_b(73 + d + m)
+
+for I and Q separately. It is exact, and never exceeds 2^19 in magnitude.
+The search energy of an offset is
+
+    E(d) = Σ_b Σ_j (⌊(Re c_b[j] + 16) / 32⌋² + ⌊(Im c_b[j] + 16) / 32⌋²)
+
+and the offset with the largest E(d) is kept, the lower offset winning a
+tie. The rounded correlation always fits 16 bits, and E(d) is below 2^33.
+
+At the kept offset the taps are
+
+    h_b[j] = sat16(⌊(Σ_m P[j][m] r_b(73 + d + m) + 2^16) / 2^17⌋)
+
+for I and Q separately, so halves round towards +∞. The noise power uses
+the 32 residuals e = r_b(73 + d + m) - Σ_j x(69 + m - j) h_b[j] of both
+branches:
+
+    noise = min(65535, ⌊Σ (Re(e)² + Im(e)²) / 2^13⌋)
+
+that is the mean of |e|² divided by 2^8. A residual beyond 16 bits already
+saturates the noise, so the estimator clips residuals to 16 bits before
+squaring.
+
+The search slides a window of seven lags along the burst. Lag *k* = *d* + *j*
+enters with its full correlation six offsets before *d* = -4 at the
+earliest, and at each later offset it gains the sample that enters the
+window and loses the one that leaves. The estimator therefore reads samples
+63 to 92 in 15 passes of 16, one lag a pass. The taps are estimated in
+pairs of taps (0 and 1, 2 and 3, 4 and 5, then 6 alone), and each sample
+read serves both taps of a pair. The noise pass reads the 16 observations
+once more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+     - burst-buffer reads
+     - table reads
+   * - map and training words
+     - 5
+     - 0
+     - 2
+   * - search
+     - 263
+     - 240
+     - 0
+   * - least-squares taps
+     - 231
+     - 64
+     - 112
+   * - noise power
+     - 137
+     - 16
+     - 0
+   * - estimate held, taken at once
+     - 1
+     - 0
+     - 0
+   * - burst
+     - 637
+     - 320
+     - 114
+
+The cycles hold when both memories grant every request and the estimate is
+taken as soon as it is valid. estimate_valid then rises 636 cycles after the
+descriptor is taken. A beat that needs both memories waits until both grant
+it in one cycle, so a lost grant on one memory costs a repeated read on the
+other. Each burst-buffer read by the estimator can cost the prefilter a
+cycle when both work in the same bank.
 
 Trellis
 ~~~~~~~

@@ -1,4 +1,4 @@
-"""Channel estimator: timing search, least-squares taps of both branches and noise power."""
+"""Channel estimator: timing search by correlation, least-squares taps of both branches and noise power."""
 
 from model import tables
 from model.burst import CHANNEL_TAPS, OFFSET_RANGE, TRAINING_FIRST
@@ -6,9 +6,14 @@ from model.burst import CHANNEL_TAPS, OFFSET_RANGE, TRAINING_FIRST
 OBSERVATIONS = tables.OBSERVATIONS
 FIRST_OBSERVATION = tables.FIRST_OBSERVATION
 BRANCHES = 2
+OFFSETS = 2 * OFFSET_RANGE + 1
 
 # sample of observation 0 at offset 0: position 69 sits at sample 69 + 4
 FIRST_SAMPLE = FIRST_OBSERVATION + 4
+
+# correlations reach 2^19 in magnitude and are squared as 16-bit values
+SEARCH_SHIFT = 5
+SEARCH_HALF = 1 << (SEARCH_SHIFT - 1)
 
 TAP_SHIFT = tables.COEFFICIENT_BITS
 TAP_HALF = 1 << (TAP_SHIFT - 1)
@@ -17,17 +22,27 @@ TAP_HALF = 1 << (TAP_SHIFT - 1)
 NOISE_SHIFT = 5 + 8
 NOISE_LIMIT = 0xFFFF
 
+# the search slides a window of lags over the burst: every pass reads 16
+# samples and adds one lag, and lags enter six offsets before the first one
+SEARCH_PASSES = OFFSETS + CHANNEL_TAPS - 1
+SEARCH_READS = SEARCH_PASSES * OBSERVATIONS
+
+# taps go in pairs, and both taps of a pair use each sample read
+LEAST_SQUARES_GROUPS = (CHANNEL_TAPS + 1) // 2
+LEAST_SQUARES_BEATS = CHANNEL_TAPS * OBSERVATIONS * BRANCHES
+LEAST_SQUARES_READS = LEAST_SQUARES_GROUPS * OBSERVATIONS
+NOISE_BEATS_PER_OBSERVATION = CHANNEL_TAPS + 1
+NOISE_READS = OBSERVATIONS
+
 # cycles of the RTL from taking a descriptor to taking the next one, with
 # both memories granted at once and the estimate taken as soon as it is valid
 ACCEPT_CYCLES = 1
 MAP_CYCLES = 3
 TRAINING_CYCLES = 1
-SEARCH_BEATS = (2 * OFFSET_RANGE + 1) * CHANNEL_TAPS * OBSERVATIONS
-SEARCH_DRAIN_CYCLES = 11
-RECOMPUTE_BEATS = CHANNEL_TAPS * OBSERVATIONS
-RECOMPUTE_DRAIN_CYCLES = 5
-NOISE_BEATS = OBSERVATIONS * (CHANNEL_TAPS + 1)
-NOISE_DRAIN_CYCLES = 10
+SEARCH_DRAIN_CYCLES = 23
+LEAST_SQUARES_DRAIN_CYCLES = 7
+NOISE_FIRST_READ_CYCLES = 3
+NOISE_DRAIN_CYCLES = 6
 VALID_CYCLES = 1
 
 
@@ -58,6 +73,41 @@ def observations(words, offset):
     return [[samples[m][branch] for m in range(OBSERVATIONS)] for branch in range(BRANCHES)]
 
 
+def training_symbol(training, position):
+    return 1 if (training >> (position - TRAINING_FIRST)) & 1 else -1
+
+
+def correlations(received, training):
+    """c[branch][j] = (i, q): the observations correlated with the training symbols that tap j carries."""
+    result = []
+    for branch in range(BRANCHES):
+        taps = []
+        for j in range(CHANNEL_TAPS):
+            total_i = 0
+            total_q = 0
+            for m in range(OBSERVATIONS):
+                symbol = training_symbol(training, FIRST_OBSERVATION + m - j)
+                total_i += symbol * received[branch][m][0]
+                total_q += symbol * received[branch][m][1]
+            taps.append((total_i, total_q))
+        result.append(taps)
+    return result
+
+
+def search_value(correlation):
+    # the exact correlation rounded to 16 bits, halves towards +infinity
+    return (correlation + SEARCH_HALF) >> SEARCH_SHIFT
+
+
+def search_energy(values):
+    """Sum of the squares of every rounded correlation part, exact."""
+    total = 0
+    for taps in values:
+        for i, q in taps:
+            total += search_value(i) ** 2 + search_value(q) ** 2
+    return total
+
+
 def least_squares(received, table, code):
     """Taps [branch][j] = (i, q) from the observations of both branches."""
     channels = []
@@ -79,10 +129,6 @@ def energy(channels):
     return sum(i * i + q * q for taps in channels for i, q in taps)
 
 
-def training_symbol(training, position):
-    return 1 if (training >> (position - TRAINING_FIRST)) & 1 else -1
-
-
 def noise_power(received, channels, training):
     total = 0
     for branch in range(BRANCHES):
@@ -96,29 +142,53 @@ def noise_power(received, channels, training):
     return min(NOISE_LIMIT, total >> NOISE_SHIFT)
 
 
+def search(words, training):
+    """Offset whose correlation energy is largest, the lower offset on a tie, and that energy."""
+    best = None
+    for offset in range(-OFFSET_RANGE, OFFSET_RANGE + 1):
+        candidate = search_energy(correlations(observations(words, offset), training))
+        if best is None or candidate > best[1]:
+            best = (offset, candidate)
+    return best
+
+
 def estimate(words, training_code, table):
     """Estimate of one burst from its 156 buffer words and the table image.
 
-    The offset with the largest tap energy over both branches wins, the
-    lower offset on a tie.
+    The energy field is the search energy of the kept offset.
     """
     training = tables.training_bits(table, training_code)
-    best = None
-    for offset in range(-OFFSET_RANGE, OFFSET_RANGE + 1):
-        channels = least_squares(observations(words, offset), table, training_code)
-        candidate = energy(channels)
-        if best is None or candidate > best[0]:
-            best = (candidate, offset, channels)
-    _, offset, channels = best
-    noise = noise_power(observations(words, offset), channels, training)
+    offset, search_total = search(words, training)
+    received = observations(words, offset)
+    channels = least_squares(received, table, training_code)
+    noise = noise_power(received, channels, training)
     return {
         "offset": offset,
         "training": training,
         "channel0": channels[0],
         "channel1": channels[1],
         "noise": noise,
-        "energy": best[0],
+        "energy": search_total,
     }
+
+
+def least_squares_offset(words, training_code, table):
+    """Offset that the largest least-squares tap energy would choose, the lower offset on a tie."""
+    best = None
+    for offset in range(-OFFSET_RANGE, OFFSET_RANGE + 1):
+        candidate = energy(least_squares(observations(words, offset), table, training_code))
+        if best is None or candidate > best[1]:
+            best = (offset, candidate)
+    return best[0]
+
+
+def buffer_reads():
+    return SEARCH_READS + LEAST_SQUARES_READS + NOISE_READS
+
+
+def table_reads():
+    # map word, training word, and an inverse word for every tap and observation
+    return 2 + CHANNEL_TAPS * OBSERVATIONS
 
 
 def cycles():
@@ -127,11 +197,12 @@ def cycles():
         ACCEPT_CYCLES
         + MAP_CYCLES
         + TRAINING_CYCLES
-        + SEARCH_BEATS
+        + SEARCH_READS
         + SEARCH_DRAIN_CYCLES
-        + RECOMPUTE_BEATS
-        + RECOMPUTE_DRAIN_CYCLES
-        + NOISE_BEATS
+        + LEAST_SQUARES_BEATS
+        + LEAST_SQUARES_DRAIN_CYCLES
+        + NOISE_FIRST_READ_CYCLES
+        + OBSERVATIONS * NOISE_BEATS_PER_OBSERVATION
         + NOISE_DRAIN_CYCLES
         + VALID_CYCLES
     )

@@ -38,152 +38,281 @@ module channel_estimator (
     MAP_WAIT,
     TRAINING,
     SEARCH,
-    SEARCH_DRAIN,
-    RECOMPUTE,
-    RECOMPUTE_DRAIN,
+    SEARCH_WAIT,
+    LEAST_SQUARES,
+    LEAST_SQUARES_WAIT,
     NOISE,
-    NOISE_DRAIN,
     DONE
   } state_t;
 
-  // what a beat reads, and where its multiplier coefficient comes from
   typedef enum logic [1:0] {
     KIND_MAP,
     KIND_TRAINING,
-    KIND_TABLE,
-    KIND_UNIT
+    KIND_SEARCH,
+    KIND_TAP
   } kind_t;
+
+  typedef enum logic [1:0] {
+    LANE_TAP,
+    LANE_ENERGY,
+    LANE_NOISE
+  } lane_kind_t;
 
   localparam logic [8:0] MAP_FIRST_WORD = 9'd456;
   localparam logic [5:0] TRAINING_ROW = 6'b111000;
+  localparam logic [3:0] LAST_PASS = 4'd14;
+  localparam logic [3:0] FINAL_PASS = 4'd15;
+  localparam logic [3:0] FIRST_ENERGY_PASS = 4'd7;
 
-  function automatic logic [15:0] saturate(input logic signed [35:0] value);
-    logic overflow;
-    overflow = (value[35:15] != {21{1'b0}}) & (value[35:15] != {21{1'b1}});
-    if (!overflow) begin
-      return value[15:0];
+  // these sums are written out as ripple-carry chains: the flow maps "+" onto
+  // prefix adders of more than twice the cells, and every chain here has the slack
+  function automatic logic [36:0] ripple(input logic [35:0] a, input logic [35:0] b, input logic carry_in);
+    logic [36:0] carry;
+    logic [35:0] sum;
+    carry[0] = carry_in;
+    for (int i = 0; i < 36; i++) begin
+      sum[i] = a[i] ^ b[i] ^ carry[i];
+      carry[i + 1] = (a[i] & b[i]) | (carry[i] & (a[i] ^ b[i]));
     end
-    return value[35] ? 16'h8000 : 16'h7fff;
+    return {carry[36], sum};
   endfunction
 
-  // a square needs only the partial products on and above the diagonal
-  function automatic logic [31:0] square(input logic [15:0] value);
-    logic [31:0] total;
-    total = '0;
-    for (int i = 0; i < 16; i++) begin
-      total = total + (value[i] ? (((32'(value) >> (i + 1)) << (2 * i + 2)) | (32'd1 << (2 * i))) : 32'd0);
+  // three rows to two, the carry row shifted up with a free bit 0
+  function automatic logic [71:0] compress(input logic [35:0] a, input logic [35:0] b, input logic [35:0] c, input logic carry_in);
+    logic [35:0] sum;
+    logic [35:0] carry;
+    sum = a ^ b ^ c;
+    carry = (a & b) | (c & (a ^ b));
+    return {carry[34:0], carry_in, sum};
+  endfunction
+
+  function automatic logic [35:0] widen(input logic [15:0] value);
+    return {{20{value[15]}}, value};
+  endfunction
+
+  function automatic logic [15:0] clip(input logic [20:0] value);
+    if (value[20:15] == {6{value[20]}}) begin
+      return value[15:0];
     end
-    return total;
+    return value[20] ? 16'h8000 : 16'h7fff;
+  endfunction
+
+  // sample order within a pass: the lowest and highest samples come last,
+  // because they become the window edges of the following steps
+  function automatic logic [3:0] pass_observation(input logic [3:0] window);
+    case (window)
+      4'd14: return 4'd0;
+      4'd15: return 4'd15;
+      default: return window + 4'd1;
+    endcase
+  endfunction
+
+  // tap index of chain slot s at offset pass - 11: (s - offset) mod 7
+  function automatic logic [2:0] slot_tap(input logic [2:0] slot, input logic [3:0] pass);
+    logic [4:0] value;
+    value = {2'd0, slot} + 5'd18 - {1'b0, pass};
+    if (value >= 5'd21) begin
+      return 3'(value - 5'd21);
+    end
+    if (value >= 5'd14) begin
+      return 3'(value - 5'd14);
+    end
+    if (value >= 5'd7) begin
+      return 3'(value - 5'd7);
+    end
+    return value[2:0];
   endfunction
 
   state_t      state;
-  logic [3:0]  observation;
-  logic [2:0]  term;
-  logic [3:0]  offset_index;
   logic [8:0]  window_base;
+  logic [8:0]  observation_base;
   logic [5:0]  code_row;
+
+  logic [3:0]  pass;
+  logic [3:0]  window;
+  logic [1:0]  group;
+  logic        second;
+  logic [3:0]  observation;
+  logic        branch;
+  logic [4:0]  noise_reads;
+  logic        noise_outstanding;
 
   logic        issuing;
   logic        go;
-  logic        last_beat;
+  logic        search_last_read;
+  logic        tap_last_beat;
+  logic        group_single;
+  logic        observation_done;
+  logic [3:0]  next_window;
+  logic [3:0]  next_pass;
+  logic [1:0]  next_group;
+  logic        next_second;
   logic [3:0]  next_observation;
-  logic [2:0]  next_term;
-  logic [3:0]  next_offset;
+  logic        next_branch;
+  logic [2:0]  next_tap;
+  logic [8:0]  address_base;
+  logic [4:0]  address_step;
   logic [8:0]  next_buffer_addr;
-  logic [8:0]  next_inverse_addr;
-  logic [4:0]  training_index;
-  logic        training_bit;
-
   kind_t       issue_kind;
-  logic        issue_channel;
-  logic        issue_negative;
-  logic        issue_first;
-  logic        issue_last;
-  logic        issue_group_first;
-  logic        issue_group_last;
 
+  // read tags
   logic        stage1_valid;
   kind_t       stage1_kind;
-  logic        stage1_odd;
-  logic        stage1_channel;
-  logic        stage1_negative;
-  logic        stage1_first;
+  logic        stage1_fetch;
+  logic        stage1_coefficient;
+  logic [3:0]  stage1_index;
+  logic [3:0]  stage1_pass;
+  logic        stage1_branch;
+  logic        stage1_single;
   logic        stage1_last;
-  logic        stage1_group_first;
-  logic        stage1_group_last;
 
   logic        stage2_valid;
   kind_t       stage2_kind;
-  logic        stage2_odd;
-  logic        stage2_channel;
-  logic        stage2_negative;
-  logic        stage2_first;
+  logic        stage2_fetch;
+  logic        stage2_coefficient;
+  logic [3:0]  stage2_index;
+  logic [3:0]  stage2_pass;
+  logic        stage2_branch;
+  logic        stage2_single;
   logic        stage2_last;
-  logic        stage2_group_first;
-  logic        stage2_group_last;
 
   logic        stage3_valid;
-  logic        stage3_first;
+  kind_t       stage3_kind;
+  logic [3:0]  stage3_index;
+  logic [3:0]  stage3_pass;
+  logic        stage3_branch;
+  logic        stage3_single;
   logic        stage3_last;
-  logic        stage3_group_first;
-  logic        stage3_group_last;
-
-  logic        stage4_done;
-  logic        stage4_group_first;
-  logic        stage4_group_last;
 
   logic        map_return;
   logic [2:0]  map_code;
-  logic        busy;
-  logic        search_mode;
-  logic        recompute_mode;
-  logic        noise_mode;
-  logic        in_flight;
+  logic        table_load;
+  logic        table_clk;
+  logic        sample_load;
+  logic        sample_clk;
+  logic [63:0] sample;
+  logic        coefficient_load;
+  logic        coefficient_clk;
+  logic [31:0] coefficient;
+  logic        sample_ready;
 
-  logic                pipeline_clk;
-  logic [63:0]         sample_operand;
-  logic [15:0]         coefficient;
-  logic [15:0]         coefficient_high;
-  logic [7:0]          digit_one;
-  logic [7:0]          digit_two;
-  logic [7:0]          digit_negative;
-  logic [35:0]         booth_correction;
+  // search
+  logic        arrival;
+  logic [3:0]  arrival_observation;
+  logic        arrival_sign;
+  logic        arrival_shift;
+  logic        final_active;
+  logic [3:0]  final_count;
+  logic        final_start;
+  logic        search_shift;
+  logic [3:0]  shift_index;
+  logic [3:0]  shift_pass;
+  logic        shift_branch;
+  logic        upcoming_final;
+  logic [3:0]  upcoming_index;
+  logic [3:0]  upcoming_pass;
+  logic [2:0]  upcoming_tap;
+  logic [2:0]  shift_tap;
+  logic        new_sign;
+  logic        old_sign;
+  logic        edge_high_clk;
+  logic        edge_low_clk;
+  logic [63:0] edge_high;
+  logic [63:0] edge_low;
+  logic [63:0] edge_previous;
+  logic        snapshot_clk;
+  logic [1:0][1:0][20:0] snapshot;
 
-  logic                accumulator_clk;
-  logic [35:0]         accumulator [4];
+  // running sums: the new lag of a pass, then the residuals
+  logic        residual_active;
+  logic [2:0]  residual_beat;
+  logic [3:0]  residual_observation;
+  logic        residual_load;
+  logic        residual_tap;
+  logic        residual_done;
+  logic [2:0]  residual_index;
+  logic        residual_sign;
+  logic        running_update;
+  logic        running_first;
+  logic        running_clk;
+  logic [1:0][1:0][20:0] running;
+  logic [1:0][1:0][20:0] running_next;
+  logic        hold_clk;
+  logic [1:0][15:0] residual_hold;
+  logic        residual_second;
 
-  logic                result_load;
-  logic                result_clk;
-  logic [15:0]         tap_value [4];
-  logic [15:0]         magnitude [4];
-  logic [15:0]         result [4];
+  // correlations, then taps: part c, branch b, slot j, slot 0 at the head
+  logic [1:0]  chain_shift;
+  logic [1:0]  chain_clk;
+  logic [1:0][1:0][6:0][20:0] chain;
+  logic [1:0][1:0][20:0] chain_tail;
+  logic [1:0][20:0] chain_head;
+  logic        noise_rotate;
+  logic        energy_branch;
+  logic        operand_branch;
+  logic        partial_branch;
+  logic        operand_single;
+  logic        partial_single;
+  logic        total_branch;
 
-  logic                channel_load;
-  logic                channel_clk;
-  logic [63:0]         channel [7];
+  // multiplier lanes
+  logic        lane_load;
+  lane_kind_t  lane_kind;
+  logic        lane_first;
+  logic        lane_last;
+  logic [1:0][15:0] lane_digit_source;
+  logic [1:0][15:0] lane_multiplicand_source;
+  logic        operand_clk;
+  logic [1:0][15:0] digit_operand;
+  logic [1:0][15:0] multiplicand;
+  logic        operand_valid;
+  lane_kind_t  operand_kind;
+  logic        operand_first;
+  logic        operand_last;
+  logic [3:0]  operand_offset;
+  logic        partial_clk;
+  logic        partial_valid;
+  lane_kind_t  partial_kind;
+  logic        partial_first;
+  logic        partial_last;
+  logic [3:0]  partial_offset;
+  logic        combine;
+  logic [3:0]  combine_offset;
+  logic        combine_noise;
+  logic [1:0][35:0] total;
+  logic        total_valid;
+  lane_kind_t  total_kind;
+  logic        total_last;
+  logic        compare;
+  logic [3:0]  compare_offset;
+  logic        noise_result;
 
-  logic                square_active;
-  logic [1:0]          square_step;
-  logic                square_group_first;
-  logic                square_group_last;
-  logic [30:0]         squared;
-  logic                squared_valid;
-  logic                squared_first;
-  logic                squared_last;
+  logic        energy_pending;
+  logic        energy_first;
+  logic        energy_last;
+  logic [3:0]  energy_offset;
+  logic        tap_beat;
+  logic        lane_final;
+  logic        operand_final;
+  logic        partial_final;
+  logic        total_final;
+  logic [36:0] best_difference;
+  logic [3:0]  done_observation;
+  logic        tap_result;
+  logic [1:0][15:0] tap_value;
 
-  logic                total_clk;
-  logic [36:0]         total;
-  logic                compare_pending;
-  logic [3:0]          compare_index;
-  logic                best_load;
-  logic                best_clk;
-  logic [34:0]         best_energy;
-  logic [3:0]          best_index;
+  logic        best_load;
+  logic        best_clk;
+  logic [32:0] best_energy;
+  logic [3:0]  best_index;
+  logic        search_done;
+  logic        noise_clk;
+  logic        least_squares_done;
 
   // requests
-  assign issuing = (state == MAP) | (state == TRAINING) | (state == SEARCH) | (state == RECOMPUTE) | (state == NOISE);
-  assign buffer_read = (state == SEARCH) | (state == RECOMPUTE) | ((state == NOISE) & (term == 3'd0));
-  assign inverse_read = (state == MAP) | (state == TRAINING) | (((state == SEARCH) | (state == RECOMPUTE)) & ~observation[0]);
+  assign issuing = (state == MAP) | (state == TRAINING) | (state == SEARCH) | (state == LEAST_SQUARES) | ((state == NOISE) & ~noise_outstanding & (noise_reads != 5'd16));
+  assign buffer_read = (state == SEARCH) | ((state == LEAST_SQUARES) & ~branch & ~second) | ((state == NOISE) & ~noise_outstanding & (noise_reads != 5'd16));
+  assign inverse_read = (state == MAP) | (state == TRAINING) | ((state == LEAST_SQUARES) & ~branch);
 
   // a beat goes only when every read it needs is granted in the same cycle;
   // a read granted alone is simply asked again, since reads have no side effect
@@ -193,73 +322,68 @@ module channel_estimator (
   assign estimate_valid = (state == DONE);
 
   // beat order
+  assign next_window = window + 4'd1;
+  assign next_pass = (window == 4'd15) ? pass + 4'd1 : pass;
+  assign search_last_read = (pass == LAST_PASS) & (window == 4'd15);
+
+  // tap pairs 0 and 1, 2 and 3, 4 and 5, then tap 6 alone; both taps of a
+  // pair use each sample read, and the beats go tap, then branch
+  assign group_single = (group == 2'd3);
+  assign observation_done = branch & (second | group_single);
+  assign next_branch = ~branch;
+  assign next_second = branch ? ~second & ~group_single : second;
+  assign next_observation = observation_done ? observation + 4'd1 : observation;
+  assign next_group = (observation_done & (observation == 4'd15)) ? group + 2'd1 : group;
+  assign next_tap = {next_group, next_second};
+  assign tap_last_beat = observation_done & (observation == 4'd15) & group_single;
+
   always_comb begin
-    next_observation = observation;
-    next_term = term;
-    next_offset = offset_index;
-    last_beat = 1'b0;
-    if (state == NOISE) begin
-      next_term = term + 3'd1;
-      if (term == 3'd7) begin
-        next_observation = observation + 4'd1;
-        last_beat = (observation == 4'd15);
+    case (state)
+      SEARCH: begin
+        address_base = window_base;
+        address_step = {1'b0, next_pass} + {1'b0, pass_observation(next_window)};
       end
-    end else begin
-      next_observation = observation + 4'd1;
-      if (observation == 4'd15) begin
-        next_term = (term == 3'd6) ? 3'd0 : term + 3'd1;
-        if ((term == 3'd6) & (state == SEARCH)) begin
-          next_offset = offset_index + 4'd1;
-        end
-        last_beat = (term == 3'd6) & ((state == RECOMPUTE) | (offset_index == 4'd8));
+      LEAST_SQUARES: begin
+        address_base = observation_base;
+        address_step = {1'b0, next_observation};
       end
-    end
+      default: begin
+        address_base = observation_base;
+        address_step = noise_reads + 5'd1;
+      end
+    endcase
   end
 
-  assign next_buffer_addr = window_base + {5'd0, next_offset} + {5'd0, next_observation};
-  assign next_inverse_addr = {code_row + {3'd0, next_term}, next_observation[3:1]};
+  assign next_buffer_addr = address_base + {4'd0, address_step};
 
-  // training symbol of the noise term: position 69 + observation - tap, tap = term - 1
-  assign training_index = 5'd9 + {1'b0, observation} - {2'd0, term};
-  assign training_bit = estimate_training[training_index];
-
-  // beat tags
   always_comb begin
     case (state)
       MAP: issue_kind = KIND_MAP;
       TRAINING: issue_kind = KIND_TRAINING;
-      NOISE: issue_kind = KIND_UNIT;
-      default: issue_kind = KIND_TABLE;
+      SEARCH: issue_kind = KIND_SEARCH;
+      default: issue_kind = KIND_TAP;
     endcase
   end
 
-  assign issue_channel = (state == NOISE) & (term != 3'd0);
-  assign issue_negative = (term == 3'd0) | ~training_bit;
-  assign issue_first = (state == NOISE) ? (term == 3'd0) : (observation == 4'd0);
-  assign issue_last = (state == NOISE) ? (term == 3'd7) : (observation == 4'd15);
-  assign issue_group_first = (state == NOISE) ? (observation == 4'd0) : (term == 3'd0);
-  assign issue_group_last = (state == NOISE) ? (observation == 4'd15) : (term == 3'd6);
-
   assign map_return = stage2_valid & (stage2_kind == KIND_MAP);
   assign map_code = inverse_read_data[{estimate_timeslot, 2'b00} +: 3];
-
-  assign busy = (state != IDLE) & (state != DONE);
-  assign search_mode = (state == SEARCH) | (state == SEARCH_DRAIN);
-  assign recompute_mode = (state == RECOMPUTE) | (state == RECOMPUTE_DRAIN);
-  assign noise_mode = (state == NOISE) | (state == NOISE_DRAIN);
-  assign in_flight = stage1_valid | stage2_valid | stage3_valid | stage4_done | square_active | squared_valid | compare_pending;
 
   // sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      pass <= '0;
+      window <= '0;
+      group <= '0;
+      second <= 1'b0;
       observation <= '0;
-      term <= '0;
-      offset_index <= '0;
+      branch <= 1'b0;
+      noise_reads <= '0;
       buffer_read_addr <= '0;
       inverse_read_addr <= '0;
       buffer_read_bank <= 1'b0;
       window_base <= '0;
+      observation_base <= '0;
       estimate_slot <= '0;
       estimate_carrier <= '0;
       estimate_timeslot <= '0;
@@ -273,10 +397,11 @@ module channel_estimator (
             estimate_timeslot <= burst_timeslot;
             inverse_read_addr <= MAP_FIRST_WORD + {4'd0, burst_carrier};
             buffer_read_bank <= (burst_slot >= 3'd3);
+            // sample 63 of the slot, the first that the search reads
             case (burst_slot)
-              3'd1, 3'd4: window_base <= 9'd229;
-              3'd2, 3'd5: window_base <= 9'd389;
-              default: window_base <= 9'd69;
+              3'd1, 3'd4: window_base <= 9'd223;
+              3'd2, 3'd5: window_base <= 9'd383;
+              default: window_base <= 9'd63;
             endcase
           end
         end
@@ -294,44 +419,60 @@ module channel_estimator (
         TRAINING: begin
           if (go) begin
             state <= SEARCH;
-            observation <= '0;
-            term <= '0;
-            offset_index <= '0;
-            buffer_read_addr <= window_base;
-            inverse_read_addr <= {code_row, 3'd0};
+            pass <= '0;
+            window <= '0;
+            buffer_read_addr <= window_base + 9'd1;
           end
         end
-        SEARCH, RECOMPUTE, NOISE: begin
+        SEARCH: begin
           if (go) begin
-            observation <= next_observation;
-            term <= next_term;
-            offset_index <= next_offset;
+            window <= next_window;
+            pass <= next_pass;
             buffer_read_addr <= next_buffer_addr;
-            inverse_read_addr <= next_inverse_addr;
-            if (last_beat) begin
-              case (state)
-                SEARCH: state <= SEARCH_DRAIN;
-                RECOMPUTE: state <= RECOMPUTE_DRAIN;
-                default: state <= NOISE_DRAIN;
-              endcase
+            if (search_last_read) begin
+              state <= SEARCH_WAIT;
             end
           end
         end
-        SEARCH_DRAIN: begin
-          if (!in_flight) begin
-            state <= RECOMPUTE;
-            offset_index <= best_index;
-            buffer_read_addr <= window_base + {5'd0, best_index};
+        SEARCH_WAIT: begin
+          if (search_done) begin
+            state <= LEAST_SQUARES;
+            group <= '0;
+            second <= 1'b0;
+            observation <= '0;
+            branch <= 1'b0;
+            // sample 73 + offset, offset = best_index - 4
+            observation_base <= window_base + 9'd6 + {5'd0, best_index};
+            buffer_read_addr <= window_base + 9'd6 + {5'd0, best_index};
             inverse_read_addr <= {code_row, 3'd0};
           end
         end
-        RECOMPUTE_DRAIN: begin
-          if (!in_flight) begin
-            state <= NOISE;
+        LEAST_SQUARES: begin
+          if (go) begin
+            branch <= next_branch;
+            second <= next_second;
+            observation <= next_observation;
+            group <= next_group;
+            buffer_read_addr <= next_buffer_addr;
+            inverse_read_addr <= {code_row + {3'd0, next_tap}, next_observation[3:1]};
+            if (tap_last_beat) begin
+              state <= LEAST_SQUARES_WAIT;
+            end
           end
         end
-        NOISE_DRAIN: begin
-          if (!in_flight) begin
+        LEAST_SQUARES_WAIT: begin
+          if (least_squares_done) begin
+            state <= NOISE;
+            noise_reads <= '0;
+            buffer_read_addr <= observation_base;
+          end
+        end
+        NOISE: begin
+          if (go) begin
+            noise_reads <= noise_reads + 5'd1;
+            buffer_read_addr <= next_buffer_addr;
+          end
+          if (noise_result) begin
             state <= DONE;
           end
         end
@@ -344,250 +485,626 @@ module channel_estimator (
     end
   end
 
-  // tag pipeline
+  // read tags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
       stage1_kind <= KIND_MAP;
-      stage1_odd <= 1'b0;
-      stage1_channel <= 1'b0;
-      stage1_negative <= 1'b0;
-      stage1_first <= 1'b0;
+      stage1_fetch <= 1'b0;
+      stage1_coefficient <= 1'b0;
+      stage1_index <= '0;
+      stage1_pass <= '0;
+      stage1_branch <= 1'b0;
+      stage1_single <= 1'b0;
       stage1_last <= 1'b0;
-      stage1_group_first <= 1'b0;
-      stage1_group_last <= 1'b0;
       stage2_valid <= 1'b0;
       stage2_kind <= KIND_MAP;
-      stage2_odd <= 1'b0;
-      stage2_channel <= 1'b0;
-      stage2_negative <= 1'b0;
-      stage2_first <= 1'b0;
+      stage2_fetch <= 1'b0;
+      stage2_coefficient <= 1'b0;
+      stage2_index <= '0;
+      stage2_pass <= '0;
+      stage2_branch <= 1'b0;
+      stage2_single <= 1'b0;
       stage2_last <= 1'b0;
-      stage2_group_first <= 1'b0;
-      stage2_group_last <= 1'b0;
       stage3_valid <= 1'b0;
-      stage3_first <= 1'b0;
+      stage3_kind <= KIND_MAP;
+      stage3_index <= '0;
+      stage3_pass <= '0;
+      stage3_branch <= 1'b0;
+      stage3_single <= 1'b0;
       stage3_last <= 1'b0;
-      stage3_group_first <= 1'b0;
-      stage3_group_last <= 1'b0;
-      stage4_done <= 1'b0;
-      stage4_group_first <= 1'b0;
-      stage4_group_last <= 1'b0;
     end else begin
-      stage1_valid <= go;
+      // noise reads travel as tap beats that fetch only, and stop at the sample register
+      stage1_valid <= go & (state != NOISE);
       stage1_kind <= issue_kind;
-      stage1_odd <= observation[0];
-      stage1_channel <= issue_channel;
-      stage1_negative <= issue_negative;
-      stage1_first <= issue_first;
-      stage1_last <= issue_last;
-      stage1_group_first <= issue_group_first;
-      stage1_group_last <= issue_group_last;
+      stage1_fetch <= go & buffer_read;
+      stage1_coefficient <= go & inverse_read & (state == LEAST_SQUARES);
+      stage1_index <= (state == SEARCH) ? window : observation;
+      stage1_pass <= pass;
+      stage1_branch <= branch;
+      stage1_single <= group_single;
+      stage1_last <= tap_last_beat;
 
       stage2_valid <= stage1_valid;
       stage2_kind <= stage1_kind;
-      stage2_odd <= stage1_odd;
-      stage2_channel <= stage1_channel;
-      stage2_negative <= stage1_negative;
-      stage2_first <= stage1_first;
+      stage2_fetch <= stage1_fetch;
+      stage2_coefficient <= stage1_coefficient;
+      stage2_index <= stage1_index;
+      stage2_pass <= stage1_pass;
+      stage2_branch <= stage1_branch;
+      stage2_single <= stage1_single;
       stage2_last <= stage1_last;
-      stage2_group_first <= stage1_group_first;
-      stage2_group_last <= stage1_group_last;
 
-      stage3_valid <= stage2_valid & ((stage2_kind == KIND_TABLE) | (stage2_kind == KIND_UNIT));
-      stage3_first <= stage2_first;
+      stage3_valid <= stage2_valid & ((stage2_kind == KIND_SEARCH) | (stage2_kind == KIND_TAP));
+      stage3_kind <= stage2_kind;
+      stage3_index <= stage2_index;
+      stage3_pass <= stage2_pass;
+      stage3_branch <= stage2_branch;
+      stage3_single <= stage2_single;
       stage3_last <= stage2_last;
-      stage3_group_first <= stage2_group_first;
-      stage3_group_last <= stage2_group_last;
-
-      stage4_done <= stage3_valid & stage3_last;
-      stage4_group_first <= stage3_group_first;
-      stage4_group_last <= stage3_group_last;
     end
   end
 
-  // operands, while the unit is busy
-  clock_gate u_pipeline_gate (
+  // read data, captured at the memory's output
+  assign table_load = map_return | (stage2_valid & (stage2_kind == KIND_TRAINING));
+
+  clock_gate u_table_gate (
     .clk         (clk),
-    .enable      (busy),
+    .enable      (table_load),
     .test_enable (scan_en),
-    .gated_clk   (pipeline_clk)
+    .gated_clk   (table_clk)
   );
 
-  always_ff @(posedge pipeline_clk) begin
+  always_ff @(posedge table_clk) begin
     if (map_return) begin
       code_row <= {map_code, 3'd0} - {3'd0, map_code};
-    end
-    if (stage2_valid & (stage2_kind == KIND_TRAINING)) begin
+    end else begin
       estimate_training <= inverse_read_data[25:0];
     end
-    if (stage2_valid & (stage2_kind == KIND_TABLE) & ~stage2_odd) begin
-      coefficient_high <= inverse_read_data[31:16];
-    end
-    sample_operand <= stage2_channel ? channel[0] : buffer_read_data;
-    if (stage2_kind == KIND_UNIT) begin
-      coefficient <= stage2_negative ? 16'hffff : 16'h0001;
-    end else begin
-      coefficient <= stage2_odd ? coefficient_high : inverse_read_data[15:0];
-    end
   end
 
-  // radix-4 booth digits of the coefficient, shared by the four lanes
-  for (genvar i = 0; i < 8; i++) begin : g_booth
-    logic below;
-    if (i == 0) begin : g_first
-      assign below = 1'b0;
-    end else begin : g_next
-      assign below = coefficient[2 * i - 1];
-    end
-    assign digit_one[i] = coefficient[2 * i] ^ below;
-    assign digit_two[i] = (coefficient[2 * i + 1] & ~coefficient[2 * i] & ~below) | (~coefficient[2 * i + 1] & coefficient[2 * i] & below);
-    assign digit_negative[i] = coefficient[2 * i + 1];
-  end
+  assign sample_load = stage2_fetch;
 
-  // every row carries its sign as an inverted top bit; the constant
-  // -(2^17 + 2^19 + ... + 2^31) this costs sits above the negate bits
-  always_comb begin
-    booth_correction = 36'hf_5556_0000;
-    for (int i = 0; i < 8; i++) begin
-      booth_correction[2 * i] = digit_negative[i];
-    end
-  end
-
-  // multiply-accumulate, one adder tree per lane
-  clock_gate u_accumulator_gate (
+  clock_gate u_sample_gate (
     .clk         (clk),
-    .enable      (stage3_valid),
+    .enable      (sample_load),
     .test_enable (scan_en),
-    .gated_clk   (accumulator_clk)
+    .gated_clk   (sample_clk)
   );
 
-  for (genvar k = 0; k < 4; k++) begin : g_lane
-    logic [16:0] sample;
-    logic [35:0] start;
-    logic [35:0] rows [8];
-    assign sample = {sample_operand[16 * k + 15], sample_operand[16 * k +: 16]};
-    assign start = stage3_first ? 36'd0 : accumulator[k];
+  always_ff @(posedge sample_clk) begin
+    sample <= buffer_read_data;
+  end
 
+  assign coefficient_load = stage2_coefficient;
+
+  clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (coefficient_load),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk) begin
+    coefficient <= inverse_read_data;
+  end
+
+  // search pass: the lag that enters at the next step, and the window edges
+  assign arrival = stage3_valid & (stage3_kind == KIND_SEARCH);
+  assign arrival_observation = pass_observation(stage3_index);
+  assign arrival_sign = estimate_training[{1'b0, arrival_observation} + 5'd2];
+  assign arrival_shift = arrival & (stage3_index < 4'd14) & (stage3_pass != 4'd0);
+
+  clock_gate u_edge_high_gate (
+    .clk         (clk),
+    .enable      (arrival & (stage3_index == 4'd15)),
+    .test_enable (scan_en),
+    .gated_clk   (edge_high_clk)
+  );
+
+  always_ff @(posedge edge_high_clk) begin
+    edge_high <= sample;
+  end
+
+  clock_gate u_edge_low_gate (
+    .clk         (clk),
+    .enable      (arrival & (stage3_index == 4'd14)),
+    .test_enable (scan_en),
+    .gated_clk   (edge_low_clk)
+  );
+
+  always_ff @(posedge edge_low_clk) begin
+    edge_previous <= edge_low;
+    edge_low <= sample;
+  end
+
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (arrival & (stage3_index == 4'd15)),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot <= running_next;
+  end
+
+  // the last step of the search has no pass of its own and runs on a count
+  assign final_start = arrival & (stage3_index == 4'd15) & (stage3_pass == LAST_PASS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_active <= 1'b0;
+      final_count <= '0;
+    end else begin
+      if (final_start) begin
+        final_active <= 1'b1;
+        final_count <= '0;
+      end else if (final_active) begin
+        final_count <= final_count + 4'd1;
+        final_active <= (final_count != 4'd13);
+      end
+    end
+  end
+
+  assign search_shift = arrival_shift | final_active;
+  assign shift_index = final_active ? final_count : stage3_index;
+  assign shift_pass = final_active ? FINAL_PASS : stage3_pass;
+
+  // the tap of the next shift, and its training signs, are known a cycle early
+  assign upcoming_final = final_active ? (final_count != 4'd13) : final_start;
+  assign upcoming_index = upcoming_final ? (final_active ? final_count + 4'd1 : 4'd0) : stage2_index;
+  assign upcoming_pass = upcoming_final ? FINAL_PASS : stage2_pass;
+  assign upcoming_tap = slot_tap(upcoming_index[3:1], upcoming_pass);
+
+  // a continuing lag gains the sample that enters the window and loses the one that leaves
+  always_ff @(posedge clk) begin
+    shift_branch <= upcoming_index[0];
+    shift_tap <= upcoming_tap;
+    new_sign <= estimate_training[5'd23 - {2'd0, upcoming_tap}];
+    old_sign <= estimate_training[5'd7 - {2'd0, upcoming_tap}];
+  end
+
+  // noise beats: load the observation, then take off each tap's contribution
+  assign residual_load = residual_active & (residual_beat == 3'd0) & sample_ready;
+  assign residual_tap = residual_active & (residual_beat != 3'd0);
+  assign residual_index = residual_beat - 3'd1;
+  assign residual_sign = estimate_training[5'd8 + {1'b0, residual_observation} - {2'd0, residual_index}];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residual_active <= 1'b0;
+      residual_beat <= '0;
+      residual_observation <= '0;
+      residual_done <= 1'b0;
+      residual_second <= 1'b0;
+      done_observation <= '0;
+      sample_ready <= 1'b0;
+      noise_outstanding <= 1'b0;
+    end else begin
+      if (state == LEAST_SQUARES_WAIT) begin
+        residual_active <= least_squares_done;
+        residual_beat <= '0;
+        residual_observation <= '0;
+      end else if (residual_load | residual_tap) begin
+        residual_beat <= residual_beat + 3'd1;
+        if (residual_beat == 3'd7) begin
+          residual_observation <= residual_observation + 4'd1;
+          residual_active <= (residual_observation != 4'd15);
+        end
+      end
+      residual_done <= residual_tap & (residual_beat == 3'd7);
+      if (residual_tap & (residual_beat == 3'd7)) begin
+        done_observation <= residual_observation;
+      end
+      residual_second <= residual_done;
+
+      if (go & (state == NOISE)) begin
+        noise_outstanding <= 1'b1;
+      end else if (residual_load) begin
+        noise_outstanding <= 1'b0;
+      end
+      if (stage2_fetch & (state == NOISE)) begin
+        sample_ready <= 1'b1;
+      end else if (residual_load) begin
+        sample_ready <= 1'b0;
+      end
+    end
+  end
+
+  // running sums
+  assign running_update = arrival | residual_load | residual_tap;
+  assign running_first = (arrival & (stage3_index == 4'd0)) | residual_load;
+
+  for (genvar b = 0; b < 2; b++) begin : g_running_branch
+    for (genvar c = 0; c < 2; c++) begin : g_running_part
+      logic [15:0] operand;
+      logic        negate;
+      logic [20:0] base;
+      logic [36:0] sum;
+      always_comb begin
+        if (residual_tap) begin
+          operand = chain[c][b][0][15:0];
+          negate = residual_sign;
+        end else begin
+          operand = sample[32 * b + 16 * c +: 16];
+          negate = arrival & ~arrival_sign;
+        end
+      end
+      assign base = running_first ? 21'd0 : running[b][c];
+      assign sum = ripple({{15{base[20]}}, base}, widen(operand) ^ {36{negate}}, negate);
+      assign running_next[b][c] = sum[20:0];
+    end
+  end
+
+  clock_gate u_running_gate (
+    .clk         (clk),
+    .enable      (running_update),
+    .test_enable (scan_en),
+    .gated_clk   (running_clk)
+  );
+
+  always_ff @(posedge running_clk) begin
+    running <= running_next;
+  end
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (residual_done),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    residual_hold[0] <= clip(running[1][0]);
+    residual_hold[1] <= clip(running[1][1]);
+  end
+
+  // chains: a search step turns each branch's chain once, a tap result
+  // shifts one tap in, and the noise pass turns both chains a slot a beat
+  assign noise_rotate = residual_tap;
+
+  for (genvar c = 0; c < 2; c++) begin : g_chain_part
+    logic [15:0] new_edge;
+    logic [15:0] old_edge;
+    logic [71:0] rows;
+    logic [36:0] sum;
+    logic [20:0] stepped;
+
+    assign chain_head[c] = shift_branch ? chain[c][1][0] : chain[c][0][0];
+    assign new_edge = shift_branch ? edge_high[32 + 16 * c +: 16] : edge_high[16 * c +: 16];
+    assign old_edge = shift_branch ? edge_previous[32 + 16 * c +: 16] : edge_previous[16 * c +: 16];
+    assign rows = compress({{15{chain_head[c][20]}}, chain_head[c]}, widen(new_edge) ^ {36{~new_sign}}, widen(old_edge) ^ {36{old_sign}}, ~new_sign);
+    assign sum = ripple(rows[35:0], rows[71:36], old_sign);
+
+    always_comb begin
+      if (shift_tap == 3'd6) begin
+        stepped = shift_branch ? snapshot[1][c] : snapshot[0][c];
+      end else begin
+        stepped = sum[20:0];
+      end
+    end
+
+    for (genvar b = 0; b < 2; b++) begin : g_chain_branch
+      always_comb begin
+        if (noise_rotate) begin
+          chain_tail[c][b] = chain[c][b][0];
+        end else if (search_shift) begin
+          chain_tail[c][b] = stepped;
+        end else begin
+          chain_tail[c][b] = {{5{tap_value[c][15]}}, tap_value[c]};
+        end
+      end
+    end
+  end
+
+  assign chain_shift[0] = (search_shift & ~shift_branch) | (tap_result & ~total_branch) | noise_rotate;
+  assign chain_shift[1] = (search_shift & shift_branch) | (tap_result & total_branch) | noise_rotate;
+
+  for (genvar b = 0; b < 2; b++) begin : g_chain
+    clock_gate u_chain_gate (
+      .clk         (clk),
+      .enable      (chain_shift[b]),
+      .test_enable (scan_en),
+      .gated_clk   (chain_clk[b])
+    );
+
+    logic [6:0][20:0] part0;
+    logic [6:0][20:0] part1;
+
+    always_ff @(posedge chain_clk[b]) begin
+      part0 <= {chain_tail[0][b], part0[6:1]};
+      part1 <= {chain_tail[1][b], part1[6:1]};
+    end
+
+    assign chain[0][b] = part0;
+    assign chain[1][b] = part1;
+  end
+
+  for (genvar j = 0; j < 7; j++) begin : g_channel
+    assign estimate_channel0[32 * j +: 32] = {chain[1][0][j][15:0], chain[0][0][j][15:0]};
+    assign estimate_channel1[32 * j +: 32] = {chain[1][1][j][15:0], chain[0][1][j][15:0]};
+  end
+
+  // lane operands: coefficient by sample, or a square
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_pending <= 1'b0;
+      energy_branch <= 1'b0;
+      energy_first <= 1'b0;
+      energy_last <= 1'b0;
+      energy_offset <= '0;
+    end else begin
+      energy_pending <= search_shift & (shift_pass >= FIRST_ENERGY_PASS);
+      energy_branch <= shift_branch;
+      energy_first <= shift_index == 4'd0;
+      energy_last <= shift_index == 4'd13;
+      energy_offset <= shift_pass - FIRST_ENERGY_PASS;
+    end
+  end
+
+  assign tap_beat = stage3_valid & (stage3_kind == KIND_TAP);
+  assign lane_load = tap_beat | energy_pending | residual_done | residual_second;
+
+  always_comb begin
+    if (tap_beat) begin
+      lane_kind = LANE_TAP;
+      lane_first = (stage3_index == 4'd0);
+      lane_last = (stage3_index == 4'd15);
+    end else if (energy_pending) begin
+      lane_kind = LANE_ENERGY;
+      lane_first = energy_first;
+      lane_last = energy_last;
+    end else begin
+      lane_kind = LANE_NOISE;
+      lane_first = residual_done & (done_observation == 4'd0);
+      lane_last = residual_second & (done_observation == 4'd15);
+    end
+  end
+
+  assign lane_final = tap_beat & stage3_last;
+
+  for (genvar c = 0; c < 2; c++) begin : g_lane_source
+    logic [20:0] rounded;
+    logic [15:0] square;
+
+    // correlations squared as (c + 16) >> 5, which always fits 16 bits
+    assign rounded = (energy_branch ? chain[c][1][6] : chain[c][0][6]) + 21'd16;
+
+    always_comb begin
+      if (energy_pending) begin
+        square = rounded[20:5];
+      end else if (residual_done) begin
+        square = clip(running[0][c]);
+      end else begin
+        square = residual_hold[c];
+      end
+      if (tap_beat) begin
+        lane_digit_source[c] = stage3_index[0] ? coefficient[31:16] : coefficient[15:0];
+        lane_multiplicand_source[c] = stage3_branch ? sample[32 + 16 * c +: 16] : sample[16 * c +: 16];
+      end else begin
+        lane_digit_source[c] = square;
+        lane_multiplicand_source[c] = square;
+      end
+    end
+  end
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (lane_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    digit_operand <= lane_digit_source;
+    multiplicand <= lane_multiplicand_source;
+  end
+
+  // lane tags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_kind <= LANE_TAP;
+      operand_first <= 1'b0;
+      operand_last <= 1'b0;
+      operand_final <= 1'b0;
+      operand_branch <= 1'b0;
+      operand_single <= 1'b0;
+      operand_offset <= '0;
+      partial_valid <= 1'b0;
+      partial_kind <= LANE_TAP;
+      partial_first <= 1'b0;
+      partial_last <= 1'b0;
+      partial_final <= 1'b0;
+      partial_branch <= 1'b0;
+      partial_single <= 1'b0;
+      partial_offset <= '0;
+      total_valid <= 1'b0;
+      total_kind <= LANE_TAP;
+      total_last <= 1'b0;
+      total_final <= 1'b0;
+      total_branch <= 1'b0;
+      combine <= 1'b0;
+      combine_noise <= 1'b0;
+      combine_offset <= '0;
+      compare <= 1'b0;
+      compare_offset <= '0;
+      noise_result <= 1'b0;
+    end else begin
+      operand_valid <= lane_load;
+      operand_kind <= lane_kind;
+      operand_first <= lane_first;
+      operand_last <= lane_last;
+      operand_final <= lane_final;
+      operand_branch <= stage3_branch;
+      operand_single <= stage3_single;
+      operand_offset <= energy_offset;
+
+      partial_valid <= operand_valid;
+      partial_kind <= operand_kind;
+      partial_first <= operand_first;
+      partial_last <= operand_last;
+      partial_final <= operand_final;
+      partial_branch <= operand_branch;
+      partial_single <= operand_single;
+      partial_offset <= operand_offset;
+
+      total_valid <= partial_valid;
+      total_kind <= partial_kind;
+      total_last <= partial_last;
+      total_final <= partial_final;
+      total_branch <= partial_branch;
+
+      // both lanes' sums of squares meet in lane 0 for the compare or the noise
+      combine <= partial_valid & partial_last & (partial_kind != LANE_TAP);
+      combine_noise <= partial_kind == LANE_NOISE;
+      combine_offset <= partial_offset;
+
+      compare <= combine & ~combine_noise;
+      compare_offset <= combine_offset;
+      noise_result <= combine & combine_noise;
+    end
+  end
+
+  assign tap_result = total_valid & total_last & (total_kind == LANE_TAP);
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  // multiplier lanes: radix-4 booth rows, compressed to two rows, then accumulated
+  for (genvar c = 0; c < 2; c++) begin : g_lane
+    logic [7:0]  digit_one;
+    logic [7:0]  digit_two;
+    logic [7:0]  digit_negative;
+    logic [16:0] extended;
+    logic [35:0] rows [8];
+    logic [35:0] correction;
+    logic [35:0] level1 [6];
+    logic [35:0] level2 [4];
+    logic [35:0] level3 [3];
+    logic [71:0] reduced;
+    logic [35:0] partial_sum;
+    logic [35:0] partial_carry;
+    logic [35:0] base;
+    logic [35:0] addend;
+    logic [35:0] carry_row;
+    logic [71:0] merged;
+    logic [36:0] sum;
+    logic        lane_clk;
+    logic        lane_enable;
+    logic [35:0] current;
+    logic [35:0] previous [3];
+    logic [20:0] rounding;
+
+    for (genvar i = 0; i < 8; i++) begin : g_digit
+      logic below;
+      if (i == 0) begin : g_first
+        assign below = 1'b0;
+      end else begin : g_next
+        assign below = digit_operand[c][2 * i - 1];
+      end
+      assign digit_one[i] = digit_operand[c][2 * i] ^ below;
+      assign digit_two[i] = (digit_operand[c][2 * i + 1] & ~digit_operand[c][2 * i] & ~below) | (~digit_operand[c][2 * i + 1] & digit_operand[c][2 * i] & below);
+      assign digit_negative[i] = digit_operand[c][2 * i + 1];
+    end
+
+    assign extended = {multiplicand[c][15], multiplicand[c]};
+
+    // every row carries its sign as an inverted top bit; the constant
+    // -(2^17 + 2^19 + ... + 2^31) this costs sits above the negate bits
     for (genvar i = 0; i < 8; i++) begin : g_row
       logic [17:0] multiple;
       logic [17:0] signed_row;
-      assign multiple = digit_two[i] ? {sample, 1'b0} : (digit_one[i] ? {sample[16], sample} : 18'd0);
+      assign multiple = digit_two[i] ? {extended, 1'b0} : (digit_one[i] ? {extended[16], extended} : 18'd0);
       assign signed_row = multiple ^ {18{digit_negative[i]}};
       assign rows[i] = 36'({~signed_row[17], signed_row[16:0]}) << (2 * i);
     end
 
-    always_ff @(posedge accumulator_clk) begin
-      accumulator[k] <= start + rows[0] + rows[1] + rows[2] + rows[3] + rows[4] + rows[5] + rows[6] + rows[7] + booth_correction;
-    end
-  end
-
-  // tap rounding: (sum + 2^16) >> 17 equals ((sum >> 16) + 1) >> 1
-  for (genvar k = 0; k < 4; k++) begin : g_result
-    logic signed [19:0] rounding;
-    logic [15:0] value;
-    assign rounding = accumulator[k][35:16] + 20'sd1;
-    assign tap_value[k] = saturate({{17{rounding[19]}}, rounding[19:1]});
-
-    // a residual clipped to 16 bits still saturates the noise power, so clipping is exact
-    assign value = noise_mode ? saturate(accumulator[k]) : tap_value[k];
-    assign magnitude[k] = value[15] ? 16'(-value) : value;
-  end
-
-  assign result_load = stage4_done & ~recompute_mode;
-
-  clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      (result_load),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
-    for (int k = 0; k < 4; k++) begin
-      result[k] <= magnitude[k];
-    end
-  end
-
-  // channel taps: shifted in by the recompute pass, rotated once per tap by the noise pass
-  assign channel_load = (stage4_done & recompute_mode) | (stage2_valid & stage2_channel);
-
-  clock_gate u_channel_gate (
-    .clk         (clk),
-    .enable      (channel_load),
-    .test_enable (scan_en),
-    .gated_clk   (channel_clk)
-  );
-
-  always_ff @(posedge channel_clk) begin
-    for (int j = 0; j < 6; j++) begin
-      channel[j] <= channel[j + 1];
-    end
-    if (recompute_mode) begin
-      channel[6] <= {tap_value[3], tap_value[2], tap_value[1], tap_value[0]};
-    end else begin
-      channel[6] <= channel[0];
-    end
-  end
-
-  for (genvar j = 0; j < 7; j++) begin : g_channel
-    assign estimate_channel0[32 * j +: 32] = channel[j][31:0];
-    assign estimate_channel1[32 * j +: 32] = channel[j][63:32];
-  end
-
-  // squares, one lane a cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      square_active <= 1'b0;
-      square_step <= '0;
-      square_group_first <= 1'b0;
-      square_group_last <= 1'b0;
-      squared_valid <= 1'b0;
-      squared_first <= 1'b0;
-      squared_last <= 1'b0;
-      compare_pending <= 1'b0;
-      compare_index <= '0;
-    end else begin
-      if (result_load) begin
-        square_active <= 1'b1;
-        square_step <= '0;
-        square_group_first <= stage4_group_first;
-        square_group_last <= stage4_group_last;
-      end else if (square_active) begin
-        square_step <= square_step + 2'd1;
-        square_active <= (square_step != 2'd3);
+    always_comb begin
+      correction = 36'hf_5556_0000;
+      for (int i = 0; i < 8; i++) begin
+        correction[2 * i] = digit_negative[i];
       end
-      squared_valid <= square_active;
-      squared_first <= square_active & (square_step == 2'd0) & square_group_first;
-      squared_last <= square_active & (square_step == 2'd3) & square_group_last;
-      compare_pending <= squared_valid & squared_last & search_mode;
-      if (state == IDLE) begin
-        compare_index <= '0;
-      end else if (compare_pending) begin
-        compare_index <= compare_index + 4'd1;
+    end
+
+    assign {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2], 1'b0);
+    assign {level1[3], level1[2]} = compress(rows[3], rows[4], rows[5], 1'b0);
+    assign {level1[5], level1[4]} = compress(rows[6], rows[7], correction, 1'b0);
+    assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2], 1'b0);
+    assign {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5], 1'b0);
+    assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2], 1'b0);
+    assign level3[2] = level2[3];
+    assign reduced = compress(level3[0], level3[1], level3[2], 1'b0);
+
+    always_ff @(posedge partial_clk) begin
+      {partial_carry, partial_sum} <= reduced;
+    end
+
+    // tap sums come round every four beats, or two for tap 6 alone;
+    // sums of squares stay in place
+    always_comb begin
+      if (combine) begin
+        base = current;
+      end else if (partial_first) begin
+        base = '0;
+      end else if (partial_kind != LANE_TAP) begin
+        base = current;
+      end else if (partial_single) begin
+        base = previous[0];
+      end else begin
+        base = previous[2];
+      end
+    end
+
+    if (c == 0) begin : g_combine
+      assign addend = combine ? total[1] : partial_sum;
+      assign lane_enable = partial_valid | combine;
+    end else begin : g_plain
+      assign addend = partial_sum;
+      assign lane_enable = partial_valid;
+    end
+
+    assign carry_row = combine ? 36'd0 : partial_carry;
+    assign merged = compress(base, addend, carry_row, 1'b0);
+    assign sum = ripple(merged[35:0], merged[71:36], 1'b0);
+
+    clock_gate u_total_gate (
+      .clk         (clk),
+      .enable      (lane_enable),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      previous[2] <= previous[1];
+      previous[1] <= previous[0];
+      previous[0] <= current;
+      current <= sum[35:0];
+    end
+
+    assign total[c] = current;
+
+    // tap rounding: (sum + 2^16) >> 17 equals ((sum >> 16) + 1) >> 1
+    assign rounding = {current[35], current[35:16]} + 21'd1;
+
+    always_comb begin
+      if (rounding[20:16] == {5{rounding[20]}}) begin
+        tap_value[c] = rounding[16:1];
+      end else begin
+        tap_value[c] = rounding[20] ? 16'h8000 : 16'h7fff;
       end
     end
   end
 
-  always_ff @(posedge pipeline_clk) begin
-    squared <= 31'(square(result[square_step]));
-  end
-
-  // energy of an offset, or the noise sum
-  clock_gate u_total_gate (
-    .clk         (clk),
-    .enable      (squared_valid),
-    .test_enable (scan_en),
-    .gated_clk   (total_clk)
-  );
-
-  always_ff @(posedge total_clk) begin
-    total <= (squared_first ? 37'd0 : total) + {6'd0, squared};
-  end
-
-  // the first offset always loads, later ones only when strictly larger,
-  // so the lower offset wins a tie
-  assign best_load = compare_pending & ((compare_index == 4'd0) | (total > {2'd0, best_energy}));
+  // offset choice: the first offset always loads, later ones only when
+  // strictly larger, so the lower offset wins a tie
+  assign best_difference = ripple({3'd0, best_energy}, ~{3'd0, total[0][32:0]}, 1'b1);
+  assign best_load = compare & ((compare_offset == 4'd0) | ~best_difference[36]);
 
   clock_gate u_best_gate (
     .clk         (clk),
@@ -597,11 +1114,36 @@ module channel_estimator (
   );
 
   always_ff @(posedge best_clk) begin
-    best_energy <= total[34:0];
-    best_index <= compare_index;
+    best_energy <= total[0][32:0];
+    best_index <= compare_offset;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_done <= 1'b0;
+      least_squares_done <= 1'b0;
+    end else begin
+      search_done <= compare & (compare_offset == 4'd8);
+      least_squares_done <= tap_result & total_final;
+    end
   end
 
   assign estimate_offset = best_index - 4'd4;
-  assign estimate_noise = (total[36:29] != 8'd0) ? 16'hffff : total[28:13];
+
+  // noise: lane 1 alone or the sum at 2^29 or more saturates; below that the sum cannot wrap
+  clock_gate u_noise_gate (
+    .clk         (clk),
+    .enable      (noise_result),
+    .test_enable (scan_en),
+    .gated_clk   (noise_clk)
+  );
+
+  always_ff @(posedge noise_clk) begin
+    if ((total[1][35:29] != 7'd0) | (total[0][35:29] != 7'd0)) begin
+      estimate_noise <= 16'hffff;
+    end else begin
+      estimate_noise <= total[0][28:13];
+    end
+  end
 
 endmodule

@@ -100,6 +100,10 @@ module estimator_tb;
   int           bursts;
   int           latency;
   int           period;
+  int           model_buffer_reads;
+  int           model_table_reads;
+  int           buffer_reads = 0;
+  int           table_reads = 0;
   int           seed;
   int           cycle = 0;
   int           checked = 0;
@@ -136,6 +140,10 @@ module estimator_tb;
     end
     if (!$value$plusargs("bursts=%d", bursts) || !$value$plusargs("latency=%d", latency) || !$value$plusargs("period=%d", period)) begin
       $display("FAIL missing +bursts, +latency or +period");
+      $finish;
+    end
+    if (!$value$plusargs("buffer_reads=%d", model_buffer_reads) || !$value$plusargs("table_reads=%d", model_table_reads)) begin
+      $display("FAIL missing +buffer_reads or +table_reads");
       $finish;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -194,7 +202,7 @@ module estimator_tb;
 
       // reset in mid-burst, then the same burst again in the first cycle after the reset
       if (info[n][14]) begin
-        gap = $urandom_range(1200, 20);
+        gap = $urandom_range(latency - 10, 10);
         repeat (gap) @(negedge clk);
         if (checked != n) begin
           $display("MISS burst %0d finished before its reset", n);
@@ -220,6 +228,17 @@ module estimator_tb;
       burst_slot = 3'($urandom);
       burst_carrier = 5'($urandom);
       burst_timeslot = 3'($urandom);
+    end
+  end
+
+  // granted reads of the burst in progress
+  always @(posedge clk) begin
+    if (burst_valid && burst_ready) begin
+      buffer_reads = 0;
+      table_reads = 0;
+    end else begin
+      buffer_reads = buffer_reads + (buffer_read && buffer_read_gnt);
+      table_reads = table_reads + (inverse_read && inverse_read_gnt);
     end
   end
 
@@ -285,8 +304,17 @@ module estimator_tb;
         $display("MISS burst %0d period %0d cycles, model %0d", n, accept_cycle[n] - accept_cycle[n - 1], period);
         misses = misses + 1;
       end
+      if (buffer_reads != model_buffer_reads || table_reads != model_table_reads) begin
+        $display("MISS burst %0d reads %0d buffer, %0d table, model %0d and %0d", n, buffer_reads, table_reads, model_buffer_reads, model_table_reads);
+        misses = misses + 1;
+      end
     end
-    $display("burst %0d offset %0d noise %0d latency %0d", n, $signed(estimate_offset), estimate_noise, valid_cycle[n] - accept_cycle[n]);
+    // a stalled beat reads again both memories it needs, so stalls add reads
+    if (buffer_reads < model_buffer_reads || table_reads < model_table_reads) begin
+      $display("MISS burst %0d only %0d buffer and %0d table reads", n, buffer_reads, table_reads);
+      misses = misses + 1;
+    end
+    $display("burst %0d offset %0d noise %0d latency %0d reads %0d buffer %0d table", n, $signed(estimate_offset), estimate_noise, valid_cycle[n] - accept_cycle[n], buffer_reads, table_reads);
   endtask
 
   // held requests and a held estimate

@@ -34,6 +34,14 @@ EXTREME_CODE = 5
 # bursts that see a reset at a random point, and are then sent again
 RESET_BURSTS = (4, 7)
 
+# the correlation search against the largest least-squares tap energy:
+# random channels, the share of them that may choose another offset, and the
+# least share of the best least-squares energy that such an offset must keep
+RULE_CHANNELS = 200
+RULE_SNR = (None, 30, 20, 12, 6)
+RULE_DIFFERENT_LIMIT = 0.05
+RULE_ENERGY_LIMIT = 0.99
+
 
 def training_map():
     return [[(5 * carrier + 3 * timeslot + 1) % 8 for timeslot in range(tables.TIMESLOTS)] for carrier in range(tables.CARRIERS)]
@@ -115,6 +123,38 @@ def model_checks():
     if estimator.estimate(constant, 3, table)["offset"] != -burst.OFFSET_RANGE:
         problems.append("equal energies do not give the lowest offset")
     return problems
+
+
+def least_squares_rule_check():
+    """Offsets and taps of the correlation search against the least-squares energy rule, standard tables."""
+    rng = random.Random(17)
+    table = tables.table_image(training_map())
+    profiles = sorted(channel.PROFILES)
+    problems = []
+    different = 0
+    lowest = 1.0
+    for index in range(RULE_CHANNELS):
+        code = rng.randrange(len(burst.TRAINING_SEQUENCES))
+        offset = rng.randint(-burst.OFFSET_RANGE, burst.OFFSET_RANGE)
+        snr = rng.choice(RULE_SNR)
+        words = channel_words(3000 + index, code, profiles[index % len(profiles)], offset, snr)
+        result = estimator.estimate(words, code, table)
+        rule_offset = estimator.least_squares_offset(words, code, table)
+        rule_channels = estimator.least_squares(estimator.observations(words, rule_offset), table, code)
+        if result["offset"] == rule_offset:
+            if [result["channel0"], result["channel1"]] != rule_channels:
+                problems.append("channel %d: taps differ at the same offset" % index)
+            continue
+        different += 1
+        chosen = estimator.energy([result["channel0"], result["channel1"]])
+        share = chosen / max(1, estimator.energy(rule_channels))
+        lowest = min(lowest, share)
+        if share < RULE_ENERGY_LIMIT:
+            problems.append("channel %d: offset %d keeps %.4f of the energy at %d" % (index, result["offset"], share, rule_offset))
+    if different > RULE_DIFFERENT_LIMIT * RULE_CHANNELS:
+        problems.append("%d of %d channels choose another offset than the least-squares rule" % (different, RULE_CHANNELS))
+    summary = "least-squares rule: %d of %d channels choose another offset, keeping at least %.4f of its energy" % (different, RULE_CHANNELS, lowest)
+    return problems, summary
 
 
 def cases(rng):
@@ -261,7 +301,7 @@ def compile_bench():
     return binary
 
 
-def run(binary, directory, bursts, seed):
+def run(binary, directory, bursts, seed, extra_reads=0):
     command = [
         "vvp", "-n", binary,
         "+vectors=" + directory,
@@ -269,6 +309,8 @@ def run(binary, directory, bursts, seed):
         "+seed=%d" % seed,
         "+latency=%d" % estimator.latency(),
         "+period=%d" % estimator.cycles(),
+        "+buffer_reads=%d" % (estimator.buffer_reads() + extra_reads),
+        "+table_reads=%d" % estimator.table_reads(),
     ]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=900)
@@ -285,8 +327,11 @@ def main():
     arguments = parser.parse_args()
 
     problems = model_checks()
+    rule_problems, rule_summary = least_squares_rule_check()
+    problems += rule_problems
     for problem in problems:
         print("MISS model:", problem)
+    print(rule_summary)
 
     binary = compile_bench()
     failed = len(problems) > 0
@@ -300,15 +345,17 @@ def main():
         print("seed %d: %s" % (seed, verdict))
         failed |= verdict != "PASS"
 
-    # one corrupted expectation must be caught
+    # one corrupted expectation and a read count off by one must be caught
     directory = os.path.join(BUILD, "corrupt")
     bursts = write_vectors(directory, random.Random(1), corrupt=True)
-    verdict, lines = run(binary, directory, bursts, 1)
-    caught = verdict == "FAIL" and any(line.startswith("MISS") and "noise" in line for line in lines)
+    verdict, lines = run(binary, directory, bursts, 1, extra_reads=1)
+    misses = [line for line in lines if line.startswith("MISS")]
+    caught = verdict == "FAIL" and any("noise" in line for line in misses) and any("reads" in line for line in misses)
     print("corrupted expectation: %s" % ("caught" if caught else "NOT caught"))
     failed |= not caught
 
     print("estimator cycles per burst %d, latency %d" % (estimator.cycles(), estimator.latency()))
+    print("reads per burst without stalls: %d buffer, %d table" % (estimator.buffer_reads(), estimator.table_reads()))
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
 
