@@ -20,7 +20,7 @@ RESIZED = $(DIR)/3_3_resized.odb
 PLACED = $(DIR)/3_4_placed.odb
 CONSTRAINTS = $(wildcard $(ROOT)/constraints/*.sdc)
 
-.PHONY: all synth netlist floorplan grid global stitch resize place ci checks checks-placed
+.PHONY: all synth netlist floorplan grid global stitch resize place ci checks image
 
 all: $(PLACED)
 synth: $(SYNTH)
@@ -75,3 +75,11 @@ checks: $(CHECKED)
 	cd $(ROOT) && signoff run signoff/burst_equalizer.toml --early $(CHECKED)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN) --placed $(CHECKED)
 	$(PYTHON) tests/flow/check_floorplan_bad_input.py --floorplan $(FLOORPLAN) --placed $(CHECKED) --scratch $(DIR)/bad_input
+
+# picture of the placed design
+IMAGE ?= $(DIR)/3_4_placed.png
+image: $(PLACED)
+	cd $(ROOT) && printf 'read_db $(PLACED)\nwrite_def $(DIR)/3_4_placed.def\n' > $(DIR)/write_def.tcl
+	cd $(ROOT) && openroad -no_init -exit $(DIR)/write_def.tcl > $(LOG)/image.log 2>&1
+	cd $(ROOT) && klayout -zz -r flow/layout_image.py -rd definition=$(DIR)/3_4_placed.def \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd layers=$(KIT_DIR)/sg13g2.lyp -rd image=$(IMAGE) -rd width=1200 >> $(LOG)/image.log 2>&1
