@@ -183,7 +183,7 @@ def half_design(a, channels, mirror, exponent, shift, noise):
     for branch in products:
         quantized = [(clamp(round_shift(value[0], exponent), -limit, limit), clamp(round_shift(value[1], exponent), -limit, limit)) for value in branch]
         if mirror:
-            coefficients.append(quantized[::-1])
+            coefficients.append(quantized)
         else:
             coefficients.append([conj(value) for value in quantized])
 
@@ -264,17 +264,17 @@ def buffer_sample(words, index):
     return [(fields[0], fields[1]), (fields[2], fields[3])]
 
 
-def window_start(half, position, offset):
+def window(half, position, offset):
+    """Samples of one output in the order of use: rising in the right half, falling in the left."""
     if half == 0:
-        return position + 4 + offset
-    return SAMPLES_PER_BURST + 2 - FILTER_TAPS + offset - position
+        return [position + 4 + offset + index for index in range(FILTER_TAPS)]
+    return [SAMPLES_PER_BURST + 1 + offset - position - index for index in range(FILTER_TAPS)]
 
 
 def filtered_sample(words, half_record, half, position, offset):
-    start = window_start(half, position, offset)
     total = (0, 0)
-    for index in range(FILTER_TAPS):
-        samples = buffer_sample(words, start + index)
+    for index, sample in enumerate(window(half, position, offset)):
+        samples = buffer_sample(words, sample)
         for branch in range(2):
             total = add(total, multiply(half_record["coefficients"][branch][index], samples[branch]))
     shift = half_record["shift"]
@@ -359,13 +359,29 @@ def design_cycles():
 
 
 HEADER_WORDS = 15
-OUTPUT_LATENCY = 7
+READ_LATENCY = 2
+OUTPUT_LATENCY = 5
 
 
 def filter_cycles():
-    """Cycles of the prefilter from taking the right-half record to its frame, with no stalls."""
-    issue = POSITIONS * FILTER_TAPS
-    return 1 + HEADER_WORDS + issue + (OUTPUT_LATENCY + 2) + issue + (OUTPUT_LATENCY + 3)
+    """Cycles of the prefilter from taking the right-half record to its frame, with no stalls.
+
+    Each half first reads the twelve samples of its first window, then
+    reads one sample while each window runs, so the windows follow each
+    other without a gap.
+    """
+    fill = FILTER_TAPS + READ_LATENCY
+    windows = POSITIONS * FILTER_TAPS
+    return 1 + HEADER_WORDS + fill + windows + (OUTPUT_LATENCY + 2) + fill + windows + (OUTPUT_LATENCY + 3)
+
+
+def filter_reads(offset):
+    """Buffer reads of one burst: every sample of a half once, out-of-range samples not at all."""
+    count = 0
+    for half in range(2):
+        used = {sample for position in range(FIRST_POSITION, LAST_POSITION + 1) for sample in window(half, position, offset)}
+        count += sum(1 for sample in used if 0 <= sample < SAMPLES_PER_BURST)
+    return count
 
 
 def exact_response(record, half, channels):
@@ -378,7 +394,7 @@ def exact_response(record, half, channels):
         for branch, channel in enumerate(channels):
             taps = [complex(*value) for value in record["coefficients"][branch]]
             if half == 1:
-                taps = [taps[FILTER_TAPS - 1 - index].conjugate() for index in range(FILTER_TAPS)]
+                taps = [tap.conjugate() for tap in taps]
             for index in range(FILTER_TAPS):
                 if 0 <= index + lag < CHANNEL_TAPS:
                     total += taps[index] * complex(*channel[index + lag])

@@ -133,15 +133,19 @@ module prefilter (
 
   assign combined_base = (slot == 2'd0) ? 9'd0 : ((slot == 2'd1) ? 9'd168 : 9'd336);
 
-  // read issue
-  logic [5:0]         position;
-  logic [3:0]         tap;
-  logic               issue_done;
+  // sample fetch: every sample of a half is read once, in the order in
+  // which the windows use it, the first twelve to fill the window and then
+  // one for each window while the one before it runs
+  localparam int FETCHES = FILTER_TAPS + POSITIONS - 1;
+
   logic [2:0]         windows_open;
+
+  logic [6:0]         fetch_count;
+  logic [5:0]         windows_done;
   logic signed [9:0]  sample_index;
   logic               in_range;
-  logic               window_allowed;
-  logic               advance;
+  logic               fetch_allowed;
+  logic               fetch;
   logic [8:0]         buffer_base;
 
   assign take_right = (state == PF_IDLE) & record_valid & ~record_half & (free != 3'b000);
@@ -149,52 +153,112 @@ module prefilter (
 
   always_comb begin
     if (half) begin
-      sample_index = 10'sd59 + 10'(offset) - signed'({4'b0000, position}) + signed'({6'b000000, tap});
+      sample_index = 10'sd70 + 10'(offset) - signed'({3'b000, fetch_count});
     end else begin
-      sample_index = 10'sd91 + 10'(offset) + signed'({4'b0000, position}) + signed'({6'b000000, tap});
+      sample_index = 10'sd91 + 10'(offset) + signed'({3'b000, fetch_count});
     end
     in_range = (sample_index >= 10'sd0) & (sample_index <= 10'sd155);
-    window_allowed = (tap != 4'd0) | ((queue_count + windows_open) < 3'(QUEUE_DEPTH));
     buffer_base = (buffer_slot == 3'd0 || buffer_slot == 3'd3) ? 9'd0 : ((buffer_slot == 3'd1 || buffer_slot == 3'd4) ? 9'd160 : 9'd320);
-    buffer_read = (state == PF_FILTER) & ~issue_done & window_allowed & in_range;
+    fetch_allowed = (state == PF_FILTER) & (fetch_count < 7'(FETCHES)) & (fetch_count <= 7'(windows_done + 6'(FILTER_TAPS)));
+    buffer_read = fetch_allowed & in_range;
     buffer_read_bank = (buffer_slot >= 3'd3);
     buffer_read_addr = 9'(buffer_base + 9'(sample_index));
-    advance = (state == PF_FILTER) & ~issue_done & window_allowed & (~in_range | buffer_read_gnt);
+    fetch = fetch_allowed & (~in_range | buffer_read_gnt);
   end
 
   // reads in flight: data arrives two cycles after the grant
   logic tag1_valid;
   logic tag1_zero;
-  logic tag1_first;
-  logic tag1_last;
+  logic tag1_fill;
   logic tag2_valid;
   logic tag2_zero;
-  logic tag2_first;
-  logic tag2_last;
+  logic tag2_fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag1_valid <= 1'b0;
       tag1_zero <= 1'b0;
-      tag1_first <= 1'b0;
-      tag1_last <= 1'b0;
+      tag1_fill <= 1'b0;
       tag2_valid <= 1'b0;
       tag2_zero <= 1'b0;
-      tag2_first <= 1'b0;
-      tag2_last <= 1'b0;
+      tag2_fill <= 1'b0;
     end else begin
-      tag1_valid <= advance;
+      tag1_valid <= fetch;
       tag1_zero <= ~in_range;
-      tag1_first <= (tap == 4'd0);
-      tag1_last <= (tap == 4'(FILTER_TAPS - 1));
+      tag1_fill <= (fetch_count < 7'(FILTER_TAPS));
       tag2_valid <= tag1_valid;
       tag2_zero <= tag1_zero;
-      tag2_first <= tag1_first;
-      tag2_last <= tag1_last;
+      tag2_fill <= tag1_fill;
     end
   end
 
-  // coefficient rings, rotated by one for every sample that enters
+  // sample window: a ring whose head is always the sample in use. It turns
+  // by one place for every sample used, and at the last sample of a window
+  // by two places while the sample for the next window enters at the
+  // tail, which drops the window's first sample
+  logic [63:0] window [FILTER_TAPS];
+  logic [63:0] arriving;
+  logic [63:0] next_sample;
+  logic        next_valid;
+  logic [3:0]  fill_count;
+  logic        shift_fill;
+  logic        window_step;
+  logic        turn;
+
+  assign arriving = tag2_zero ? 64'd0 : buffer_read_data;
+  assign shift_fill = tag2_valid & tag2_fill;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < FILTER_TAPS; index++) begin
+        window[index] <= '0;
+      end
+      next_sample <= '0;
+    end else begin
+      if (shift_fill) begin
+        for (int index = 0; index < FILTER_TAPS - 1; index++) begin
+          window[index] <= window[index+1];
+        end
+        window[FILTER_TAPS-1] <= arriving;
+      end else if (window_step) begin
+        for (int index = 0; index < FILTER_TAPS - 2; index++) begin
+          window[index] <= window[index+2];
+        end
+        window[FILTER_TAPS-2] <= window[0];
+        window[FILTER_TAPS-1] <= next_sample;
+      end else if (turn) begin
+        for (int index = 0; index < FILTER_TAPS - 1; index++) begin
+          window[index] <= window[index+1];
+        end
+        window[FILTER_TAPS-1] <= window[0];
+      end
+      if (tag2_valid & ~tag2_fill) begin
+        next_sample <= arriving;
+      end
+    end
+  end
+
+  // window consumer: one sample and one coefficient of each branch a cycle
+  logic [3:0] tap;
+  logic [5:0] position;
+  logic       consume;
+  logic       window_ready;
+  logic       half_consumed;
+
+  always_comb begin
+    if (tap == 4'd0 && position == 6'd0) begin
+      window_ready = (fill_count == 4'(FILTER_TAPS));
+    end else if (tap == 4'(FILTER_TAPS - 1) && position != 6'(POSITIONS - 1)) begin
+      window_ready = next_valid;
+    end else begin
+      window_ready = 1'b1;
+    end
+    consume = (state == PF_FILTER) & ~half_consumed & window_ready & ((tap != 4'd0) | ((queue_count + windows_open) < 3'(QUEUE_DEPTH)));
+    window_step = consume & (tap == 4'(FILTER_TAPS - 1)) & (position != 6'(POSITIONS - 1));
+    turn = consume & ~window_step;
+  end
+
+  // coefficient rings, rotated by one for every sample used
   logic signed [7:0] ring_re [2][FILTER_TAPS];
   logic signed [7:0] ring_im [2][FILTER_TAPS];
   logic              ring_load;
@@ -216,7 +280,7 @@ module prefilter (
           ring_im[branch][index] <= record_coefficients[16*(FILTER_TAPS*branch+index)+8 +: 8];
         end
       end
-    end else if (tag2_valid) begin
+    end else if (consume) begin
       for (int branch = 0; branch < 2; branch++) begin
         for (int index = 0; index < FILTER_TAPS - 1; index++) begin
           ring_re[branch][index] <= ring_re[branch][index+1];
@@ -240,13 +304,15 @@ module prefilter (
   logic signed [7:0]  c_re [2];
   logic signed [7:0]  c_im [2];
   logic signed [8:0]  c_sum [2];
+  logic [63:0]        used;
   logic signed [15:0] data_re [2];
   logic signed [15:0] data_im [2];
 
-  assign data_re[0] = buffer_read_data[15:0];
-  assign data_im[0] = buffer_read_data[31:16];
-  assign data_re[1] = buffer_read_data[47:32];
-  assign data_im[1] = buffer_read_data[63:48];
+  assign used = window[0];
+  assign data_re[0] = used[15:0];
+  assign data_im[0] = used[31:16];
+  assign data_re[1] = used[47:32];
+  assign data_im[1] = used[63:48];
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -262,19 +328,13 @@ module prefilter (
         c_sum[branch] <= '0;
       end
     end else begin
-      sample_valid <= tag2_valid;
-      sample_first <= tag2_first;
-      sample_last <= tag2_last;
+      sample_valid <= consume;
+      sample_first <= (tap == 4'd0);
+      sample_last <= (tap == 4'(FILTER_TAPS - 1));
       for (int branch = 0; branch < 2; branch++) begin
-        if (tag2_zero) begin
-          r_re[branch] <= '0;
-          r_sum[branch] <= '0;
-          r_difference[branch] <= '0;
-        end else begin
-          r_re[branch] <= data_re[branch];
-          r_sum[branch] <= 17'(data_re[branch]) + 17'(data_im[branch]);
-          r_difference[branch] <= 17'(data_im[branch]) - 17'(data_re[branch]);
-        end
+        r_re[branch] <= data_re[branch];
+        r_sum[branch] <= 17'(data_re[branch]) + 17'(data_im[branch]);
+        r_difference[branch] <= 17'(data_im[branch]) - 17'(data_re[branch]);
         c_re[branch] <= ring_re[branch][0];
         c_im[branch] <= ring_im[branch][0];
         c_sum[branch] <= 9'(ring_re[branch][0]) + 9'(ring_im[branch][0]);
@@ -461,7 +521,7 @@ module prefilter (
   logic       window_start;
   logic       window_end;
 
-  assign window_start = advance & (tap == 4'd0);
+  assign window_start = consume & (tap == 4'd0);
   assign window_end = output_valid;
   assign frame_push = (state == PF_FINISH);
   assign frame_pop = frame_valid & frame_ready;
@@ -481,7 +541,11 @@ module prefilter (
       header_index <= '0;
       position <= '0;
       tap <= '0;
-      issue_done <= 1'b0;
+      half_consumed <= 1'b0;
+      fetch_count <= '0;
+      windows_done <= '0;
+      fill_count <= '0;
+      next_valid <= 1'b0;
       windows_open <= '0;
       out_position <= '0;
       record_taken <= 1'b0;
@@ -501,16 +565,31 @@ module prefilter (
         out_position <= out_position + 6'd1;
       end
 
-      if (advance) begin
+      if (fetch) begin
+        fetch_count <= fetch_count + 7'd1;
+        if (half && fetch_count == 7'(FETCHES - 1)) begin
+          slot_release <= 1'b1;
+          slot_release_id <= buffer_slot;
+        end
+      end
+
+      if (shift_fill) begin
+        fill_count <= fill_count + 4'd1;
+      end
+      if (window_step) begin
+        next_valid <= 1'b0;
+        windows_done <= windows_done + 6'd1;
+      end
+      if (tag2_valid & ~tag2_fill) begin
+        next_valid <= 1'b1;
+      end
+
+      if (consume) begin
         if (tap == 4'(FILTER_TAPS - 1)) begin
           tap <= '0;
           position <= position + 6'd1;
           if (position == 6'(POSITIONS - 1)) begin
-            issue_done <= 1'b1;
-            if (half) begin
-              slot_release <= 1'b1;
-              slot_release_id <= buffer_slot;
-            end
+            half_consumed <= 1'b1;
           end
         end else begin
           tap <= tap + 4'd1;
@@ -542,14 +621,18 @@ module prefilter (
               record_taken <= 1'b1;
               position <= '0;
               tap <= '0;
-              issue_done <= 1'b0;
-              out_position <= '0;
+              half_consumed <= 1'b0;
+              fetch_count <= '0;
+              windows_done <= '0;
+              fill_count <= '0;
+              next_valid <= 1'b0;
+                      out_position <= '0;
             end
           end
         end
 
         PF_FILTER: begin
-          if (issue_done & (windows_open == 3'd0)) begin
+          if (half_consumed & (windows_open == 3'd0)) begin
             if (half) begin
               if (queue_count == 3'd0) begin
                 state <= PF_FINISH;
@@ -567,8 +650,12 @@ module prefilter (
             record_taken <= 1'b1;
             position <= '0;
             tap <= '0;
-            issue_done <= 1'b0;
-            out_position <= '0;
+            half_consumed <= 1'b0;
+            fetch_count <= '0;
+            windows_done <= '0;
+            fill_count <= '0;
+            next_valid <= 1'b0;
+                  out_position <= '0;
           end
         end
 

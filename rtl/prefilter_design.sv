@@ -263,7 +263,7 @@ module prefilter_design (
   assign order = outer;
 
   always_comb begin
-    half_tap = half ? 4'(11 - outer) : outer;
+    half_tap = outer;
     update_index = term[0] ? 4'(order - 1 - (term >> 1)) : 4'(1 + (term >> 1));
     term_low = '0;
     term_high = '0;
@@ -983,7 +983,7 @@ module prefilter_design (
     end else begin
       next_tap = 4'(outer + 1);
     end
-    next_position = half ? 4'(11 - next_tap) : next_tap;
+    next_position = next_tap;
     next_term_low = (next_position > 4'd6) ? 4'(next_position - 6) : 4'd0;
   end
 

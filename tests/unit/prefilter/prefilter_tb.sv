@@ -12,6 +12,7 @@ module prefilter_tb;
   int cycle;
   int errors;
   int frames;
+  int reads = 0;
 
   // run settings
   int     bursts;
@@ -197,6 +198,9 @@ module prefilter_tb;
       $display("ERROR %0d combined write changed before its grant", cycle);
       errors++;
     end
+    if (buffer_read && buffer_read_gnt) begin
+      reads++;
+    end
     if (combined_write && combined_write_gnt) begin
       $display("WRITE %0d %0d %08x", cycle, combined_write_addr, combined_write_data);
     end
@@ -378,6 +382,7 @@ module prefilter_tb;
       $display("ERROR occupied after the last frame");
       errors++;
     end
+    $display("READS %0d", reads);
     $display("END %0d %0d", cycle, errors);
     $finish;
   end

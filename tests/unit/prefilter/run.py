@@ -272,6 +272,12 @@ def check(lines, chosen, designs, name, first):
     if name == "serial":
         figures["design"] = sorted(set((records[2 * n] - accepts[n]) + (records[2 * n + 1] - takes[2 * n]) for n in range(min(len(accepts), len(records) // 2))))
         figures["filter"] = sorted(set(frame - start for start, frame in zip(starts, frame_cycles)))
+    if name == "serial":
+        reads = [int(line.split()[1]) for line in lines if line.startswith("READS")]
+        expected_reads = sum(prefilter.filter_reads(estimate["offset"]) for estimate, _ in chosen)
+        if reads != [expected_reads]:
+            misses.append("%s buffer reads, model %d" % (reads, expected_reads))
+        figures["reads"] = expected_reads / bursts
     if name == "back_to_back" and len(frame_cycles) > 2:
         figures["period"] = max(later - earlier for earlier, later in zip(frame_cycles[1:], frame_cycles[2:]))
     return misses, figures
@@ -304,7 +310,8 @@ def main():
         if name == "serial":
             design_cycles = figures.get("design")
             filter_cycles = figures.get("filter")
-            print("cycles a burst: design %s (model %d), prefilter %s (model %d)" % (design_cycles, prefilter.design_cycles(), filter_cycles, prefilter.filter_cycles()))
+            print("cycles a burst: design %s (model %d), prefilter %s (model %d); %.1f buffer reads a burst" % (
+                design_cycles, prefilter.design_cycles(), filter_cycles, prefilter.filter_cycles(), figures.get("reads", 0)))
             if design_cycles != [prefilter.design_cycles()] or filter_cycles != [prefilter.filter_cycles()]:
                 misses.append("cycle counts")
                 print("MISS %s: cycle counts" % name)
