@@ -1110,7 +1110,26 @@ module prefilter_design (
     end
   end
 
-  // stage 4: accumulators
+  // stage 4: accumulators; the sum is split into halves with the upper half
+  // formed for both carries, which keeps the carry chain at half length
+  function automatic logic signed [39:0] carry_select(input logic signed [39:0] left, input logic signed [39:0] right);
+    logic [20:0] low;
+    logic [19:0] high;
+    logic [19:0] high_carry;
+    low = 21'(left[19:0]) + 21'(right[19:0]);
+    high = left[39:20] + right[39:20];
+    high_carry = left[39:20] + right[39:20] + 20'd1;
+    return {low[20] ? high_carry : high, low[19:0]};
+  endfunction
+
+  logic signed [39:0] base_re;
+  logic signed [39:0] base_im;
+  logic signed [39:0] term_im;
+
+  assign base_re = first3 ? 40'sd0 : acc_re;
+  assign base_im = first3 ? 40'sd0 : acc_im;
+  assign term_im = (kind3 == KIND_S) ? term_b : term_a;
+
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_re <= '0;
@@ -1123,13 +1142,10 @@ module prefilter_design (
       dest4 <= dest3;
       index4 <= index3;
       if (valid3 & (kind3 != KIND_B)) begin
-        acc_re <= (first3 ? 40'sd0 : acc_re) + term_a;
+        acc_re <= carry_select(base_re, term_a);
       end
-      if (valid3 & (kind3 == KIND_B)) begin
-        acc_im <= (first3 ? 40'sd0 : acc_im) + term_a;
-      end
-      if (valid3 & (kind3 == KIND_S)) begin
-        acc_im <= (first3 ? 40'sd0 : acc_im) + term_b;
+      if (valid3 & (kind3 != KIND_A)) begin
+        acc_im <= carry_select(base_im, term_im);
       end
     end
   end
