@@ -14,3 +14,10 @@ set_false_path -from [get_clocks clk_tx] -to [get_clocks {clk_eq clk_ring}]
 
 # The same holds for the copies that reach clk_tx registers.
 set_false_path -from [get_clocks {clk_eq clk_ring}] -to [get_clocks clk_tx]
+
+# Between clk_ring and clk_eq only the ring bridge's bound holds. The test
+# pins' copies on one of the two clocks reach the other's registers.
+set_false_path -from [get_clocks clk_ring] -through [get_ports {scan_en test_mode}] -to [get_clocks clk_eq]
+
+# And the reverse direction, for the same reason.
+set_false_path -from [get_clocks clk_eq] -through [get_ports {scan_en test_mode}] -to [get_clocks clk_ring]

@@ -115,6 +115,10 @@ def row_at(y):
 
 reach = float(os.environ["TX_STAGE_REACH"])
 columns = 3
+
+# room for the widest scan flop, so that repair can upsize in place
+width = max(master.getWidth() for lib in db.getLibs() for master in lib.getMasters()
+            if master.getName().startswith("sg13g2_sdf")) / 1000 + 2 * site_width
 for stage, x_edge, step in (("stage_west", core[0], 1), ("stage_east", core[2], -1)):
     members = {}
     for inst in block.getInsts():
@@ -123,13 +127,11 @@ for stage, x_edge, step in (("stage_west", core[0], 1), ("stage_east", core[2], 
             members[int(match.group(1))] = inst
     if sorted(members) != list(range(72)):
         raise SystemExit(f"u_transmit has {len(members)} {stage} registers, not 72")
-    width = max(inst.getMaster().getWidth() for inst in members.values()) / 1000 + 2 * site_width
-    first_row = row_at(um(middle - (72 // columns) * row_height / 2))
-    top = first_row.getBBox().yMin() / 1000
+    bottom = row_at(um(middle - (72 // columns) * row_height / 2)).getBBox().yMin() / 1000
     for bit, inst in sorted(members.items()):
         column, row = bit % columns, bit // columns
-        y = top + row * row_height
-        x = x_edge + step * (column * width + 2 * site_width) - (inst.getMaster().getWidth() / 1000 if step < 0 else 0)
+        y = bottom + row * row_height
+        x = x_edge + column * width + site_width if step > 0 else x_edge - (column + 1) * width + site_width
         x = snap(x - core[0], site_width) + core[0]
         inst.setOrient(row_at(um(y + row_height / 2)).getOrient())
         inst.setLocation(um(x), um(y))
