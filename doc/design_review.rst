@@ -48,8 +48,9 @@ First review
      - Intake write, estimator read and prefilter read meet on one burst
        buffer.
      - medium
-     - Fixed priority intake, estimator, prefilter, with the loser asking
-       again.
+     - Fixed priority, with the loser asking again. The order is intake,
+       prefilter, estimator: the prefilter reads each sample once, and
+       behind the estimator it set a burst period of 2,512 cycles.
      - ``test=workload`` at one sample a cycle, and its cycles per burst
    * - 5
      - A back-to-back table load loses writes, since a crossing takes 5 to

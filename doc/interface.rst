@@ -503,8 +503,8 @@ outcome is fixed:
      - winner
      - loser
    * - burst buffers (u_buffer0 to u_buffer3)
-     - intake write, estimator read, prefilter read
-     - intake, then estimator, then prefilter
+     - intake write, prefilter read, estimator read
+     - intake, then prefilter, then estimator
      - waits one cycle and asks again
    * - table memory (u_inverse)
      - ring table write or read, estimator read

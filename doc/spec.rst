@@ -270,23 +270,49 @@ own survivor for the tail:
 
     BM(s, x) = min(4095, ⌊(Re(e)² + Im(e)²) / 2^8⌋), e = z_s - g[0] x
 
+Each half's tap table holds every tap g[j] and its rotation by π/4, whose
+parts are round(c(Re g - Im g)) and round(c(Re g + Im g)) with c = 11585 / 2^14,
+rounded to the nearest integer with halves away from zero. The product of a
+tap and symbol *l* is the entry for *l* mod 2 turned exactly by ⌊*l*/2⌋
+quarter turns. Tap parts are clipped to ±2047 and sample parts to ±8191 as
+they are read.
+
 The path metrics are 14-bit and modulo. The new state *x* takes the
 previous state that minimises PM(s) + BM(s, x), comparing by the sign of
 the 14-bit difference, the lower *s* winning a tie. At the first step the
-state is the last training symbol, with path metric 0 and the training
-symbols as survivor.
+start state is the last training symbol, with path metric 0, the other
+seven states have path metric 4096, and every survivor holds the training
+symbols.
 
 The soft bits of the state symbol (position *n* - 1) come from the 64
-candidates PM(s) + BM(s, x) of the step. For each bit of *s*, the soft
-value is
+candidates PM(s) + BM(s, x) of the step. For each bit of *s*, with
+Δ = min(bit = 1) - min(bit = 0), the minima taken by modulo comparison and
+Δ their 14-bit difference, the soft value is
 
-    soft = sat127(round(Δ · scale / 2^16)), Δ = min(bit = 1) - min(bit = 0)
+    soft = sign(Δ) · min(127, ⌊(|Δ| · scale + 2^15) / 2^16⌋)
 
-where the minima are taken by modulo comparison and Δ is their 14-bit
-difference. Steps 88 to 145 give the data symbols 87 to 144.
 The scale is 2^26 / σ², saturated to 16 bits, where σ² is the noise power
 of y in LSB², so that one soft unit is a quarter of a natural
 log-likelihood ratio.
+
+The trellis runs steps 87 to 145 of each half, 59 in all. Steps 88 to 145
+give the data symbols 87 to 144. The steps for positions 146 and 147 are
+not run, because without a traceback they cannot change any soft bit.
+Each soft bit is one write, with its byte in all four data lanes and the
+mask set for its own lane only. Writes come in step order, the right half
+before the left, first bit of the symbol first.
+
+Schedule
+~~~~~~~~
+
+With N branch-metric units the 64 branch metrics of a step take
+I = ⌈64/N⌉ cycles. The add-compare-select takes one previous state a cycle
+for all eight new states. The loop from the last branch metric of a step
+to the first issue that can use its survivor is 7 cycles at N = 4 and 8,
+and 8 at N = 5 to 7, so the loop never limits the rate and each half steps
+every 2I cycles while the other half fills the gap. A burst takes
+34 + 118 I + 18 cycles in the trellis (996 at N = 8, 1,940 at N = 4), and
+its combined slot is released 40 + 116 I cycles after it is accepted.
 
 Unit connections
 ----------------

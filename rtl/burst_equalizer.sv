@@ -411,7 +411,9 @@ module burst_equalizer #(
 
   assign busy = intake_occupied | prefilter_occupied | trellis_occupied | soft_output_occupied;
 
-  // burst buffers: intake, then estimator, then prefilter
+  // burst buffers: intake, then prefilter, then estimator. The prefilter
+  // reads each sample once and would otherwise wait out the estimator's
+  // runs of reads on the bank they share in steady state.
   logic [1:0]  bank_write;
   logic [1:0]  bank_estimator;
   logic [1:0]  bank_prefilter;
@@ -430,16 +432,16 @@ module burst_equalizer #(
     always_comb begin
       if (bank_write[bank]) begin
         bank_addr[bank] = buffer_write_addr;
-      end else if (bank_estimator[bank]) begin
-        bank_addr[bank] = estimator_read_addr;
-      end else begin
+      end else if (bank_prefilter[bank]) begin
         bank_addr[bank] = prefilter_read_addr;
+      end else begin
+        bank_addr[bank] = estimator_read_addr;
       end
     end
   end
 
-  assign estimator_read_gnt = estimator_read & ~bank_write[estimator_read_bank];
-  assign prefilter_read_gnt = prefilter_read & ~bank_write[prefilter_read_bank] & ~bank_estimator[prefilter_read_bank];
+  assign prefilter_read_gnt = prefilter_read & ~bank_write[prefilter_read_bank];
+  assign estimator_read_gnt = estimator_read & ~bank_write[estimator_read_bank] & ~bank_prefilter[estimator_read_bank];
 
   sram_512x32 u_buffer0 (
     .clk   (clk_eq),
