@@ -21,3 +21,11 @@ set_false_path -from [get_clocks clk_ring] -through [get_ports {scan_en test_mod
 
 # And the reverse direction, for the same reason.
 set_false_path -from [get_clocks clk_eq] -through [get_ports {scan_en test_mode}] -to [get_clocks clk_ring]
+
+# scan_en and test_mode settle between patterns, with a whole 40 ns shift
+# cycle to do it. Timed here against the functional clocks, they get two
+# cycles, which is still tighter than shift needs.
+set_multicycle_path 2 -setup -from [get_ports {scan_en test_mode}]
+
+# Hold stays at the launching edge.
+set_multicycle_path 1 -hold -from [get_ports {scan_en test_mode}]
