@@ -259,6 +259,126 @@ it in one cycle, so a lost grant on one memory costs a repeated read on the
 other. Each burst-buffer read by the estimator can cost the prefilter a
 cycle when both work in the same bank.
 
+Prefilter design
+~~~~~~~~~~~~~~~~
+
+The prefilter is the MMSE feedforward filter of a decision-feedback
+equalizer, found by linear prediction on the channel autocorrelation. The
+mirrored channel of the left half has the same autocorrelation as the
+channel itself, so the prediction-error filter and the overall channel g
+are computed once for each burst. Only the feedforward filters and the
+soft-bit scale differ between the halves. All arithmetic is on integers.
+round(x / 2^s) means floor((x + 2^(s-1)) / 2^s), and a saturation to n
+bits clamps to the two's-complement range.
+
+Autocorrelation. For lags *k* = 0 to 6,
+φ[k] = Σ_b Σ_j h_b[j+k] conj(h_b[j]), exact. The loaded power is
+P = φ[0] + 2^8 noise. With n = max(0, bitlen(P) - 17), the recursion uses
+φ_n[k] = floor(φ[k] / 2^n) and P_n = floor(P / 2^n).
+
+Recursion. The prediction-error filter a[0..8] has a[0] = 2^15 and the
+other coefficients in Q2.15, 18 bits. E starts at max(1, 2^15 P_n). For
+order *m* = 1 to 8:
+
+- num = Σ_{i=0}^{m-1} a[i] φ_n[m-i], with φ_n[k] = 0 for k > 6.
+- k_m takes, for each of its real and imaginary parts, -sign(num) (2^15 - 1)
+  when |num| ≥ E, and -sign(num) floor(2^15 |num| / E) otherwise.
+- a[i] becomes a[i] + round(k_m conj(a[m-i]) / 2^15), saturated to 18 bits,
+  for *i* = 1 to *m* - 1, all from the values before the order, and
+  a[m] = k_m.
+- E = Re(2^15 P_n + Σ_{i=1}^{min(m,6)} a[i] conj(φ_n[i])), clamped to
+  1 to 2^33 - 1.
+
+Overall channel. G[t] = Σ_{i=0}^{6-t} conj(a[i]) φ_n[t+i] for *t* = 0 to
+6, with the unloaded φ_n[0]. The energy is taken on
+g'[t] = round(G[t] / 2^15) saturated to 18 bits:
+S0 = floor((bitlen(Σ |g'[t]|²) - 21) / 2), which brings the energy into
+[2^20, 2^22). The header channel of both halves is
+g[t] = round(G[t] / 2^(15+S0)), limited to ±8191.
+
+Feedforward filters. Each branch of each half has 12 coefficients, 8 bits
+per part, limited to ±127. With e = max(0, floor((16 + n + bitlen(E)) / 2) - 7)
+after order 8, p_b[j] = Σ_i a[i] u_b[j-i] for *j* = 0 to 11 (all *i* with
+0 ≤ j - i ≤ 6), where u_b is h_b in the right half and the mirrored
+channel u_b[j] = conj(h_b[6-j]) in the left half, and each coefficient is
+round(p_b[j] / 2^e) limited to ±127 (no rounding when e = 0). Coefficient
+*j* of the right half is the conjugate of that value, and of the left half
+the value itself. Taps of a · h beyond the twelfth add only precursors, so
+g stays exact for the unquantized filter.
+
+Output shift and scale. T = 15 - e + n + S0, clamped to -14 to 30, for
+both halves. With F the sum of |coefficient|² over both branches of a
+half and M = noise · floor(F / 8), the soft-bit scale of the half is
+min(65535, floor(2^(15+2T) / M)), and 65535 when M = 0. This is
+2^26 / σ_y², with σ_y² = 2^8 noise F / 4^T the noise power of y.
+
+Prefilter
+~~~~~~~~~
+
+Output *p* (87 to 147) of the right half uses the samples
+*k* = p + 4 + d + j, and output *p* of the left half the samples
+*k* = 157 + d - p - j, for *j* = 0 to 11, paired with coefficient *j*. A
+sample outside 0 to 155 counts as zero. The sum over both branches is
+y = round(Σ / 2^T) for T > 0 and Σ 2^-T otherwise, limited to ±8191, and
+the left half stores conj(y).
+
+Every sample of a half is read once: the twelve samples of the first
+window, then one more while each window runs. A burst takes about 135
+buffer reads, depending on the offset. The burst-buffer slot is released
+in the cycle after the last of them is granted.
+
+The writes of a combined slot are made in this order, each held until
+granted: words 0 to 13 (the channel, twice), 15 (training bits), 16 to 76
+(right half), 14 (both scales), 77 to 137 (left half). The frame
+descriptor is queued after the last write is granted. The prefilter takes
+a combined slot, the lowest free one, before the first header word.
+
+Records between prefilter_design and prefilter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+prefilter_design holds one half-record at a time. The prefilter copies its
+coefficients into its own rings when it starts that half, and then
+releases it, so the design computes the next half (or the next burst's
+common part and right half) while the prefilter filters the current one.
+The design accepts a new estimate once its left record is staged, so it
+works one burst ahead of the prefilter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - width
+     - meaning
+   * - record_valid, record_half
+     - design
+     - 1, 1
+     - a half-record is staged; 0 right, 1 left
+   * - record_taken
+     - prefilter
+     - 1
+     - one-cycle pulse: the record may be overwritten
+   * - record_coefficients
+     - design
+     - 384
+     - branch *b*, coefficient *j* at [16(12b+j)+15 : 16(12b+j)], {Q[7:0], I[7:0]}
+   * - record_channel
+     - design
+     - 196
+     - tap *t* at [28t+27 : 28t], {Q[13:0], I[13:0]}; valid with the right record
+   * - record_shift, record_scale
+     - design
+     - 6, 16
+     - T (two's complement) and the half's soft-bit scale
+   * - record_training, record_slot, record_carrier, record_timeslot, record_offset
+     - design
+     - 26, 3, 5, 3, 4
+     - the estimate's fields; valid with the right record
+   * - design_busy
+     - design
+     - 1
+     - an estimate is being designed or a record is staged; part of prefilter.occupied
+
 Trellis
 ~~~~~~~
 
@@ -313,6 +433,13 @@ and 8 at N = 5 to 7, so the loop never limits the rate and each half steps
 every 2I cycles while the other half fills the gap. A burst takes
 34 + 118 I + 18 cycles in the trellis (996 at N = 8, 1,940 at N = 4), and
 its combined slot is released 40 + 116 I cycles after it is accepted.
+
+
+prefilter_design takes 1,178 cycles from taking an estimate to its left
+record when no record waits. The prefilter takes 1,523 cycles from the
+right record to the frame when no request is refused, and one more
+cycle for each refused buffer read. model/prefilter.py gives both
+(design_cycles, filter_cycles, filter_reads).
 
 Unit connections
 ----------------
