@@ -1,5 +1,5 @@
 module burst_equalizer #(
-  parameter int BRANCH_METRIC_UNITS = 8
+  parameter int BRANCH_METRIC_UNITS = 4
 ) (
   input  logic        clk_eq,
   input  logic        rst_eq_n,
