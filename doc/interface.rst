@@ -57,7 +57,7 @@ What each reset alone does
        sample_ready stays low after the reset until ``enable`` is set.
    * - rst_tx_n
      - clears both transmit stages
-     - tx_out_data is zero, and stays zero until the second clk_tx edge
+     - tx_out_data is zero, and stays zero through the third clk_tx edge
        after the reset is released
    * - rst_ring_n
      - clears the ring node, both ring FIFOs on both sides, and discards
@@ -308,7 +308,8 @@ of 3GPP TS 45.004, section 3.2.
 soft_carrier and soft_slot are the burst's carrier and timeslot, constant
 over its 44 words. soft_first marks word 0 and soft_last word 43. soft_valid
 may fall between words of a burst, for example while the trellis writes the
-soft-bit SRAMs.
+soft-bit SRAMs, for about 3 cycles after a stall, and for 4 cycles between
+bursts.
 
 Transmit bus
 ------------
@@ -316,8 +317,9 @@ Transmit bus
 tx_out_data is tx_in_data delayed by exactly two clk_tx cycles: the value
 present at clk_tx edge *n* appears at tx_out_data after edge *n* + 1 and
 holds until edge *n* + 2. The bus has no valid bit and no other function.
-During rst_tx_n, and until the second clk_tx edge after its release,
-tx_out_data is zero.
+During rst_tx_n, and up to and including the third clk_tx edge after
+its release, tx_out_data is zero. The synchronizer releases the stages at
+the second edge, and the first sample then needs two more edges.
 
 Ring
 ----

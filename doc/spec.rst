@@ -120,9 +120,21 @@ macros of a bank are always accessed together at one address, so a bank
 behaves as one 64-bit memory with branch 1 in the upper half.
 
 Derotation multiplies sample *k* by e^(-j3πk/8). The phase index 3*k* mod 16
-selects a multiple of π/8. The constants are cos(π/8), sin(π/8) and cos(π/4)
-in Q1.14 (15137, 6270 and 11585), the products are rounded to the nearest
-integer (halves away from zero) and saturated to 16 bits.
+selects a multiple of π/8. The quarter turn is exact, and each output is the
+exact sum i·cos + q·sin or q·cos - i·sin with the Q1.14 constants cos(π/8),
+sin(π/8) and cos(π/4) (15137, 6270 and 11585, or 16384 and 0 for quarter
+turns), rounded once to the nearest integer with halves away from zero and
+saturated to 16 bits. The intake derotates in four pipeline stages, so a
+buffer write follows its sample by four cycles.
+
+A new burst takes the lowest free slot in the bank that the previous burst
+did not use, or else the lowest free slot in the other bank. A
+sample_first inside a burst reuses that burst's slot. Consecutive bursts
+therefore sit in different banks. The estimator works two bursts ahead of
+the prefilter, so in steady state both read one bank, and the prefilter's
+reads win there (``doc/interface.rst``, memory access outcomes). Samples without sample_first outside a burst
+count once for each run, and only a sample_first ends a run. A sample with
+both flags inside a burst counts two drops, in consecutive cycles.
 
 Table memory
 ~~~~~~~~~~~~
