@@ -79,7 +79,8 @@
       "+test=reset_min +seed=8",
       "+test=transmit +seed=9",
       "+test=late_taps +seed=10",
-      "+test=max_metrics +seed=11"
+      "+test=max_metrics +seed=11",
+      "+test=levels +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

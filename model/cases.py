@@ -18,6 +18,16 @@ WORKLOAD_SNR = (None, 30, 24, 20, 16, 12, 8)
 LATE_TAPS_OFFSETS = (0, -2, 1, 3)
 LATE_TAPS_SNR = (None, 25, 20, 15)
 
+# signal levels in quarter octaves below the nominal rms, so that the channel
+# energy of the prefilter design takes the odd bit lengths from 33 down to 11
+# (17 aside), at the outermost timing offsets. The last burst is four times
+# the nominal level with noise, so that the normalization shifts are large.
+LEVEL_STEPS = (1, 7, 15, 17, 19, 21, 23, 25, 27, 31, 33, 35, 37)
+LEVEL_PROFILES = ("urban", "hilly", "rural", "two_path", "flat", "late_taps")
+LOUD_LEVEL = 4.0
+LOUD_SNR = 20
+OUTER_OFFSETS = (-4, 4)
+
 # full-scale samples over a half must stay clear of every estimator
 # observation (samples 69 to 92 over the offsets -4 to +4), so the burst
 # sits at offset +3 and its halves start at samples 67 and 94
@@ -53,6 +63,22 @@ def late_taps():
     return bursts
 
 
+def levels():
+    bursts = []
+    for index, step in enumerate(LEVEL_STEPS):
+        carrier = (13 * index + 2) % CARRIERS
+        timeslot = (3 * index + 5) % TIMESLOTS
+        offset = OUTER_OFFSETS[index % 2]
+        definition = (4000 + step, carrier, timeslot, LEVEL_PROFILES[step % len(LEVEL_PROFILES)], offset, None)
+        bursts.append((definition, 2 ** (-step / 4)))
+    bursts.append(((4100, 9, 3, "urban", OUTER_OFFSETS[0], LOUD_SNR), LOUD_LEVEL))
+    return bursts
+
+
+def scaled(samples, level):
+    return [channel.pack_sample(*[channel.quantize(value * level) for value in channel.unpack_sample(word)]) for word in samples]
+
+
 def full_scale(samples, indices, phase):
     # constant after derotation, so the prefilter sees a full-scale level
     samples = list(samples)
@@ -81,7 +107,12 @@ def sets():
         "workload": [build(definition, training) for definition in workload()],
         "late_taps": [build(definition, training) for definition in late_taps()],
         "max_metrics": [],
+        "levels": [],
     }
+    for definition, level in levels():
+        case = build(definition, training)
+        case["samples"] = scaled(case["samples"], level)
+        result["levels"].append(case)
     for index, (half, indices, phase) in enumerate(max_metrics_halves()):
         carrier = 30 + index
         timeslot = 6 + index
