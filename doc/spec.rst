@@ -453,6 +453,55 @@ right record to the frame when no request is refused, and one more
 cycle for each refused buffer read. model/prefilter.py gives both
 (design_cycles, filter_cycles, filter_reads).
 
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1, east-west, sized for 52% starting
+utilization of the standard cells after scan replacement plus the eight
+SRAMs. In run place-3 (``runs/place-3.rst``) the scan-replaced netlist
+holds 1,301,676 µm² of standard cells and the SRAMs 637,759 µm²
+(8 x 79,720 µm²), so the core is (1,301,676 + 637,759) / 0.52 =
+3,729,683 µm², or 2,442.72 x 1,527.12 µm on the placement grid. That is
+1.54 times the planned 2.42 mm², because the units synthesize to about 2.8
+times the planned cells (``runs/cell-count.rst``).
+
+The SRAMs stand in two rows along the north and south edges of the core,
+with their signal pins, which are all on one edge of the macro, facing the
+logic between the rows. North, west to east: u_buffer0, u_buffer1, the
+sample pins, u_buffer2, u_buffer3, in R0. South: u_inverse, u_combined,
+the soft-bit, ring and test pins, u_soft0, u_soft1, in MX. A row holds
+1,666.56 µm of macro with 20.16 µm channels between neighbours, which
+leaves a centre gap of about 720 µm for the pins. The band between the rows
+is 1,527.12 - 2 x 191.34 = 1,144 µm high before the 15.12 µm halos. The
+transmit bus enters at the west edge and leaves at the east edge, at
+mid-height, and its two stages are placed beside their pins.
+
+Power grid
+~~~~~~~~~~
+
+VDD and VSS run on Metal1 rails under the rows and on vertical TopMetal1
+straps (2.2 µm at a 75.6 µm pitch), which are the block's supply pins.
+Each SRAM joins the grid through Metal5 straps (1.8 µm at a 20.16 µm pitch)
+across its Metal4 pins, VDD! and VDDARRAY! to VDD and VSS! to VSS, and
+those straps meet the TopMetal1 straps above. Unlike the first plan, the
+logic band has no Metal5 straps, so Metal5 stays free for signals such as
+the transmit bus. The static drop limit is 2.5% of each rail. TopMetal2 is
+left to the chip.
+
+Routing
+~~~~~~~
+
+Signals use Metal1 to Metal5 only. The tracks use a 0.48 µm pitch in x and
+0.42 µm in y on Metal1 to Metal5.
+
+Scan
+~~~~
+
+Every flop is a scan flop. After global placement the flops are stitched
+by location into 10 chains: 0 to 7 on clk_eq, balanced in length, 8 on
+clk_tx and 9 on clk_ring, so no chain crosses a domain. No chain ends on a
+synchronizer's first stage.
+
 Unit connections
 ----------------
 
