@@ -3,6 +3,7 @@ include $(ROOT)/flow/config.mk
 
 export RTL_FILES := $(shell cd $(ROOT) && python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 export THREADS ?= 8
+PYTHON_EXE ?= python3
 export PYTHONUNBUFFERED = 1
 
 OPENROAD = cd $(ROOT) && openroad -no_init -threads $(THREADS) -exit
@@ -18,11 +19,19 @@ GLOBAL = $(DIR)/3_1_global.odb
 STITCHED = $(DIR)/3_2_stitched.odb
 RESIZED = $(DIR)/3_3_resized.odb
 PLACED = $(DIR)/3_4_placed.odb
+CTS = $(DIR)/4_1_cts.odb
+CLOCK_BRANCHES = $(DIR)/4_2_clock_branches.odb
+CTS_REPAIRED = $(DIR)/4_3_cts_repaired.odb
+GLOBAL_ROUTE = $(DIR)/5_1_global_route.odb
+ROUTED = $(DIR)/5_2_route.odb
+FINAL = $(DIR)/6_final.odb
+GDS = $(DIR)/6_final.gds
 CONSTRAINTS = $(wildcard $(ROOT)/constraints/*.sdc)
 
-.PHONY: all synth netlist floorplan grid global stitch resize place ci checks image
+.PHONY: all synth netlist floorplan grid global stitch resize place cts route final gds ci checks image final-image
 
 all: $(PLACED)
+gds: $(GDS)
 synth: $(SYNTH)
 netlist: $(NETLIST)
 floorplan: $(FLOORPLAN)
@@ -31,6 +40,9 @@ global: $(GLOBAL)
 stitch: $(STITCHED)
 resize: $(RESIZED)
 place: $(PLACED)
+cts: $(CTS_REPAIRED)
+route: $(ROUTED)
+final: $(FINAL)
 
 $(DIR)/.dirs:
 	mkdir -p $(DIR)/logs $(DIR)/reports
@@ -60,6 +72,27 @@ $(RESIZED): $(STITCHED) $(ROOT)/flow/resize.tcl $(CONSTRAINTS)
 $(PLACED): $(RESIZED) $(ROOT)/flow/repair.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/repair.tcl > $(LOG)/3_4_placed.log 2>&1 || { tail -20 $(LOG)/3_4_placed.log; exit 1; }
 
+$(CTS): $(PLACED) $(ROOT)/flow/cts.tcl $(CONSTRAINTS)
+	$(OPENROAD) flow/cts.tcl > $(LOG)/4_1_cts.log 2>&1 || { tail -20 $(LOG)/4_1_cts.log; exit 1; }
+
+$(CLOCK_BRANCHES): $(CTS) $(ROOT)/flow/clock_branches.py
+	$(PYTHON) flow/clock_branches.py > $(LOG)/4_2_clock_branches.log 2>&1 || { tail -20 $(LOG)/4_2_clock_branches.log; exit 1; }
+
+$(CTS_REPAIRED): $(CLOCK_BRANCHES) $(ROOT)/flow/cts_repair.tcl $(CONSTRAINTS)
+	$(OPENROAD) flow/cts_repair.tcl > $(LOG)/4_3_cts_repaired.log 2>&1 || { tail -20 $(LOG)/4_3_cts_repaired.log; exit 1; }
+
+$(GLOBAL_ROUTE): $(CTS_REPAIRED) $(ROOT)/flow/global_route.tcl $(CONSTRAINTS)
+	$(OPENROAD) flow/global_route.tcl > $(LOG)/5_1_global_route.log 2>&1 || { tail -20 $(LOG)/5_1_global_route.log; exit 1; }
+
+$(ROUTED): $(GLOBAL_ROUTE) $(ROOT)/flow/detail_route.tcl
+	$(OPENROAD) flow/detail_route.tcl > $(LOG)/5_2_route.log 2>&1 || { tail -20 $(LOG)/5_2_route.log; exit 1; }
+
+$(FINAL): $(ROUTED) $(ROOT)/flow/finish.tcl
+	$(OPENROAD) flow/finish.tcl > $(LOG)/6_final.log 2>&1 || { tail -20 $(LOG)/6_final.log; exit 1; }
+
+$(GDS): $(FINAL) $(ROOT)/flow/stream.py
+	cd $(ROOT) && $(PYTHON_EXE) flow/stream.py > $(LOG)/6_stream.log 2>&1 || { tail -20 $(LOG)/6_stream.log; exit 1; }
+
 # CI: through global placement, scan stitching and legalization
 ci: $(RESIZED)
 	$(MAKE) -f $(ROOT)/flow/Makefile checks CHECKED=$(RESIZED)
@@ -76,10 +109,15 @@ checks: $(CHECKED)
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOORPLAN) --placed $(CHECKED)
 	$(PYTHON) tests/flow/check_floorplan_bad_input.py --floorplan $(FLOORPLAN) --placed $(CHECKED) --scratch $(DIR)/bad_input
 
-# picture of the placed design
+# pictures of the placed and the final design
 IMAGE ?= $(DIR)/3_4_placed.png
 image: $(PLACED)
 	cd $(ROOT) && printf 'read_db $(PLACED)\nwrite_def $(DIR)/3_4_placed.def\n' > $(DIR)/write_def.tcl
 	cd $(ROOT) && openroad -no_init -exit $(DIR)/write_def.tcl > $(LOG)/image.log 2>&1
 	cd $(ROOT) && klayout -zz -r flow/layout_image.py -rd definition=$(DIR)/3_4_placed.def \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd layers=$(KIT_DIR)/sg13g2.lyp -rd image=$(IMAGE) -rd width=1200 >> $(LOG)/image.log 2>&1
+
+FINAL_IMAGE ?= $(DIR)/6_final.png
+final-image: $(FINAL)
+	cd $(ROOT) && klayout -zz -r flow/layout_image.py -rd definition=$(DIR)/6_final.def \
+		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd layers=$(KIT_DIR)/sg13g2.lyp -rd image=$(FINAL_IMAGE) -rd width=1200 > $(LOG)/final_image.log 2>&1

@@ -46,5 +46,27 @@ export PLACE_DENSITY = 0.60
 # repair
 export DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2
 export SETUP_MARGIN = 0.05
-export HOLD_MARGIN = 0.03
+export HOLD_MARGIN = 0.05
 export MAX_WIRE_LENGTH = 600
+
+# clock trees
+export CTS_ROOT_BUFFER = sg13g2_buf_16
+export CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUFFER_DISTANCE = 200
+export SRAM_CLOCK_ROOT = sg13g2_buf_16
+export SRAM_CLOCK_LEAF = sg13g2_buf_4
+export SRAM_CLOCK_OFFSET = 12
+export SRAM_CLOCK_LEAD = 0.7
+export SRAM_CLOCK_DELAYS = sg13g2_dlygate4sd3_1:0.6 sg13g2_dlygate4sd1_1:0.3 sg13g2_buf_2:0.12
+export SRAM_CLOCK_TOLERANCE = 0.07
+export CLOCK_LEAF_REACH = 400
+export CLOCK_SPLIT_BUFFER = sg13g2_buf_8
+export CTS_REPAIR_SEQUENCE = sizeup,swap,buffer
+
+# routing
+export ROUTING_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export CELL_GDS = $(KIT_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
