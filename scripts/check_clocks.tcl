@@ -71,7 +71,7 @@ foreach clock $clocks {
     }
     set fanout($clock) [list $nets $worst [llength $over]]
     if {[llength $over]} {
-        lappend misses "$clock: [llength $over] clock nets over $max_loads loads, such as [lindex $over 0]"
+        lappend misses "$clock: [llength $over] clock nets over $max_loads loads: [join [lrange $over 0 4] {, }]"
     }
     if {![dict exists $sinks $clock]} {
         lappend misses "$clock reaches no flop"

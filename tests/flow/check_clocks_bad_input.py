@@ -66,7 +66,7 @@ design.writeDb(overloaded)
 cases = (
     ("good database", args.database, 0, "clock targets met"),
     ("SRAM clock disconnected", unclocked, 1, "MISS  SRAM u_buffer0"),
-    ("clock net with 9 loads", overloaded, 1, f"clock nets over 8 loads, such as {target.getName()} (9)"),
+    ("clock net with 9 loads", overloaded, 1, f"{target.getName()} (9)"),
 )
 failed = 0
 for name, database, expected_code, expected in cases:
