@@ -4,7 +4,8 @@ export TMPDIR ?= /tmp
 SIGNOFF = signoff run signoff/burst_equalizer.toml
 FLOW = $(MAKE) -f flow/Makefile
 
-.PHONY: test model units bench bench-mutants flow-ci place signoff regress count
+.PHONY: test model units bench bench-mutants flow-ci place signoff regress count checks-own test-checks
+.PHONY: own-scan own-reset own-clocks own-area own-burst
 
 # the test command of the README and of CI
 test:
@@ -41,3 +42,48 @@ place:
 signoff:
 	$(FLOW) all checks image
 	$(SIGNOFF) --out build/signoff/burst_equalizer
+
+# own checks, for what sign-off does not measure; make -k runs every one
+include flow/config.mk
+OWN_THREADS = 4
+CHECKS = build/checks
+FINAL_DB ?= $(OUT)/6_final.odb
+CTS_DB ?= $(FINAL_DB)
+SYNTH_NETLIST ?= $(OUT)/1_synth.v
+FINAL_NETLIST ?= $(CHECKS)/6_final.v
+SETTING := $(shell sed -nE 's/.*parameter int BRANCH_METRIC_UNITS = ([0-9]+).*/\1/p' rtl/burst_equalizer.sv)
+WORKLOAD_LOG ?= build/regress/$(SETTING)/run.test=workload,seed=1.log
+OWN_OPENROAD = THREADS=$(OWN_THREADS) openroad -no_init -threads $(OWN_THREADS)
+
+checks-own: own-scan own-reset own-clocks own-area own-burst
+
+$(CHECKS)/6_final.v: $(FINAL_DB)
+	mkdir -p $(CHECKS)
+	printf 'read_db $(FINAL_DB)\nwrite_verilog $@\n' > $(CHECKS)/write_netlist.tcl
+	$(OWN_OPENROAD) -exit $(CHECKS)/write_netlist.tcl > $(CHECKS)/write_netlist.log 2>&1
+
+own-scan: $(FINAL_NETLIST)
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) --work $(CHECKS)/scan_shift
+
+own-reset: $(FINAL_NETLIST)
+	python3 scripts/reset_xcheck.py --rtl design.json --netlist $(SYNTH_NETLIST) --netlist $(FINAL_NETLIST) --work $(CHECKS)/reset_xcheck
+
+own-clocks:
+	$(OWN_OPENROAD) -exit -db $(CTS_DB) scripts/check_clocks.tcl
+
+own-area:
+	$(OWN_OPENROAD) -python -exit scripts/check_area.py $(FINAL_DB) --max-utilization 70 --max-hold-share 8
+
+$(WORKLOAD_LOG):
+	bash scripts/regress.sh $(SETTING)
+
+own-burst: $(WORKLOAD_LOG)
+	python3 scripts/burst_cycles.py $(WORKLOAD_LOG)
+
+# each own check seen to fail on a bad input and to pass on the good one
+test-checks: $(FINAL_NETLIST) $(WORKLOAD_LOG)
+	python3 tests/flow/scan_shift_bad_input.py --netlist $(FINAL_NETLIST) --scratch $(CHECKS)/bad_input/scan
+	python3 tests/flow/reset_xcheck_bad_input.py --netlist $(SYNTH_NETLIST) --scratch $(CHECKS)/bad_input/reset
+	$(OWN_OPENROAD) -python -exit tests/flow/check_clocks_bad_input.py --database $(CTS_DB) --scratch $(CHECKS)/bad_input/clocks
+	$(OWN_OPENROAD) -python -exit tests/flow/check_area_bad_input.py --database $(FINAL_DB) --scratch $(CHECKS)/bad_input/area
+	python3 tests/flow/burst_cycles_bad_input.py --log $(WORKLOAD_LOG) --scratch $(CHECKS)/bad_input/burst

@@ -70,8 +70,9 @@ foreach clock $clocks {
         }
     }
     set fanout($clock) [list $nets $worst [llength $over]]
+    set overloaded($clock) $over
     if {[llength $over]} {
-        lappend misses "$clock: [llength $over] clock nets over $max_loads loads: [join [lrange $over 0 4] {, }]"
+        lappend misses "$clock: [llength $over] clock nets over $max_loads loads, up to $worst"
     }
     if {![dict exists $sinks $clock]} {
         lappend misses "$clock reaches no flop"
@@ -262,6 +263,13 @@ puts [format "%-9s %10s %10s %10s" clock nets "max loads" "over $max_loads"]
 foreach clock $clocks {
     if {[info exists fanout($clock)]} {
         puts [format "%-9s %10d %10d %10d" $clock {*}$fanout($clock)]
+    }
+}
+foreach clock $clocks {
+    if {[info exists overloaded($clock)]} {
+        foreach net [lrange $overloaded($clock) 0 49] {
+            puts "$clock net over $max_loads loads: $net"
+        }
     }
 }
 

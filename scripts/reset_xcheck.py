@@ -67,7 +67,8 @@ if args.rtl:
     else:
         views.append(("rtl", elaborated))
 for index, netlist in enumerate(args.netlist):
-    views.append((f"netlist{index}" if len(args.netlist) > 1 else "netlist", netlist))
+    view = os.path.splitext(os.path.basename(netlist))[0]
+    views.append((view if view not in [name for name, source in views] else f"{view}_{index}", netlist))
 
 # simulate
 rows = []
@@ -97,10 +98,11 @@ for view, source in views:
             elif unknown:
                 miss(f"{view} seed {seed}: {name} unknown in {unknown} of {samples} samples, first at {first:.3f} ns")
 
-print(f"{'view':<10} {'seed':>4}  {'output':<16} {'samples':>7} {'unknown':>7}  first unknown (ns)")
+width = max([len(view) for view, source in views] + [4])
+print(f"{'view':<{width}} {'seed':>4}  {'output':<16} {'samples':>7} {'unknown':>7}  first unknown (ns)")
 for view, seed, name, samples, unknown, first in rows:
-    print(f"{view:<10} {seed:>4}  {name:<16} {samples:>7} {unknown:>7}  {first:.3f}" if unknown else
-          f"{view:<10} {seed:>4}  {name:<16} {samples:>7} {unknown:>7}  -")
+    print(f"{view:<{width}} {seed:>4}  {name:<16} {samples:>7} {unknown:>7}  {first:.3f}" if unknown else
+          f"{view:<{width}} {seed:>4}  {name:<16} {samples:>7} {unknown:>7}  -")
 if misses:
     print(f"{len(misses)} misses")
     sys.exit(1)

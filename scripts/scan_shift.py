@@ -107,6 +107,8 @@ for match in statement.finditer(text):
 if not instances:
     sys.exit(f"scan_shift: no instances read from {args.netlist}")
 
+scan_outputs = {root(f"scan_out[{index}]"): index for index in range(args.chains)}
+
 def scan_loads(net, polarity):
     # flop scan inputs and scan_out ports reached through buffers and inverters
     found = []
@@ -117,9 +119,8 @@ def scan_loads(net, polarity):
         if current in seen:
             continue
         seen.add(current)
-        port = re.match(r"scan_out\[(\d+)\]$", current)
-        if port:
-            found.append(("port", int(port.group(1)), parity))
+        if current in scan_outputs:
+            found.append(("port", scan_outputs[current], parity))
         for instance, pin in loads.get(current, []):
             master, pins = instances[instance]
             if pin == "SCD":
@@ -128,9 +129,6 @@ def scan_loads(net, polarity):
             flips = passes(master)
             if flips is not None and outputs(master)[0] in pins:
                 pending.append((pins[outputs(master)[0]], parity ^ flips))
-    for other in alias:
-        if root(other) == net and re.match(r"scan_out\[\d+\]$", other):
-            found.append(("port", int(other[9:-1]), polarity))
     return found
 
 # trace every chain from scan_in to scan_out

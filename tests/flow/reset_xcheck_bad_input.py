@@ -38,7 +38,7 @@ open(bad_netlist, "w").write(text)
 cases = (
     ("good RTL and netlist", ["--rtl", args.design, "--netlist", args.netlist], 0, "no control output unknown after reset"),
     ("enable reset to X", ["--rtl", bad_design], 1, "MISS  rtl seed 1: sample_ready unknown"),
-    ("floating ring_out_valid", ["--netlist", bad_netlist], 1, "MISS  netlist seed 1: ring_out_valid unknown"),
+    ("floating ring_out_valid", ["--netlist", bad_netlist], 1, "MISS  floating_ring_out_valid seed 1: ring_out_valid unknown"),
 )
 failed = 0
 for number, (name, options, expected_code, expected) in enumerate(cases):

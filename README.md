@@ -62,6 +62,48 @@ Other targets:
 | `python3 -m model.equalizer` | bit error rates of the model through multipath channels |
 | `python3 -m model.cases` | regenerates `tests/cases/` |
 
+## Own checks
+
+Five short scripts cover what `signoff` does not measure. `make -k
+checks-own` runs them on the final files in `build/flow/` (the variables
+`FINAL_DB`, `CTS_DB`, `SYNTH_NETLIST`, `FINAL_NETLIST` and `WORKLOAD_LOG`
+name other files), and `make test-checks` makes a bad input for each one
+and requires it to fail with its own message and the good input to pass.
+
+`scripts/scan_shift.py` traces every chain from `scan_in[i]` to
+`scan_out[i]` in a netlist written from the database and shifts 0011
+repeated, then a random pattern, through all ten chains in Icarus with
+scan_en and test_mode high, comparing each output bit with the bit driven
+one chain length earlier. Only the scan paths and the cones of the clock,
+reset and scan-enable pins are simulated, and the flop outputs of the kit's
+cell models get 100 ps in a copy, because a zero-delay clock tree otherwise
+lets a flop sample its neighbour's new value.
+
+`scripts/reset_xcheck.py` runs `tests/reset/reset_xcheck_tb.sv` in Icarus
+on the RTL (elaborated by Yosys, since Icarus does not parse the sources)
+and on netlists. The three resets are held low for exactly their minimum
+lengths, together from an unknown state and then each alone, with the
+clocks running, and sample_ready, soft_valid and ring_out_valid must never
+be unknown from the first assertion on.
+
+`scripts/check_clocks.tcl` (`openroad -db FILE`) reads the database with
+`constraints/func.sdc` and propagated clocks. At the slow and fast corners
+it reports the insertion delay of each clock and requires the registers
+that meet a port through logic alone to lie within 300 ps of their mean
+(both transmit stages on clk_tx), the SRAM clock pins to run 0.6 to 0.8 ns
+ahead of the mean clk_eq flop at the slow corner, and every clock net to
+drive at most 8 loads. `CHECK_IDEAL=1` keeps the clocks ideal on a
+database without a tree.
+
+`scripts/check_area.py` gives the utilization (cells and SRAMs over the
+core, without fillers) and the area of the `hold*` buffers that
+`repair_timing -hold` inserts as a share of the cell area. The make target
+holds them to 70%, the bin density limit, and under 8%.
+
+`scripts/burst_cycles.py` reads `FIGURE cycles_per_burst` from the bench's
+workload run at the RTL's BRANCH_METRIC_UNITS and requires at most 2,048
+cycles, printing the model's period beside it.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
