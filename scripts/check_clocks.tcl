@@ -79,8 +79,9 @@ foreach clock $clocks {
     }
 }
 
-# registers whose D or Q meets a port through logic alone; the scan ends
-# and the test controls are left out, as stitching places the ends
+# Port registers are those whose D or Q meets a port through logic alone.
+# The scan ends and the test controls are left out, because stitching
+# places the ends wherever their chain finishes.
 set skipped {clk_eq clk_tx clk_ring rst_eq_n rst_tx_n rst_ring_n scan_en test_mode}
 set port_registers {}
 foreach bterm [$block getBTerms] {
