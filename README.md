@@ -57,6 +57,8 @@ Other targets:
 |---|---|
 | `make place` | the flow through placement and timing repair at both corners, with checks and a picture |
 | `make regress` | the bench at BRANCH_METRIC_UNITS 4 and 8 |
+| `make -k checks-own` | the own checks below, on the final files |
+| `make test-checks` | each own check on a bad input and on the good one |
 | `make count UNITS=4` | cell count by unit (`scripts/cells_by_unit.py build/count/4/cells.txt`) |
 | `python3 -m model.schedule` | cycles per burst for 4 to 8 branch-metric units |
 | `python3 -m model.equalizer` | bit error rates of the model through multipath channels |
