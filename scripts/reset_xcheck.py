@@ -16,7 +16,7 @@ args = parser.parse_args()
 if not args.rtl and not args.netlist:
     sys.exit("reset_xcheck: name the RTL (--rtl) or a netlist (--netlist)")
 
-OUTPUTS = ("sample_ready", "soft_valid", "ring_out_valid")
+OUTPUTS = ("sample_ready", "soft_valid", "soft_first", "soft_last", "ring_out_valid")
 misses = []
 
 def miss(message):

@@ -106,10 +106,10 @@ module reset_xcheck_tb;
   end
 
   // samples taken mid-cycle in each output's own domain
-  int samples [3];
-  int unknown [3];
-  real first_unknown [3];
-  string names [3] = '{"sample_ready", "soft_valid", "ring_out_valid"};
+  int samples [5];
+  int unknown [5];
+  real first_unknown [5];
+  string names [5] = '{"sample_ready", "soft_valid", "soft_first", "soft_last", "ring_out_valid"};
 
   task automatic sample(input int index, input logic value);
     if (!watching)
@@ -125,10 +125,12 @@ module reset_xcheck_tb;
   always @(negedge clk_eq) begin
     sample(0, sample_ready);
     sample(1, soft_valid);
+    sample(2, soft_first);
+    sample(3, soft_last);
   end
 
   always @(negedge clk_ring)
-    sample(2, ring_out_valid);
+    sample(4, ring_out_valid);
 
   task automatic pulse_eq();
     rst_eq_n = 0;

@@ -85,8 +85,9 @@ lets a flop sample its neighbour's new value.
 on the RTL (elaborated by Yosys, since Icarus does not parse the sources)
 and on netlists. The three resets are held low for exactly their minimum
 lengths, together from an unknown state and then each alone, with the
-clocks running, and sample_ready, soft_valid and ring_out_valid must never
-be unknown from the first assertion on.
+clocks running. The handshake and framing outputs (sample_ready,
+soft_valid, soft_first, soft_last and ring_out_valid) must never be
+unknown from the first assertion on, while the data buses are not judged.
 
 `scripts/check_clocks.tcl` (`openroad -db FILE`) reads the database with
 `constraints/func.sdc` and propagated clocks. At the slow and fast corners
