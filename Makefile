@@ -5,7 +5,7 @@ SIGNOFF = signoff run signoff/burst_equalizer.toml
 FLOW = $(MAKE) -f flow/Makefile
 
 .PHONY: test model units bench bench-mutants flow-ci place signoff regress count checks-own test-checks
-.PHONY: own-scan own-reset own-clocks own-area own-burst
+.PHONY: own-scan own-reset own-clocks own-area own-burst test-scan test-reset test-clocks test-area test-burst
 
 # the test command of the README and of CI
 test:
@@ -81,9 +81,19 @@ own-burst: $(WORKLOAD_LOG)
 	python3 scripts/burst_cycles.py $(WORKLOAD_LOG)
 
 # each own check seen to fail on a bad input and to pass on the good one
-test-checks: $(FINAL_NETLIST) $(WORKLOAD_LOG)
+test-checks: test-scan test-reset test-clocks test-area test-burst
+
+test-scan: $(FINAL_NETLIST)
 	python3 tests/flow/scan_shift_bad_input.py --netlist $(FINAL_NETLIST) --scratch $(CHECKS)/bad_input/scan
+
+test-reset:
 	python3 tests/flow/reset_xcheck_bad_input.py --netlist $(SYNTH_NETLIST) --scratch $(CHECKS)/bad_input/reset
+
+test-clocks:
 	$(OWN_OPENROAD) -python -exit tests/flow/check_clocks_bad_input.py --database $(CTS_DB) --scratch $(CHECKS)/bad_input/clocks
+
+test-area:
 	$(OWN_OPENROAD) -python -exit tests/flow/check_area_bad_input.py --database $(FINAL_DB) --scratch $(CHECKS)/bad_input/area
+
+test-burst: $(WORKLOAD_LOG)
 	python3 tests/flow/burst_cycles_bad_input.py --log $(WORKLOAD_LOG) --scratch $(CHECKS)/bad_input/burst

@@ -58,7 +58,7 @@ Other targets:
 | `make place` | the flow through placement and timing repair at both corners, with checks and a picture |
 | `make regress` | the bench at BRANCH_METRIC_UNITS 4 and 8 |
 | `make -k checks-own` | the own checks below, on the final files |
-| `make test-checks` | each own check on a bad input and on the good one |
+| `make -k test-checks` | each own check on a bad input and on the good one |
 | `make count UNITS=4` | cell count by unit (`scripts/cells_by_unit.py build/count/4/cells.txt`) |
 | `python3 -m model.schedule` | cycles per burst for 4 to 8 branch-metric units |
 | `python3 -m model.equalizer` | bit error rates of the model through multipath channels |
@@ -69,7 +69,7 @@ Other targets:
 Five short scripts cover what `signoff` does not measure. `make -k
 checks-own` runs them on the final files in `build/flow/` (the variables
 `FINAL_DB`, `CTS_DB`, `SYNTH_NETLIST`, `FINAL_NETLIST` and `WORKLOAD_LOG`
-name other files), and `make test-checks` makes a bad input for each one
+name other files), and `make -k test-checks` makes a bad input for each one
 and requires it to fail with its own message and the good input to pass.
 
 `scripts/scan_shift.py` traces every chain from `scan_in[i]` to
