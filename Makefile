@@ -43,7 +43,7 @@ signoff:
 	$(FLOW) all checks image
 	$(SIGNOFF) --out build/signoff/burst_equalizer
 
-# own checks, for what sign-off does not measure; make -k runs every one
+# own checks on the final files, every one of them under make -k
 include flow/config.mk
 OWN_THREADS = 4
 CHECKS = build/checks
