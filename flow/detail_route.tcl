@@ -3,9 +3,8 @@ read_db $::env(OUT)/5_1_global_route.odb
 read_guides $::env(OUT)/5_1_global_route.guide
 set reports $::env(OUT)/reports
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $reports/route_drc.rpt \
     -save_guide_updates \
     -verbose 1
