@@ -25,7 +25,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j 4
 
 bench-mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants -j 6
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/mutants -j 6
 
 regress:
 	bash scripts/regress.sh

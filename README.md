@@ -44,7 +44,7 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the model tests, the unit testbenches, `signoff run
-signoff/burst_equalizer.toml --only lock,design,bench,mutants`, and the flow
+signoff/burst_equalizer.toml --only lock,design,bench,mutants,coverage`, and the flow
 through global placement, scan stitching and legalization with its checks
 (no unconstrained endpoint, no unmatched constraint, legal macros,
 connected supplies), `signoff run --early` on the placed database, and
