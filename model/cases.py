@@ -7,7 +7,9 @@ import cmath
 import pathlib
 import sys
 
-from model import burst, channel, equalizer, tables
+import numpy
+
+from model import burst, channel, equalizer, intake, tables
 
 CASES_DIRECTORY = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 CARRIERS = 32
@@ -35,6 +37,11 @@ MAX_METRICS_OFFSET = 3
 MAX_METRICS_LEFT = range(0, 68)
 MAX_METRICS_RIGHT = range(93, burst.SAMPLES_PER_BURST)
 FULL_SCALE = 32767
+
+# bursts at the ends of the input range, as (name, carrier, timeslot)
+EXTREMES = (("silent", 28, 5), ("noise", 29, 2), ("saturated_tap", 0, 0), ("constant", 27, 3))
+EXTREMES_SEED = 5000
+SATURATED_OFFSET = 0
 
 
 def training_map():
@@ -94,6 +101,43 @@ def max_metrics_halves():
     return (("right", MAX_METRICS_RIGHT, 0.3), ("left", MAX_METRICS_LEFT, 1.9))
 
 
+def random_samples(seed):
+    rng = numpy.random.default_rng(seed)
+    return [channel.pack_sample(*[int(value) for value in rng.integers(-FULL_SCALE - 1, FULL_SCALE + 1, 4)]) for _ in range(burst.SAMPLES_PER_BURST)]
+
+
+def saturated_tap_samples(code, table):
+    # every observation of tap 0 at full scale with the sign of its coefficient,
+    # so that the least-squares sum reaches 2^32 and the tap saturates
+    samples = [0] * burst.SAMPLES_PER_BURST
+    for m in range(tables.OBSERVATIONS):
+        k = tables.FIRST_OBSERVATION + 4 + SATURATED_OFFSET + m
+        word = table[tables.WORDS_PER_SEQUENCE * code + m // 2]
+        coefficient = (word >> 16 if m % 2 else word) & 0xFFFF
+        direction = -1 if coefficient & 0x8000 else 1
+        corners = [(i, q) for i in (-FULL_SCALE - 1, FULL_SCALE) for q in (-FULL_SCALE - 1, FULL_SCALE)]
+        i, q = max(corners, key=lambda corner: direction * intake.derotate(k, *corner)[0])
+        samples[k] = channel.pack_sample(i, q, i, q)
+    return samples
+
+
+def extremes(training):
+    table = tables.table_image(training)
+    result = []
+    for index, (name, carrier, timeslot) in enumerate(EXTREMES):
+        code = training[carrier][timeslot]
+        if name == "silent":
+            samples = [0] * burst.SAMPLES_PER_BURST
+        elif name == "noise":
+            samples = random_samples(EXTREMES_SEED + index)
+        elif name == "saturated_tap":
+            samples = saturated_tap_samples(code, table)
+        else:
+            samples = full_scale([0] * burst.SAMPLES_PER_BURST, range(burst.SAMPLES_PER_BURST), 0.3)
+        result.append({"carrier": carrier, "timeslot": timeslot, "code": code, "samples": samples})
+    return result
+
+
 def build(definition, training):
     seed, carrier, timeslot, profile, offset, snr = definition
     code = training[carrier][timeslot]
@@ -121,6 +165,7 @@ def sets():
         case["samples"] = full_scale(case["samples"], indices, phase)
         case["saturated_half"] = half
         result["max_metrics"].append(case)
+    result["extremes"] = extremes(training)
     return result
 
 

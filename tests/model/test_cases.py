@@ -2,7 +2,7 @@ import pathlib
 
 from model import cases
 
-BURSTS = {"workload": 24, "late_taps": 4, "max_metrics": 2}
+BURSTS = {"workload": 24, "late_taps": 4, "max_metrics": 2, "levels": 14, "extremes": 4}
 SIZE_LIMIT = 400_000
 
 
