@@ -28,9 +28,9 @@ this README's landing, with the runs named in `runs/runs.csv`.
 | target | specification | measured | run |
 |---|---|---|---|
 | burst period | at most 2,048 cycles | 1,941 cycles (4 units) | bench `test=workload` |
-| testbench | every run passes | 12 of 12 runs pass, 9.2 s in all | `make bench` |
+| testbench | every run passes | 12 of 12 runs pass, 8.2 s in all | `make bench` |
 | mutants | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 in control | `make bench-mutants` |
-| coverage | 90% of lines and of branches | 98.7% of lines, 96.9% of branches | `make bench-mutants` |
+| coverage | 90% of lines and of branches | 98.7% of lines, 97.1% of branches | `make bench-mutants` |
 | size | about 33,000 cells | 91,197 cells by unit at 4 units, 97,584 at 8 | `runs/cell-count.rst` |
 | starting utilization | 52% | 51.99%, core 2,442.72 x 1,527.12 µm | place-3 |
 | slow-corner placed timing, clk_eq | WNS no worse than -0.43 ns | see `runs/place-3.rst` | place-3 |
