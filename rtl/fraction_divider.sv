@@ -14,21 +14,23 @@ module fraction_divider #(
   // bit 16 alone tells whether numerator >= denominator, and the lower bits
   // are exact for numerator < denominator < 2^(WIDTH-1)
 
-  // non-restoring steps: both the sum and the difference are formed at
-  // once, and the sign of the partial remainder only picks one of them
+  // non-restoring steps: a negative partial remainder adds the divisor and
+  // any other subtracts it, as one adder whose operand is inverted and
+  // whose carry in is set for the subtraction. The carry enters through a
+  // bit below the sum, so that the step maps to a single fast adder.
   logic signed [WIDTH:0] partial;
   logic [WIDTH-1:0]      divisor;
   logic [4:0]            count;
   logic                  running;
-  logic signed [WIDTH:0] operand;
-  logic signed [WIDTH:0] sum;
-  logic signed [WIDTH:0] difference;
+  logic                  subtract;
+  logic [WIDTH:0]        operand;
+  logic [WIDTH+1:0]      extended;
   logic signed [WIDTH:0] step;
 
-  assign operand = signed'({1'b0, divisor});
-  assign sum = partial + operand;
-  assign difference = partial - operand;
-  assign step = partial[WIDTH] ? sum : difference;
+  assign subtract = ~partial[WIDTH];
+  assign operand = {1'b0, divisor} ^ {(WIDTH + 1){subtract}};
+  assign extended = {partial, 1'b1} + {operand, subtract};
+  assign step = signed'(extended[WIDTH+1:1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
