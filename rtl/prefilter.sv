@@ -396,10 +396,13 @@ module prefilter (
     end
   end
 
-  // accumulation over the window
+  // accumulation over the window; each window starts from half of the
+  // output step (rounding, set with out_shift) rather than zero, so that
+  // the output shift rounds without an adder of its own
   logic               acc_done;
-  logic signed [29:0] acc_re;
-  logic signed [29:0] acc_im;
+  logic signed [30:0] rounding;
+  logic signed [30:0] acc_re;
+  logic signed [30:0] acc_im;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -409,26 +412,22 @@ module prefilter (
     end else begin
       acc_done <= sum_valid & sum_last;
       if (sum_valid) begin
-        acc_re <= (sum_first ? 30'sd0 : acc_re) + 30'(sum_re);
-        acc_im <= (sum_first ? 30'sd0 : acc_im) + 30'(sum_im);
+        acc_re <= (sum_first ? rounding : acc_re) + 31'(sum_re);
+        acc_im <= (sum_first ? rounding : acc_im) + 31'(sum_im);
       end
     end
   end
 
-  // output scaling: shift, then round and limit
+  // output scaling: shift, then limit
   logic signed [43:0] left_re;
   logic signed [43:0] left_im;
-  logic signed [29:0] right_re;
-  logic signed [29:0] right_im;
+  logic signed [30:0] right_re;
+  logic signed [30:0] right_im;
   logic               output_valid;
-  logic               scaled_round;
   logic signed [43:0] scaled_re;
   logic signed [43:0] scaled_im;
-  logic signed [43:0] rounded_re;
-  logic signed [43:0] rounded_im;
   logic signed [13:0] y_re;
   logic signed [13:0] y_im;
-  logic [4:0]         right_first;
 
   function automatic logic signed [13:0] limit(input logic signed [43:0] value);
     if (value > 44'sd8191) begin
@@ -441,22 +440,19 @@ module prefilter (
   endfunction
 
   always_comb begin
-    right_first = 5'(out_shift - 6'sd1);
     left_re = 44'(acc_re) <<< (-out_shift);
     left_im = 44'(acc_im) <<< (-out_shift);
-    right_re = acc_re >>> right_first;
-    right_im = acc_im >>> right_first;
+    right_re = acc_re >>> out_shift[4:0];
+    right_im = acc_im >>> out_shift[4:0];
   end
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       output_valid <= 1'b0;
-      scaled_round <= 1'b0;
       scaled_re <= '0;
       scaled_im <= '0;
     end else begin
       output_valid <= acc_done;
-      scaled_round <= (out_shift > 6'sd0);
       if (out_shift > 6'sd0) begin
         scaled_re <= 44'(right_re);
         scaled_im <= 44'(right_im);
@@ -468,10 +464,8 @@ module prefilter (
   end
 
   always_comb begin
-    rounded_re = scaled_round ? ((scaled_re + 44'sd1) >>> 1) : scaled_re;
-    rounded_im = scaled_round ? ((scaled_im + 44'sd1) >>> 1) : scaled_im;
-    y_re = limit(rounded_re);
-    y_im = half ? -limit(rounded_im) : limit(rounded_im);
+    y_re = limit(scaled_re);
+    y_im = half ? -limit(scaled_im) : limit(scaled_im);
   end
 
   // queue input
@@ -537,6 +531,7 @@ module prefilter (
       carrier <= '0;
       timeslot <= '0;
       out_shift <= '0;
+      rounding <= '0;
       scale_right <= '0;
       header_index <= '0;
       position <= '0;
@@ -607,6 +602,7 @@ module prefilter (
             carrier <= record_carrier;
             timeslot <= record_timeslot;
             out_shift <= record_shift;
+            rounding <= (signed'(record_shift) > 6'sd0) ? (31'sd1 <<< (record_shift - 6'd1)) : 31'sd0;
             scale_right <= record_scale;
             header_index <= '0;
             half <= 1'b0;
