@@ -64,8 +64,9 @@ module channel_estimator (
   localparam logic [3:0] FINAL_PASS = 4'd15;
   localparam logic [3:0] FIRST_ENERGY_PASS = 4'd7;
 
-  // these sums are written out as ripple-carry chains: the flow maps "+" onto
-  // prefix adders of more than twice the cells, and every chain here has the slack
+  // the lane totals and the offset comparison are written out as ripple-carry
+  // chains: the flow maps "+" onto prefix adders of more than twice the
+  // cells, and these chains have the slack
   function automatic logic [36:0] ripple(input logic [35:0] a, input logic [35:0] b, input logic carry_in);
     logic [36:0] carry;
     logic [35:0] sum;
@@ -75,6 +76,14 @@ module channel_estimator (
       carry[i + 1] = (a[i] & b[i]) | (carry[i] & (a[i] ^ b[i]));
     end
     return {carry[36], sum};
+  endfunction
+
+  // the running sums and chain steps are too long for a ripple chain, so
+  // they take one adder, with the carry in through an extra low bit
+  function automatic logic [36:0] add(input logic [35:0] a, input logic [35:0] b, input logic carry_in);
+    logic [37:0] sum;
+    sum = {1'b0, a, 1'b1} + {1'b0, b, carry_in};
+    return sum[37:1];
   endfunction
 
   // three rows to two, the carry row shifted up with a free bit 0
@@ -732,7 +741,7 @@ module channel_estimator (
         end
       end
       assign base = running_first ? 21'd0 : running[b][c];
-      assign sum = ripple({{15{base[20]}}, base}, widen(operand) ^ {36{negate}}, negate);
+      assign sum = add({{15{base[20]}}, base}, widen(operand) ^ {36{negate}}, negate);
       assign running_next[b][c] = sum[20:0];
     end
   end
@@ -775,7 +784,7 @@ module channel_estimator (
     assign new_edge = shift_branch ? edge_high[32 + 16 * c +: 16] : edge_high[16 * c +: 16];
     assign old_edge = shift_branch ? edge_previous[32 + 16 * c +: 16] : edge_previous[16 * c +: 16];
     assign rows = compress({{15{chain_head[c][20]}}, chain_head[c]}, widen(new_edge) ^ {36{~new_sign}}, widen(old_edge) ^ {36{old_sign}}, ~new_sign);
-    assign sum = ripple(rows[35:0], rows[71:36], old_sign);
+    assign sum = add(rows[35:0], rows[71:36], old_sign);
 
     always_comb begin
       if (shift_tap == 3'd6) begin
