@@ -15,22 +15,29 @@ module fraction_divider #(
   // are exact for numerator < denominator < 2^(WIDTH-1)
 
   // non-restoring steps: a negative partial remainder adds the divisor and
-  // any other subtracts it, as one adder whose operand is inverted and
-  // whose carry in is set for the subtraction. The carry enters through a
-  // bit below the sum, so that the step maps to a single fast adder.
+  // any other subtracts it, with the operand inverted and a carry in for the
+  // subtraction. The carry enters through a bit below the lower half, and
+  // the upper half is formed for both carries out of the lower one, which
+  // keeps the carry chain at half length.
+  localparam int SPLIT = (WIDTH + 1) / 2;
+
   logic signed [WIDTH:0] partial;
   logic [WIDTH-1:0]      divisor;
   logic [4:0]            count;
   logic                  running;
   logic                  subtract;
   logic [WIDTH:0]        operand;
-  logic [WIDTH+1:0]      extended;
+  logic [SPLIT+1:0]      low;
+  logic [WIDTH-SPLIT:0]  high;
+  logic [WIDTH-SPLIT:0]  high_carry;
   logic signed [WIDTH:0] step;
 
   assign subtract = ~partial[WIDTH];
   assign operand = {1'b0, divisor} ^ {(WIDTH + 1){subtract}};
-  assign extended = {partial, 1'b1} + {operand, subtract};
-  assign step = signed'(extended[WIDTH+1:1]);
+  assign low = {1'b0, partial[SPLIT-1:0], 1'b1} + {1'b0, operand[SPLIT-1:0], subtract};
+  assign high = partial[WIDTH:SPLIT] + operand[WIDTH:SPLIT];
+  assign high_carry = partial[WIDTH:SPLIT] + operand[WIDTH:SPLIT] + 1'b1;
+  assign step = signed'({low[SPLIT+1] ? high_carry : high, low[SPLIT:1]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
