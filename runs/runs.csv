@@ -2,3 +2,4 @@ run,commit,units,stage reached,clk_eq setup WNS slow (ns),setup TNS slow (ns),ho
 place-1,39b5ca1,8,placed and repaired,-1.243,-16.71,-0.222,not routed,not routed,1258842,2415.84 x 1508.22,52.05%
 place-2,9071cce,8,placed and repaired,-1.572,-510.27,-0.219,not routed,not routed,1342139,2468.16 x 1542.24,52.01%
 place-3,25b0f7d,4,placed and repaired,-1.220,-49.26,-0.221,not routed,not routed,1301676,2442.72 x 1527.12,51.99%
+place-4,2819112,4,placed and repaired,0.060,0.00,-0.219,not routed,not routed,1306490,2446.08 x 1527.12,52.05%

@@ -21,9 +21,9 @@ The interface is specified in `doc/interface.rst`, the design in
 
 The RTL, the bit-true model and the testbench are complete at full size,
 and the design is placed on its floorplan. It is **not signed off**: clock
-trees, routing, the GDS and the whole sign-off run are still to come, and
-placed timing misses its target. Figures below are from commit `HEAD` of
-this README's landing, with the runs named in `runs/runs.csv`.
+trees, routing, the GDS and the whole sign-off run are still to come.
+Figures below are from commit `HEAD` of this README's landing, with the
+runs named in `runs/runs.csv`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,8 +31,8 @@ this README's landing, with the runs named in `runs/runs.csv`.
 | testbench | every run passes | 11 of 11 runs pass | `make bench` |
 | mutants | 26 of 30, 14 of 20 in control | 22 of 30, control passes | `make bench-mutants` |
 | size | about 33,000 cells | 91,197 cells by unit at 4 units, 97,584 at 8 | `runs/cell-count.rst` |
-| starting utilization | 52% | 51.99%, core 2,442.72 x 1,527.12 µm | place-3 |
-| slow-corner placed timing, clk_eq | WNS no worse than -0.43 ns | see `runs/place-3.rst` | place-3 |
+| starting utilization | 52% | 52.05%, core 2,446.08 x 1,527.12 µm | place-4 |
+| slow-corner placed timing, clk_eq | WNS no worse than -0.43 ns | 0.060 ns, ideal clocks | place-4 |
 | clock trees, routing, GDS, sign-off | SIGNOFF PASS | not run yet | |
 
 Open items stand in `signoff/pending` with their figures.
