@@ -14,21 +14,30 @@ module fraction_divider #(
   // bit 16 alone tells whether numerator >= denominator, and the lower bits
   // are exact for numerator < denominator < 2^(WIDTH-1)
 
-  // non-restoring steps: both the sum and the difference are formed at
-  // once, and the sign of the partial remainder only picks one of them
+  // non-restoring steps: a negative partial remainder adds the divisor and
+  // any other subtracts it, with the operand inverted and a carry in for the
+  // subtraction. The carry enters through a bit below the lower half, and
+  // the upper half is formed for both carries out of the lower one, which
+  // keeps the carry chain at half length.
+  localparam int SPLIT = (WIDTH + 1) / 2;
+
   logic signed [WIDTH:0] partial;
   logic [WIDTH-1:0]      divisor;
   logic [4:0]            count;
   logic                  running;
-  logic signed [WIDTH:0] operand;
-  logic signed [WIDTH:0] sum;
-  logic signed [WIDTH:0] difference;
+  logic                  subtract;
+  logic [WIDTH:0]        operand;
+  logic [SPLIT+1:0]      low;
+  logic [WIDTH-SPLIT:0]  high;
+  logic [WIDTH-SPLIT:0]  high_carry;
   logic signed [WIDTH:0] step;
 
-  assign operand = signed'({1'b0, divisor});
-  assign sum = partial + operand;
-  assign difference = partial - operand;
-  assign step = partial[WIDTH] ? sum : difference;
+  assign subtract = ~partial[WIDTH];
+  assign operand = {1'b0, divisor} ^ {(WIDTH + 1){subtract}};
+  assign low = {1'b0, partial[SPLIT-1:0], 1'b1} + {1'b0, operand[SPLIT-1:0], subtract};
+  assign high = partial[WIDTH:SPLIT] + operand[WIDTH:SPLIT];
+  assign high_carry = partial[WIDTH:SPLIT] + operand[WIDTH:SPLIT] + 1'b1;
+  assign step = signed'({low[SPLIT+1] ? high_carry : high, low[SPLIT:1]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
