@@ -39,9 +39,13 @@ count:
 place:
 	$(FLOW) all checks image
 
+# the whole sign-off from a clean checkout: GDS, the command with its
+# figures recorded in runs/signoff.csv, then the own checks
 signoff:
-	$(FLOW) all checks image
-	$(SIGNOFF) --out build/signoff/burst_equalizer
+	$(FLOW) gds checks image final-image
+	$(SIGNOFF) --out build/signoff/burst_equalizer --record; verdict=$$?; \
+	$(MAKE) -k checks-own test-checks; own=$$?; \
+	exit $$(( verdict || own ))
 
 # own checks on the final files, every one of them under make -k
 include flow/config.mk

@@ -1,6 +1,9 @@
 include = "signoff/burst_equalizer.limits.toml"
 design = "design.json"
 
+# about 100,000 cells flat, three times a typical block
+patience = 4
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
