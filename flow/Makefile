@@ -24,6 +24,7 @@ CLOCK_BRANCHES = $(DIR)/4_2_clock_branches.odb
 CTS_REPAIRED = $(DIR)/4_3_cts_repaired.odb
 GLOBAL_ROUTE = $(DIR)/5_1_global_route.odb
 ROUTED = $(DIR)/5_2_route.odb
+ROUTE_REPAIRED = $(DIR)/5_3_route_repaired.odb
 FINAL = $(DIR)/6_final.odb
 GDS = $(DIR)/6_final.gds
 CONSTRAINTS = $(wildcard $(ROOT)/constraints/*.sdc)
@@ -87,7 +88,10 @@ $(GLOBAL_ROUTE): $(CTS_REPAIRED) $(ROOT)/flow/global_route.tcl $(CONSTRAINTS)
 $(ROUTED): $(GLOBAL_ROUTE) $(ROOT)/flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl > $(LOG)/5_2_route.log 2>&1 || { tail -20 $(LOG)/5_2_route.log; exit 1; }
 
-$(FINAL): $(ROUTED) $(ROOT)/flow/finish.tcl
+$(ROUTE_REPAIRED): $(ROUTED) $(ROOT)/flow/route_repair.tcl $(CONSTRAINTS)
+	$(OPENROAD) flow/route_repair.tcl > $(LOG)/5_3_route_repaired.log 2>&1 || { tail -20 $(LOG)/5_3_route_repaired.log; exit 1; }
+
+$(FINAL): $(ROUTE_REPAIRED) $(ROOT)/flow/finish.tcl
 	$(OPENROAD) flow/finish.tcl > $(LOG)/6_final.log 2>&1 || { tail -20 $(LOG)/6_final.log; exit 1; }
 
 $(GDS): $(FINAL) $(ROOT)/flow/stream.py

@@ -171,7 +171,7 @@ def arrival(iterm):
 register_pins = [iterm for net, group in clock_nets("clk_eq") for iterm in net.getITerms()
                  if iterm.isInputSignal() and is_register(iterm.getInst())]
 
-# Delay cells go ahead of each leaf buffer until its SRAM clock pin leads
+# Delay cells go after each leaf buffer until its SRAM clock pin leads
 # the mean register arrival by the set amount. Each round adds the
 # largest cell that fits the remaining gap, or takes back the last one,
 # and measures again after legalization.
@@ -184,23 +184,27 @@ for entry in os.environ["SRAM_CLOCK_DELAYS"].split():
 delay_cells.sort(reverse=True)
 chains = {name: [] for name in srams}
 
-def add_delay(name, leaf, cell):
-    leaf_input = signal_pin(leaf, "INPUT")
-    upstream = leaf_input.getNet()
-    x, y = leaf.getLocation()
+# The delay cells sit between the leaf buffer and the SRAM pin, so each
+# is driven by a short net with a sharp edge and its delay holds after
+# routing.
+def add_delay(name, cell):
+    pin = srams[name].findITerm("A_CLK")
+    upstream = pin.getNet()
+    box = pin.getBBox()
     index = len(chains[name])
     between = new_net(f"sram_clock_{name}_delayed{index}")
-    leaf_input.disconnect()
-    leaf_input.connect(between)
-    chains[name].append(add_buffer(f"sram_clock_{name}_delay{index}", cell, x / 1000, y / 1000, upstream, between))
+    pin.disconnect()
+    pin.connect(between)
+    y = box.yCenter() / 1000 + (-offset if name in rows["north"] else offset)
+    chains[name].append(add_buffer(f"sram_clock_{name}_delay{index}", cell, box.xCenter() / 1000, y, upstream, between))
 
-def remove_delay(name, leaf):
+def remove_delay(name):
     cell = chains[name].pop()
     upstream = signal_pin(cell, "INPUT").getNet()
     between = signal_pin(cell, "OUTPUT").getNet()
-    leaf_input = signal_pin(leaf, "INPUT")
-    leaf_input.disconnect()
-    leaf_input.connect(upstream)
+    pin = srams[name].findITerm("A_CLK")
+    pin.disconnect()
+    pin.connect(upstream)
     odb.dbInst_destroy(cell)
     odb.dbNet_destroy(between)
 
@@ -219,10 +223,10 @@ for round_number in range(12):
         if gap < 0:
             if not chains[name]:
                 raise SystemExit(f"{name}: the branch alone is later than the lead")
-            remove_delay(name, leaf)
+            remove_delay(name)
             continue
         fitting = [cell for nominal, cell in delay_cells if nominal <= gap + tolerance]
-        add_delay(name, leaf, fitting[0] if fitting else delay_cells[-1][1])
+        add_delay(name, fitting[0] if fitting else delay_cells[-1][1])
     if settled:
         break
 else:

@@ -48,6 +48,8 @@ export DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg1
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.05
 export MAX_WIRE_LENGTH = 600
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # clock trees
 export CTS_ROOT_BUFFER = sg13g2_buf_16
@@ -70,3 +72,4 @@ export ROUTING_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export CELL_GDS = $(KIT_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
+export RCX_RULES = $(KIT_DIR)/IHP_rcx_patterns.rules

@@ -11,7 +11,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $::env(CTS_REPAIR_SEQUENCE)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 detailed_placement

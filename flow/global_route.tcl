@@ -23,7 +23,7 @@ foreach corner {slow fast} {
 # Repair on global-route parasitics, then route again from scratch: the
 # incremental router stopped on an edge count overflow (GRT-0228), and a
 # whole global route takes seconds here.
-repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $::env(CTS_REPAIR_SEQUENCE)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 detailed_placement

@@ -1,0 +1,77 @@
+source flow/load.tcl
+read_db $::env(OUT)/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+source $::env(RC_SETTINGS)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set reports $::env(OUT)/reports
+
+# parasitics of the routed wires
+proc extract {name} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(OUT)/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(OUT)/$name.spef
+    }
+}
+extract 5_2_route
+foreach corner {slow fast} {
+    puts [format "%s as routed: setup wns %.3f tns %.2f, hold wns %.3f tns %.2f" $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# Every cell keeps its place and size unless the repair below changes it.
+# Nets on changed cells lose their wires and are routed again.
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $::env(CTS_REPAIR_SEQUENCE)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
+detailed_placement
+
+set changed 0
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "repair changed or added $changed cells; [dict size $touched] nets are routed again"
+global_route -end_incremental
+detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
+check_antennas -report_file $reports/route_repair_antenna.rpt
+check_placement -verbose
+
+extract 5_3_route_repaired
+foreach corner {slow fast} {
+    puts [format "%s after repair: setup wns %.3f tns %.2f, hold wns %.3f tns %.2f" $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout
+report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -digits 3 > $reports/route_repaired_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -digits 3 > $reports/route_repaired_hold_paths.txt
+
+global_connect
+write_db $::env(OUT)/5_3_route_repaired.odb
