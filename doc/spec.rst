@@ -494,6 +494,56 @@ Routing
 Signals use Metal1 to Metal5 only. The tracks use a 0.48 µm pitch in x and
 0.42 µm in y on Metal1 to Metal5.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock gets a tree from the tree builder, with leaf clusters of at
+most 8 registers, because the Liberty fanout limit of 8 binds clock nets
+too, and buffers at most 200 µm apart along the trunks. Every unit's clock
+gate feeds a subtree of its own. Two corrections follow the builder. A
+register that the builder put on a leaf more than 400 µm away moves to the
+nearest leaf of its own branch with a load to spare (the builder once
+hung a west transmit register on an east leaf, 0.6 ns late). A net that
+the builder left with more than 8 loads, which happens at the first level
+of some small gated trees, has its loads split by position between new
+buffers on the same driver.
+
+clk_eq enters at the north centre. The eight SRAM clock pins are taken off
+the register tree and driven by a branch of their own: a root buffer at
+the clock pin, one buffer for each row (the south row's through a repeater
+in the middle of the band) and a leaf buffer beside each clock pin. Delay
+cells between each leaf buffer and its SRAM set the SRAM clock 0.7 ns ahead
+of the mean clk_eq register arrival at the slow corner, within 0.07 ns,
+which lies inside the planned 0.6 to 0.8 ns. The early clock gives the
+read path (6.6 ns from the clock to the data at the capture flop in the
+slow corner) its margin and moves the SRAM's own hold time, 0.73 ns at the
+slow corner, away from the write data. The delay cells sit after the leaf
+buffer, so that each is driven by a short net with a sharp edge and its
+delay changes little once routed.
+
+clk_tx enters at the west edge and reaches the two stages of the transmit
+bus, which stand in fixed slots beside the west and east pins. The
+builder's tree from the centre of the two groups balances them. clk_ring
+stays in the south, beside the ring pins and the ring bridge.
+
+After the trees are built the SDC is read again with the tree built, so
+port budgets count from the built trees' mean arrival, and setup and hold
+are repaired at both corners. The flow's own SDC leaves scan_en free, so
+the shift paths between neighbouring scan flops get hold buffers too.
+
+Routing and finishing
+~~~~~~~~~~~~~~~~~~~~~
+
+Global routing offers the router 35% of Metal2's tracks, 50% of Metal3's
+and 85% of those above, because Metal2 and Metal3 carry most pin access.
+Timing is repaired on global-route parasitics and the design is routed
+globally again. After detailed routing, diodes are added where the
+antenna rules are broken, for up to five rounds. A last repair reads the
+extracted parasitics of the routed wires, repairs slew, capacitance, setup
+and hold, and routes only the nets of changed cells again. Filler cells
+then close the rows. Decap cells are left out, since beside routed wires
+they break Metal1 spacing, and metal fill is left to the chip.
+
 Scan
 ~~~~
 

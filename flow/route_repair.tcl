@@ -7,16 +7,10 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set reports $::env(OUT)/reports
 
-# parasitics of the routed wires
-proc extract {name} {
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(OUT)/$name.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(OUT)/$name.spef
-    }
+# parasitics of the routed wires, extracted in a session of their own
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(OUT)/5_2_route.spef
 }
-extract 5_2_route
 foreach corner {slow fast} {
     puts [format "%s as routed: setup wns %.3f tns %.2f, hold wns %.3f tns %.2f" $corner \
         [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
@@ -62,16 +56,6 @@ global_route -end_incremental
 detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
 check_antennas -report_file $reports/route_repair_antenna.rpt
 check_placement -verbose
-
-extract 5_3_route_repaired
-foreach corner {slow fast} {
-    puts [format "%s after repair: setup wns %.3f tns %.2f, hold wns %.3f tns %.2f" $corner \
-        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-}
-report_check_types -max_slew -max_capacitance -max_fanout
-report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -digits 3 > $reports/route_repaired_paths.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -digits 3 > $reports/route_repaired_hold_paths.txt
 
 global_connect
 write_db $::env(OUT)/5_3_route_repaired.odb

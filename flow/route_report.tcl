@@ -1,0 +1,18 @@
+source flow/load.tcl
+read_db $::env(OUT)/5_3_route_repaired.odb
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(OUT)/5_3_route_repaired.spef
+}
+set reports $::env(OUT)/reports
+
+foreach corner {slow fast} {
+    puts [format "%s after repair: setup wns %.3f tns %.2f, hold wns %.3f tns %.2f" $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout
+report_design_area
+report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -digits 3 > $reports/route_repaired_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -digits 3 > $reports/route_repaired_hold_paths.txt
