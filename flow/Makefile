@@ -88,12 +88,16 @@ $(GLOBAL_ROUTE): $(CTS_REPAIRED) $(ROOT)/flow/global_route.tcl $(CONSTRAINTS)
 $(ROUTED): $(GLOBAL_ROUTE) $(ROOT)/flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl > $(LOG)/5_2_route.log 2>&1 || { tail -20 $(LOG)/5_2_route.log; exit 1; }
 
-$(ROUTE_REPAIRED): $(ROUTED) $(ROOT)/flow/extract.tcl $(ROOT)/flow/route_repair.tcl $(ROOT)/flow/route_report.tcl $(CONSTRAINTS)
+$(ROUTE_REPAIRED): $(ROUTED) $(ROOT)/flow/scale_spef.py $(ROOT)/flow/extract.tcl $(ROOT)/flow/route_repair.tcl $(ROOT)/flow/route_report.tcl $(CONSTRAINTS)
 	cd $(ROOT) && EXTRACT_DB=$(ROUTED) EXTRACT_SPEF=$(DIR)/5_2_route.spef openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
 		> $(LOG)/5_3_extract_routed.log 2>&1 || { tail -20 $(LOG)/5_3_extract_routed.log; exit 1; }
+	cd $(ROOT) && python3 flow/scale_spef.py $(DIR)/5_2_route.spef 1.12 $(DIR)/5_2_route_max.spef
+	cd $(ROOT) && python3 flow/scale_spef.py $(DIR)/5_2_route.spef 0.88 $(DIR)/5_2_route_min.spef
 	$(OPENROAD) flow/route_repair.tcl > $(LOG)/5_3_route_repaired.log 2>&1 || { tail -20 $(LOG)/5_3_route_repaired.log; exit 1; }
 	cd $(ROOT) && EXTRACT_DB=$(ROUTE_REPAIRED) EXTRACT_SPEF=$(DIR)/5_3_route_repaired.spef openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
 		> $(LOG)/5_3_extract_repaired.log 2>&1 || { tail -20 $(LOG)/5_3_extract_repaired.log; exit 1; }
+	cd $(ROOT) && python3 flow/scale_spef.py $(DIR)/5_3_route_repaired.spef 1.12 $(DIR)/5_3_route_repaired_max.spef
+	cd $(ROOT) && python3 flow/scale_spef.py $(DIR)/5_3_route_repaired.spef 0.88 $(DIR)/5_3_route_repaired_min.spef
 	$(OPENROAD) flow/route_report.tcl > $(LOG)/5_3_route_report.log 2>&1 || { tail -20 $(LOG)/5_3_route_report.log; exit 1; }
 
 $(FINAL): $(ROUTE_REPAIRED) $(ROOT)/flow/finish.tcl

@@ -8,9 +8,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set reports $::env(OUT)/reports
 
 # parasitics of the routed wires, extracted in a session of their own
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(OUT)/5_2_route.spef
-}
+read_spef -corner slow $::env(OUT)/5_2_route_max.spef
+read_spef -corner fast $::env(OUT)/5_2_route_min.spef
 foreach corner {slow fast} {
     puts [format "%s as routed: setup wns %.3f tns %.2f, hold wns %.3f tns %.2f" $corner \
         [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
@@ -25,6 +24,37 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+
+# Some SRAM outputs run far to their capture flops, and at the slow
+# corner's capacitance they pass the SRAM's 64 fF limit, which repair
+# leaves alone on a macro's pin. Such a net gets a buffer at the pin.
+set reach [expr {$::env(SRAM_OUTPUT_REACH) * 1000}]
+set buffered 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM)} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set far 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                set box [$load getBBox]
+                set far [expr {max($far, abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter]))}]
+            }
+        }
+        if {$far > $reach} {
+            set y [expr {[$pin yCenter] < [[[ord::get_db_block] getCoreArea] yCenter] ? [$pin yCenter] + 3000 : [$pin yCenter] - 3000}]
+            insert_buffer -net [$net getName] -buffer_cell $::env(SRAM_OUTPUT_BUFFER) -location [list [expr {[$pin xCenter] / 1000.0}] [expr {$y / 1000.0}]]
+            incr buffered
+        }
+    }
+}
+puts "SRAM outputs buffered at the pin: $buffered"
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $::env(CTS_REPAIR_SEQUENCE)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2

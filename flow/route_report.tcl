@@ -2,9 +2,8 @@ source flow/load.tcl
 read_db $::env(OUT)/5_3_route_repaired.odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(OUT)/5_3_route_repaired.spef
-}
+read_spef -corner slow $::env(OUT)/5_3_route_repaired_max.spef
+read_spef -corner fast $::env(OUT)/5_3_route_repaired_min.spef
 set reports $::env(OUT)/reports
 
 foreach corner {slow fast} {
