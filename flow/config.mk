@@ -1,3 +1,7 @@
+# installed tools and kit, where the environment does not name them
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 export DESIGN = burst_equalizer
 export DESIGN_JSON ?= design.json
 export OUT ?= build/flow

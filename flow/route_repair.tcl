@@ -49,7 +49,18 @@ foreach inst [[ord::get_db_block] getInsts] {
         }
         if {$far > $reach} {
             set y [expr {[$pin yCenter] < [[[ord::get_db_block] getCoreArea] yCenter] ? [$pin yCenter] + 3000 : [$pin yCenter] - 3000}]
-            insert_buffer -net [$net getName] -buffer_cell $::env(SRAM_OUTPUT_BUFFER) -location [list [expr {[$pin xCenter] / 1000.0}] [expr {$y / 1000.0}]]
+            set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::env(SRAM_OUTPUT_BUFFER)] sram_output_buffer$buffered]
+            $buffer setLocation [$pin xCenter] $y
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create [ord::get_db_block] sram_output$buffered]
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    $load disconnect
+                    $load connect $output
+                }
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
             incr buffered
         }
     }
