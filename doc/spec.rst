@@ -588,3 +588,14 @@ datapath clock through ``clock_gate`` with scan_en as the test enable.
    * - ring bridge
      - estimator, intake
      - enable; table port to u_inverse
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2819112, the last change to ``rtl/``, with
+BRANCH_METRIC_UNITS = 4. The first full pass through routing and sign-off
+(run route-2) called for no further RTL change: its remaining misses were
+a capacitance limit at four SRAM outputs and three setup endpoints short
+by at most 0.1 ns, both mended in the routed repair stage. After freeze an
+RTL change needs a reason from a report, a review or a failing test, and
+the change names it.

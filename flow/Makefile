@@ -25,6 +25,7 @@ CTS_REPAIRED = $(DIR)/4_3_cts_repaired.odb
 GLOBAL_ROUTE = $(DIR)/5_1_global_route.odb
 ROUTED = $(DIR)/5_2_route.odb
 ROUTE_REPAIRED = $(DIR)/5_3_route_repaired.odb
+ROUTE_ECO = $(DIR)/5_4_route_eco.odb
 FINAL = $(DIR)/6_final.odb
 GDS = $(DIR)/6_final.gds
 CONSTRAINTS = $(wildcard $(ROOT)/constraints/*.sdc)
@@ -88,19 +89,35 @@ $(GLOBAL_ROUTE): $(CTS_REPAIRED) $(ROOT)/flow/global_route.tcl $(CONSTRAINTS)
 $(ROUTED): $(GLOBAL_ROUTE) $(ROOT)/flow/detail_route.tcl
 	$(OPENROAD) flow/detail_route.tcl > $(LOG)/5_2_route.log 2>&1 || { tail -20 $(LOG)/5_2_route.log; exit 1; }
 
-$(ROUTE_REPAIRED): $(ROUTED) $(ROOT)/flow/scale_spef.py $(ROOT)/flow/extract.tcl $(ROOT)/flow/route_repair.tcl $(ROOT)/flow/route_report.tcl $(CONSTRAINTS)
-	cd $(ROOT) && EXTRACT_DB=$(ROUTED) EXTRACT_SPEF=$(DIR)/5_2_route.spef openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
-		> $(LOG)/5_3_extract_routed.log 2>&1 || { tail -20 $(LOG)/5_3_extract_routed.log; exit 1; }
-	cd $(ROOT) && python3 flow/scale_spef.py $(DIR)/5_2_route.spef 1.12 $(DIR)/5_2_route_max.spef
-	cd $(ROOT) && python3 flow/scale_spef.py $(DIR)/5_2_route.spef 0.88 $(DIR)/5_2_route_min.spef
-	$(OPENROAD) flow/route_repair.tcl > $(LOG)/5_3_route_repaired.log 2>&1 || { tail -20 $(LOG)/5_3_route_repaired.log; exit 1; }
-	cd $(ROOT) && EXTRACT_DB=$(ROUTE_REPAIRED) EXTRACT_SPEF=$(DIR)/5_3_route_repaired.spef openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
-		> $(LOG)/5_3_extract_repaired.log 2>&1 || { tail -20 $(LOG)/5_3_extract_repaired.log; exit 1; }
-	cd $(ROOT) && python3 flow/scale_spef.py $(DIR)/5_3_route_repaired.spef 1.12 $(DIR)/5_3_route_repaired_max.spef
-	cd $(ROOT) && python3 flow/scale_spef.py $(DIR)/5_3_route_repaired.spef 0.88 $(DIR)/5_3_route_repaired_min.spef
-	$(OPENROAD) flow/route_report.tcl > $(LOG)/5_3_route_report.log 2>&1 || { tail -20 $(LOG)/5_3_route_report.log; exit 1; }
+# A repair round on the extracted wires: extraction of the input in a
+# session of its own, scaled to both corners, the repair with the changed
+# nets routed again, and a report on the output's own extraction.
+define repair_round
+	cd $(ROOT) && EXTRACT_DB=$(DIR)/$(1).odb EXTRACT_SPEF=$(DIR)/$(1).spef openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
+		> $(LOG)/$(2)_extract_input.log 2>&1 || { tail -20 $(LOG)/$(2)_extract_input.log; exit 1; }
+	cd $(ROOT) && python3 flow/scale_spef.py $(DIR)/$(1).spef 1.12 $(DIR)/$(1)_max.spef
+	cd $(ROOT) && python3 flow/scale_spef.py $(DIR)/$(1).spef 0.88 $(DIR)/$(1)_min.spef
+	cd $(ROOT) && REPAIR_IN=$(1) REPAIR_OUT=$(2) openroad -no_init -threads $(THREADS) -exit flow/route_repair.tcl \
+		> $(LOG)/$(2).log 2>&1 || { tail -20 $(LOG)/$(2).log; exit 1; }
+	cd $(ROOT) && EXTRACT_DB=$(DIR)/$(2).odb EXTRACT_SPEF=$(DIR)/$(2).spef openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
+		> $(LOG)/$(2)_extract.log 2>&1 || { tail -20 $(LOG)/$(2)_extract.log; exit 1; }
+	cd $(ROOT) && python3 flow/scale_spef.py $(DIR)/$(2).spef 1.12 $(DIR)/$(2)_max.spef
+	cd $(ROOT) && python3 flow/scale_spef.py $(DIR)/$(2).spef 0.88 $(DIR)/$(2)_min.spef
+	cd $(ROOT) && REPAIR_OUT=$(2) openroad -no_init -threads $(THREADS) -exit flow/route_report.tcl \
+		> $(LOG)/$(2)_report.log 2>&1 || { tail -20 $(LOG)/$(2)_report.log; exit 1; }
+endef
 
-$(FINAL): $(ROUTE_REPAIRED) $(ROOT)/flow/finish.tcl
+REPAIR_SCRIPTS = $(ROOT)/flow/scale_spef.py $(ROOT)/flow/extract.tcl $(ROOT)/flow/route_repair.tcl $(ROOT)/flow/route_report.tcl $(CONSTRAINTS)
+
+# the first round finds most misses; the second mends what the first
+# round's rerouting moved
+$(ROUTE_REPAIRED): $(ROUTED) $(REPAIR_SCRIPTS)
+	$(call repair_round,5_2_route,5_3_route_repaired)
+
+$(ROUTE_ECO): $(ROUTE_REPAIRED) $(REPAIR_SCRIPTS)
+	$(call repair_round,5_3_route_repaired,5_4_route_eco)
+
+$(FINAL): $(ROUTE_ECO) $(ROOT)/flow/finish.tcl
 	$(OPENROAD) flow/finish.tcl > $(LOG)/6_final.log 2>&1 || { tail -20 $(LOG)/6_final.log; exit 1; }
 
 $(GDS): $(FINAL) $(ROOT)/flow/stream.py

@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $::env(OUT)/5_2_route.odb
+read_db $::env(OUT)/$::env(REPAIR_IN).odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
 source $::env(RC_SETTINGS)
@@ -8,8 +8,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set reports $::env(OUT)/reports
 
 # parasitics of the routed wires, extracted in a session of their own
-read_spef -corner slow $::env(OUT)/5_2_route_max.spef
-read_spef -corner fast $::env(OUT)/5_2_route_min.spef
+read_spef -corner slow $::env(OUT)/$::env(REPAIR_IN)_max.spef
+read_spef -corner fast $::env(OUT)/$::env(REPAIR_IN)_min.spef
 foreach corner {slow fast} {
     puts [format "%s as routed: setup wns %.3f tns %.2f, hold wns %.3f tns %.2f" $corner \
         [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
@@ -94,9 +94,9 @@ dict for {name net} $touched {
 }
 puts "repair changed or added $changed cells; [dict size $touched] nets are routed again"
 global_route -end_incremental
-detailed_route -output_drc $reports/route_repair_drc.rpt -verbose 1
-check_antennas -report_file $reports/route_repair_antenna.rpt
+detailed_route -output_drc $reports/$::env(REPAIR_OUT)_drc.rpt -verbose 1
+check_antennas -report_file $reports/$::env(REPAIR_OUT)_antenna.rpt
 check_placement -verbose
 
 global_connect
-write_db $::env(OUT)/5_3_route_repaired.odb
+write_db $::env(OUT)/$::env(REPAIR_OUT).odb

@@ -1,9 +1,9 @@
 source flow/load.tcl
-read_db $::env(OUT)/5_3_route_repaired.odb
+read_db $::env(OUT)/$::env(REPAIR_OUT).odb
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
-read_spef -corner slow $::env(OUT)/5_3_route_repaired_max.spef
-read_spef -corner fast $::env(OUT)/5_3_route_repaired_min.spef
+read_spef -corner slow $::env(OUT)/$::env(REPAIR_OUT)_max.spef
+read_spef -corner fast $::env(OUT)/$::env(REPAIR_OUT)_min.spef
 set reports $::env(OUT)/reports
 
 foreach corner {slow fast} {
@@ -13,5 +13,5 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout
 report_design_area
-report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -digits 3 > $reports/route_repaired_paths.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -digits 3 > $reports/route_repaired_hold_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -digits 3 > $reports/$::env(REPAIR_OUT)_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -digits 3 > $reports/$::env(REPAIR_OUT)_hold_paths.txt
