@@ -11,7 +11,7 @@ parser.add_argument("--scratch", required=True)
 args = parser.parse_args()
 os.makedirs(args.scratch, exist_ok=True)
 
-# logic cells renamed as repair_timing -hold names its buffers, up to 10% of the cell area
+# logic cells renamed as repair_timing -hold names its buffers, 10% of the cell area on top of the real ones
 tech = Tech()
 design = Design(tech)
 design.readDb(args.database)
@@ -33,7 +33,7 @@ design.writeDb(bad_database)
 limits = ["--max-utilization", "70", "--max-hold-share", "8"]
 cases = (
     ("good database", args.database, 0, "area targets met"),
-    ("hold buffers at 10%", bad_database, 1, "MISS  hold buffers 10."),
+    ("hold buffers over 10%", bad_database, 1, "MISS  hold buffers"),
 )
 failed = 0
 for name, database, expected_code, expected in cases:
