@@ -100,7 +100,8 @@ First review
      - medium
      - SRAM clock pins 0.6 to 0.8 ns early, one delay cell per SRAM input
        budgeted.
-     - hold at the SRAM pins after the clock tree (first full pass)
+     - hold at the SRAM data inputs in sign-off, run route-3 (met at every
+       corner), and ``scripts/check_clocks.tcl`` for the SRAM clock lead
    * - 12
      - The units summed to 31,500 cells.
      - low

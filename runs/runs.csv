@@ -3,3 +3,6 @@ place-1,39b5ca1,8,placed and repaired,-1.243,-16.71,-0.222,not routed,not routed
 place-2,9071cce,8,placed and repaired,-1.572,-510.27,-0.219,not routed,not routed,1342139,2468.16 x 1542.24,52.01%
 place-3,25b0f7d,4,placed and repaired,-1.220,-49.26,-0.221,not routed,not routed,1301676,2442.72 x 1527.12,51.99%
 place-4,2819112,4,placed and repaired,0.060,0.00,-0.219,not routed,not routed,1306490,2446.08 x 1527.12,52.05%
+route-1,5b0683f,4,GDS; layout and timing sign-off,-0.993,-43.0,-0.082,0,0,1301676,2442.72 x 1527.12,51.99%
+route-2,2819112,4,GDS; whole sign-off,-0.096,-0.24,0.038,0,0,1306490,2446.08 x 1527.12,52.05%
+route-3,c1fc63f,4,GDS; whole sign-off,0.014,0.00,0.051,0,0,1306490,2446.08 x 1527.12,52.05%

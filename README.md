@@ -11,7 +11,7 @@ clock. It is one flat level, `burst_equalizer`, with eight 512x32 SRAMs,
 clocked at 117 MHz (equalizer), 104 MHz (transmit bus) and 26 MHz
 (register ring).
 
-![placed layout](runs/place-3.png)
+![routed layout](runs/route-3.png)
 
 The interface is specified in `doc/interface.rst`, the design in
 `doc/spec.rst`, and the review findings with their fixes and tests in
@@ -19,22 +19,30 @@ The interface is specified in `doc/interface.rst`, the design in
 
 ## State
 
-The RTL, the bit-true model and the testbench are complete at full size,
-and the design is placed on its floorplan. It is **not signed off**: clock
-trees, routing, the GDS and the whole sign-off run are still to come.
-Figures below are from commit `HEAD` of this README's landing, with the
-runs named in `runs/runs.csv`.
+The RTL is frozen at commit 2819112 (BRANCH_METRIC_UNITS = 4), and the
+design is taken from synthesis to a GDS by `make signoff`. It is **not
+signed off**: the last whole sign-off run (route-3) left the mutant bar
+and the proof of the netlist against the RTL open, as `signoff/pending`
+lists, and the design holds about three times its planned cells.
+Figures are from the runs named, which `runs/runs.csv` lists with their
+commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | burst period | at most 2,048 cycles | 1,941 cycles (4 units) | bench `test=workload` |
-| testbench | every run passes | 12 of 12 runs pass, 8.2 s in all | `make bench` |
-| mutants | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 in control | `make bench-mutants` |
-| coverage | 90% of lines and of branches | 98.7% of lines, 97.1% of branches | `make bench-mutants` |
-| size | about 33,000 cells | 91,197 cells by unit at 4 units, 97,584 at 8 | `runs/cell-count.rst` |
+| testbench | every run passes, on RTL and netlists | 12 of 12 runs; gatesim 24 of 24 | route-3 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 in control | route-3 |
+| coverage | 90% of lines and of branches | 98.7% of lines, 97.1% of branches | route-3 |
+| size | about 33,000 cells | 90,562 cells by unit at 4 units | place-4 |
 | starting utilization | 52% | 52.05%, core 2,446.08 x 1,527.12 µm | place-4 |
-| slow-corner placed timing, clk_eq | WNS no worse than -0.43 ns | 0.060 ns, ideal clocks | place-4 |
-| clock trees, routing, GDS, sign-off | SIGNOFF PASS | not run yet | |
+| setup, slow corner, OCV | met | clk_eq 0.014 ns, clk_tx 3.615 ns, clk_ring 18.237 ns | route-3 |
+| hold, every corner | met | 0.051 ns worst (clk_eq, fast) | route-3 |
+| SRAM clock lead | 0.6 to 0.8 ns | 0.649 to 0.708 ns (slow corner) | route-3, own check |
+| transmit stages | within 300 ps of their mean | 1.567 and 1.586 ns stage means | route-3, own check |
+| max transition | 1.5 ns | met | route-3 |
+| static IR drop | 2.5% per rail | 0.086% (1.03 mV), fed at every TopMetal1 pin | route-3 |
+| hold buffers | under 8% of cell area (ECO) | 1.29% | route-3, own check |
+| DRC, LVS | clean | DRC 0 markers (main and extra rules), LVS clean | route-3 |
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -57,6 +65,7 @@ Other targets:
 | command | what it does |
 |---|---|
 | `make place` | the flow through placement and timing repair at both corners, with checks and a picture |
+| `make signoff` | the flow to the GDS from a clean checkout, the whole sign-off run recorded in `runs/signoff.csv`, and the own checks |
 | `make regress` | the bench at BRANCH_METRIC_UNITS 4 and 8 |
 | `make -k checks-own` | the own checks below, on the final files |
 | `make -k test-checks` | each own check on a bad input and on the good one |
