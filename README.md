@@ -45,6 +45,8 @@ commits.
 | DRC, LVS | clean | DRC 0 markers (main and extra rules), LVS clean | route-3 |
 
 Open items stand in `signoff/pending` with their figures.
+`runs/signoff.csv` holds the figures that `signoff run --record` wrote on
+route-3's database; the record check holds later runs to them.
 
 ## Use
 
