@@ -86,12 +86,20 @@ The rtl check had failed in route-2 on 28 RTL registers that synthesis
 removes as constants or merges with equal registers. Listed under
 ``[[retimed]]``, they rest on the check's random runs, and those runs,
 which drive the ports at random, never start a burst, so nothing behind
-the registers moves and the check stops. The item stands in
-``signoff/pending``. Keeping those registers by name through synthesis
-would let the check match them, and needs a new netlist.
+the registers moved and the check stopped with an error. The list was
+taken out again, and ``signoff run --only rtl`` on the same database then
+found the 95 registers fed by the unmatched ones, as in route-2, which
+stand in ``signoff/pending``::
+
+    OPEN  rtl  5 of 6 items passed, 921 s
+        fail registers: 95 of 10964 registers' next states differ from the RTL
+
+Keeping those registers by name through synthesis would let the check
+match them, and needs a new netlist.
 
 The same database was run again with ``--record`` to write
-``runs/signoff.csv``, which the record check compares with.
+``runs/signoff.csv``. That run gave the same results, with the record
+check not applicable while recording.
 
 The own checks (``make -k checks-own test-checks``) passed on the same
 files: ten chains of 1,305 or 1,306 (clk_eq), 146 (clk_tx) and 292

@@ -47,39 +47,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after global placement"
-
-# Synthesis finds these RTL registers constant or equal to another
-# register and removes or merges them, so they have no partner in the
-# netlist (the synthesis log's 'Setting constant' lines name them).
-[[retimed]]
-registers = [
-    "u_estimator.g_lane[0].partial_sum[32]",
-    "u_estimator.g_lane[0].partial_sum[33]",
-    "u_estimator.g_lane[0].partial_sum[34]",
-    "u_estimator.g_lane[0].partial_sum[35]",
-    "u_estimator.g_lane[1].addend[32]",
-    "u_estimator.g_lane[1].addend[33]",
-    "u_estimator.g_lane[1].addend[34]",
-    "u_estimator.g_lane[1].addend[35]",
-    "u_trellis.issue_hypothesis[3]",
-    "u_trellis.issue_hypothesis[7]",
-    "u_trellis.issue_hypothesis[9]",
-    "u_trellis.issue_hypothesis[10]",
-    "u_trellis.u_soft_decision.mask_low[0]",
-    "u_trellis.u_soft_decision.mask_low[1]",
-    "u_trellis.u_soft_decision.mask_low[2]",
-    "u_trellis.u_soft_decision.mask_low[3]",
-    "u_trellis.u_soft_decision.quad_low[12]",
-    "u_trellis.u_soft_decision.quad_low[13]",
-    "u_trellis.u_soft_decision.quad_low[14]",
-    "u_trellis.u_soft_decision.quad_low[15]",
-    "u_trellis.u_soft_decision.quad_low[16]",
-    "u_trellis.u_soft_decision.quad_low[17]",
-    "u_trellis.u_soft_decision.quad_low[18]",
-    "u_trellis.u_soft_decision.quad_low[19]",
-    "u_trellis.u_soft_decision.quad_low[20]",
-    "u_trellis.u_soft_decision.quad_low[21]",
-    "u_trellis.u_soft_decision.quad_low[22]",
-    "u_trellis.u_soft_decision.quad_low[23]",
-]
-reason = "Yosys removes registers that hold a constant and merges registers equal to another; what they feed is compared by the random runs"
