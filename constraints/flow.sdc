@@ -22,10 +22,13 @@ set_false_path -from [get_clocks clk_ring] -through [get_ports {scan_en test_mod
 # And the reverse direction, for the same reason.
 set_false_path -from [get_clocks clk_eq] -through [get_ports {scan_en test_mode}] -to [get_clocks clk_ring]
 
-# scan_en and test_mode settle between patterns, with a whole 40 ns shift
-# cycle to do it. Timed here against the functional clocks, they get two
-# cycles, which is still tighter than shift needs.
-set_multicycle_path 2 -setup -from [get_ports {scan_en test_mode}]
+# scan_en and test_mode change only in test, where every clock runs at
+# 40 ns and the tester's budget is 15 ns, so a change has 25 ns (Burst
+# equalizer interface, Test controls). Timed here against the functional
+# clocks, two clk_eq cycles less the 4.3 ns budget leave 12.8 ns, and two
+# clk_tx cycles 14.9 ns: both tighter than the test they stand for (Burst
+# equalizer specification, Scan). clk_ring keeps its single cycle.
+set_multicycle_path 2 -setup -from [get_ports {scan_en test_mode}] -to [get_clocks {clk_eq clk_tx}]
 
 # Hold stays at the launching edge.
-set_multicycle_path 1 -hold -from [get_ports {scan_en test_mode}]
+set_multicycle_path 1 -hold -from [get_ports {scan_en test_mode}] -to [get_clocks {clk_eq clk_tx}]

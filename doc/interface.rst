@@ -39,6 +39,16 @@ in the domain, so the logic leaves reset on the second rising edge of its
 clock after the pin rises. With ``test_mode`` high the synchronizers are
 bypassed and the pins reset the flops directly.
 
+Test controls
+~~~~~~~~~~~~~
+
+scan_en and test_mode are low in functional operation and change only in
+test. There the tester runs all three clocks at 40 ns (25 MHz) for shift
+and capture alike; there is no capture at the functional clock rates. The
+tester drives the scan ports, scan_en and test_mode within 15 ns of the
+clock edge that launches them, so a change reaches the flops with 25 ns to
+spare before the next edge.
+
 What each reset alone does
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

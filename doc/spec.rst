@@ -552,6 +552,16 @@ by location into 10 chains: 0 to 7 on clk_eq, balanced in length, 8 on
 clk_tx and 9 on clk_ring, so no chain crosses a domain. No chain ends on a
 synchronizer's first stage.
 
+The flow's own SDC times scan_en and test_mode against the functional
+clocks, with a two-cycle setup window. The window is tighter than the test
+that it stands for: the controls change only in test, where every clock
+runs at 40 ns and the tester's budget is 15 ns (Burst equalizer interface,
+Test controls), which leaves 25 ns; two clk_eq cycles less the 4.3 ns port
+budget leave 12.8 ns, and two clk_tx cycles 14.9 ns. clk_ring registers
+keep a single cycle, since two of its cycles would be the looser.
+Sign-off holds both controls by case analysis in each mode, so this window
+binds only the flow's repair.
+
 Unit connections
 ----------------
 

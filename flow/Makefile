@@ -50,7 +50,7 @@ $(DIR)/.dirs:
 	mkdir -p $(DIR)/logs $(DIR)/reports
 	touch $@
 
-$(SYNTH): $(foreach file,$(RTL_FILES),$(if $(filter /%,$(file)),$(file),$(ROOT)/$(file))) $(ROOT)/flow/synth.tcl $(ROOT)/flow/abc.script | $(DIR)/.dirs
+$(SYNTH): $(foreach file,$(RTL_FILES),$(if $(filter /%,$(file)),$(file),$(ROOT)/$(file))) $(ROOT)/flow/synth.tcl $(ROOT)/flow/abc.script $(ROOT)/flow/keep_registers.v $(ROOT)/flow/config.mk | $(DIR)/.dirs
 	cd $(ROOT) && yosys -c flow/synth.tcl > $(LOG)/1_synth.log 2>&1 || { tail -20 $(LOG)/1_synth.log; exit 1; }
 
 $(NETLIST): $(SYNTH) $(ROOT)/flow/netlist.py $(ROOT)/flow/config.mk

@@ -23,6 +23,12 @@ export ADDER_MAP = $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dl*
 export ABC_DRIVER = sg13g2_buf_4
 export ABC_LOAD_FF = 6.0
+# Registers that synthesis would otherwise fold into constants or merge with
+# equal registers (the RTL comparison of sign-off found no partner for them:
+# soft_decision quad_low[12] to [23] and mask_low[0] to [3], trellis
+# issue_hypothesis bits, estimator partial sums [32] to [35]); whole registers
+# are named, and each is kept as flip-flops by flow/synth.tcl
+export SYNTH_KEEP_REGISTERS = u_trellis.u_soft_decision.quad_low u_trellis.u_soft_decision.mask_low u_trellis.issue_hypothesis u_estimator.g_lane[0].partial_sum u_estimator.g_lane[1].partial_sum
 
 # floorplan
 export CORE_UTILIZATION = 52

@@ -16,8 +16,27 @@ read_liberty -lib $slow_sram
 read_slang --top $top --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Registers that the generic passes would fold into constants or merge with
+# equal registers (SYNTH_KEEP_REGISTERS in flow/config.mk) are mapped to
+# flip-flops here, ahead of every optimization, so that the netlist keeps each
+# of them by name and the register-by-register comparison with the RTL finds
+# its partner. A name that matches no register stops synthesis.
+yosys proc
+flatten
+foreach name $::env(SYNTH_KEEP_REGISTERS) {
+    set wire "w:[string map {[ \\[ ] \\]} $name]"
+    select -set keep_ff $wire {%ci1:+[Q]} {t:$*dff*} %i
+    select -assert-min 1 @keep_ff
+    simplemap @keep_ff
+    select -set keep_ff $wire {%ci1:+[Q]} {t:$_*DFF*} %i
+    yosys rename -wire @keep_ff
+    select -set keep_ff $wire {%ci1:+[Q]} {t:$_*DFF*} %i
+    techmap -map flow/keep_registers.v @keep_ff
+    select -assert-none $wire {%ci1:+[Q]} {t:$*dff*} {t:$_*DFF*} %u %i
+}
+
 # generic synthesis
-synth -flatten -top $top -run :fine
+synth -flatten -top $top -run coarse:fine
 synth -top $top -extra-map $::env(ADDER_MAP) -noabc -run fine:check
 
 # keep register names for equivalence and scan
