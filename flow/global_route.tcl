@@ -25,6 +25,12 @@ foreach corner {slow fast} {
 # whole global route takes seconds here.
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $::env(CTS_REPAIR_SEQUENCE)
+
+# chains of rebuffer cells go, as after placement, and sizing closes the rest
+source flow/chains.tcl
+remove_rebuffer_chains
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_repaired.rpt -verbose

@@ -9,21 +9,10 @@ estimate_parasitics -placement
 # setup at both corners, before the tree
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
-# The first pass strings rebuffer cells in series on some nets and then
-# stops on them. Every rebuffer that feeds only another one goes, and a
-# second pass repairs by sizing, swapping and cloning alone.
-set chained {}
-foreach buffer [get_cells rebuffer*] {
-    set output [get_pins -of_objects $buffer -filter "direction == output"]
-    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-    if {[llength $loads] == 1 && [string match rebuffer* [get_full_name [get_cells -of_objects $loads]]]} {
-        lappend chained [get_full_name $buffer]
-    }
-}
-puts "rebuffer cells in series: [llength $chained]"
-if {[llength $chained]} {
-    remove_buffers {*}$chained
-}
+# the first pass strings rebuffer cells in series and then stops on them, so
+# the chains go and a second pass sizes, swaps and clones alone
+source flow/chains.tcl
+remove_rebuffer_chains
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,clone,split"
 
