@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 SIGNOFF = signoff run signoff/burst_equalizer.toml
 FLOW = $(MAKE) -f flow/Makefile
 
-.PHONY: test model units bench bench-mutants flow-ci place signoff regress count checks-own test-checks
+.PHONY: test model units bench bench-mutants flow-ci place signoff regress count checks-own test-checks test-keep
 .PHONY: own-scan own-reset own-clocks own-area own-burst test-scan test-reset test-clocks test-area test-burst
 
 # the test command of the README and of CI
@@ -85,7 +85,7 @@ own-burst: $(WORKLOAD_LOG)
 	python3 scripts/burst_cycles.py $(WORKLOAD_LOG)
 
 # each own check seen to fail on a bad input and to pass on the good one
-test-checks: test-scan test-reset test-clocks test-area test-burst
+test-checks: test-scan test-reset test-clocks test-area test-burst test-keep
 
 test-scan: $(FINAL_NETLIST)
 	python3 tests/flow/scan_shift_bad_input.py --netlist $(FINAL_NETLIST) --scratch $(CHECKS)/bad_input/scan
@@ -101,3 +101,7 @@ test-area:
 
 test-burst: $(WORKLOAD_LOG)
 	python3 tests/flow/burst_cycles_bad_input.py --log $(WORKLOAD_LOG) --scratch $(CHECKS)/bad_input/burst
+
+test-keep:
+	rm -rf $(CHECKS)/bad_input/keep
+	python3 tests/flow/keep_registers_bad_input.py --scratch $(CHECKS)/bad_input/keep
