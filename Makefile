@@ -39,10 +39,10 @@ count:
 place:
 	$(FLOW) all checks image
 
-# the whole sign-off from a clean checkout: GDS, the command with its
+# the whole sign-off from a clean checkout: GDS and hand-off views, the command with its
 # figures recorded in runs/signoff.csv, then the own checks
 signoff:
-	$(FLOW) gds checks image final-image
+	$(FLOW) gds views checks image final-image
 	$(SIGNOFF) --out build/signoff/burst_equalizer --record; verdict=$$?; \
 	$(MAKE) -k checks-own test-checks; own=$$?; \
 	exit $$(( verdict || own ))

@@ -28,9 +28,9 @@ ROUTE_REPAIRED = $(DIR)/5_3_route_repaired.odb
 ROUTE_ECO = $(DIR)/5_4_route_eco.odb
 FINAL = $(DIR)/6_final.odb
 GDS = $(DIR)/6_final.gds
-CONSTRAINTS = $(wildcard $(ROOT)/constraints/*.sdc)
+CONSTRAINTS = $(filter-out %/views.sdc,$(wildcard $(ROOT)/constraints/*.sdc))
 
-.PHONY: all synth netlist floorplan grid global stitch resize place cts route final gds ci checks image final-image
+.PHONY: all synth netlist floorplan grid global stitch resize place cts route final gds views ci checks image final-image
 
 all: $(PLACED)
 gds: $(GDS)
@@ -71,7 +71,7 @@ $(STITCHED): $(GLOBAL) $(ROOT)/flow/stitch.py
 $(RESIZED): $(STITCHED) $(ROOT)/flow/resize.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/resize.tcl > $(LOG)/3_3_resized.log 2>&1 || { tail -20 $(LOG)/3_3_resized.log; exit 1; }
 
-$(PLACED): $(RESIZED) $(ROOT)/flow/repair.tcl $(CONSTRAINTS)
+$(PLACED): $(RESIZED) $(ROOT)/flow/repair.tcl $(ROOT)/flow/chains.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/repair.tcl > $(LOG)/3_4_placed.log 2>&1 || { tail -20 $(LOG)/3_4_placed.log; exit 1; }
 
 $(CTS): $(PLACED) $(ROOT)/flow/cts.tcl $(CONSTRAINTS)
@@ -83,7 +83,7 @@ $(CLOCK_BRANCHES): $(CTS) $(ROOT)/flow/clock_branches.py
 $(CTS_REPAIRED): $(CLOCK_BRANCHES) $(ROOT)/flow/cts_repair.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/cts_repair.tcl > $(LOG)/4_3_cts_repaired.log 2>&1 || { tail -20 $(LOG)/4_3_cts_repaired.log; exit 1; }
 
-$(GLOBAL_ROUTE): $(CTS_REPAIRED) $(ROOT)/flow/global_route.tcl $(CONSTRAINTS)
+$(GLOBAL_ROUTE): $(CTS_REPAIRED) $(ROOT)/flow/global_route.tcl $(ROOT)/flow/chains.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/global_route.tcl > $(LOG)/5_1_global_route.log 2>&1 || { tail -20 $(LOG)/5_1_global_route.log; exit 1; }
 
 $(ROUTED): $(GLOBAL_ROUTE) $(ROOT)/flow/detail_route.tcl
@@ -122,6 +122,31 @@ $(FINAL): $(ROUTE_ECO) $(ROOT)/flow/finish.tcl
 
 $(GDS): $(FINAL) $(ROOT)/flow/stream.py
 	cd $(ROOT) && $(PYTHON_EXE) flow/stream.py > $(LOG)/6_stream.log 2>&1 || { tail -20 $(LOG)/6_stream.log; exit 1; }
+
+# hand-off views of the final layout: GDS, abstract, netlists, parasitics,
+# a timing model for each corner and the constraints of each mode
+VIEWS = $(DIR)/views
+VIEW = cd $(ROOT) && VIEW_DB=$(FINAL) VIEW_DIR=$(VIEWS) openroad -no_init -threads $(THREADS) -exit
+VIEW_SCRIPTS = $(ROOT)/flow/views_model.tcl $(ROOT)/flow/views_design.tcl $(ROOT)/flow/views_sdc.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/scale_spef.py $(CONSTRAINTS) $(ROOT)/constraints/views.sdc
+
+views: $(VIEWS)/$(DESIGN).lib.done
+
+$(VIEWS)/$(DESIGN).lib.done: $(GDS) $(VIEW_SCRIPTS)
+	mkdir -p $(VIEWS)
+	cp $(GDS) $(VIEWS)/$(DESIGN).gds
+	cd $(ROOT) && EXTRACT_DB=$(FINAL) EXTRACT_SPEF=$(VIEWS)/$(DESIGN).spef openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
+		> $(LOG)/views_extract.log 2>&1 || { tail -20 $(LOG)/views_extract.log; exit 1; }
+	cd $(ROOT) && python3 flow/scale_spef.py $(VIEWS)/$(DESIGN).spef 1.12 $(VIEWS)/$(DESIGN)_slow.spef
+	cd $(ROOT) && python3 flow/scale_spef.py $(VIEWS)/$(DESIGN).spef 0.88 $(VIEWS)/$(DESIGN)_fast.spef
+	$(VIEW) flow/views_design.tcl > $(LOG)/views_design.log 2>&1 || { tail -20 $(LOG)/views_design.log; exit 1; }
+	for mode in func shift; do \
+		cd $(ROOT) && VIEW_MODE=$$mode VIEW_DB=$(FINAL) VIEW_DIR=$(VIEWS) openroad -no_init -threads $(THREADS) -exit flow/views_sdc.tcl > $(LOG)/views_sdc_$$mode.log 2>&1 || { tail -20 $(LOG)/views_sdc_$$mode.log; exit 1; }; \
+	done
+	for corner in slow fast; do \
+		cd $(ROOT) && VIEW_DB=$(FINAL) VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef VIEW_LIB=$(VIEWS)/$(DESIGN)_$$corner.lib \
+			openroad -no_init -threads $(THREADS) -exit flow/views_model.tcl > $(LOG)/views_model_$$corner.log 2>&1 || { tail -20 $(LOG)/views_model_$$corner.log; exit 1; }; \
+	done
+	touch $@
 
 # CI: through global placement, scan stitching and legalization
 ci: $(RESIZED)
