@@ -6,3 +6,4 @@ place-4,2819112,4,placed and repaired,0.060,0.00,-0.219,not routed,not routed,13
 route-1,5b0683f,4,GDS; layout and timing sign-off,-0.993,-43.0,-0.082,0,0,1301676,2442.72 x 1527.12,51.99%
 route-2,2819112,4,GDS; whole sign-off,-0.096,-0.24,0.038,0,0,1306490,2446.08 x 1527.12,52.05%
 route-3,c1fc63f,4,GDS; whole sign-off,0.014,0.00,0.051,0,0,1306490,2446.08 x 1527.12,52.05%
+route-4,b84c08e,4,GDS; equiv and rtl only,-0.462,-0.46,0.050,0,0,not recorded (database lost),2450.88 x 1530.90,52.04%
