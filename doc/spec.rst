@@ -453,6 +453,20 @@ right record to the frame when no request is refused, and one more
 cycle for each refused buffer read. model/prefilter.py gives both
 (design_cycles, filter_cycles, filter_reads).
 
+Synthesis
+---------
+
+Yosys reads the RTL with ``read_slang`` and maps it to the kit's cells with
+ABC. Five register groups are mapped to flip-flops by name ahead of any
+optimization (``SYNTH_KEEP_REGISTERS`` in ``flow/config.mk``): the soft
+decision's ``quad_low`` and ``mask_low``, the trellis's
+``issue_hypothesis`` and the two estimator lanes' ``partial_sum``.
+Left to itself, synthesis folds 28 of their bits into constants or
+merges them with equal registers, and the comparison of the netlist with
+the RTL then finds no partner for them. Keeping them adds 1,656 cells
+(164,901 at synthesis, run route-4). A name in the list that matches no
+register stops synthesis before a netlist is written (``make test-keep``).
+
 Floorplan
 ---------
 
@@ -543,6 +557,20 @@ extracted parasitics of the routed wires, repairs slew, capacitance, setup
 and hold, and routes only the nets of changed cells again. Filler cells
 then close the rows. Decap cells are left out, since beside routed wires
 they break Metal1 spacing, and metal fill is left to the chip.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make -f flow/Makefile views`` writes the chip's views of the final
+layout to ``build/flow/views/``: the GDS, an abstract LEF, the netlist
+with and without supply pins, the extracted parasitics scaled to each
+corner as sign-off scales them (1.12 times the capacitance at the slow
+corner, 0.88 at the fast one), the constraints of each mode as written by
+OpenSTA, and a Liberty timing model for each corner. Each timing model is
+written in an OpenROAD session that loads only its own corner, so the
+fast model carries no slow delays, and from ``constraints/views.sdc``,
+which gives the built trees and the crossings but no driving cell or
+port budget, since the chip's own constraints give those at its level.
 
 Scan
 ~~~~

@@ -67,10 +67,11 @@ Other targets:
 | command | what it does |
 |---|---|
 | `make place` | the flow through placement and timing repair at both corners, with checks and a picture |
-| `make signoff` | the flow to the GDS from a clean checkout, the whole sign-off run recorded in `runs/signoff.csv`, and the own checks |
+| `make signoff` | the flow to the GDS and the hand-off views from a clean checkout, the whole sign-off run recorded in `runs/signoff.csv`, and the own checks |
+| `make -f flow/Makefile views` | hand-off views of the final layout in `build/flow/views/`: GDS, abstract LEF, netlists, parasitics and a timing model for each corner, constraints for each mode |
 | `make regress` | the bench at BRANCH_METRIC_UNITS 4 and 8 |
 | `make -k checks-own` | the own checks below, on the final files |
-| `make -k test-checks` | each own check on a bad input and on the good one |
+| `make -k test-checks` | each own check on a bad input and on the good one, and synthesis on a misspelt kept register (`make test-keep`) |
 | `make count UNITS=4` | cell count by unit (`scripts/cells_by_unit.py build/count/4/cells.txt`) |
 | `python3 -m model.schedule` | cycles per burst for 4 to 8 branch-metric units |
 | `python3 -m model.equalizer` | bit error rates of the model through multipath channels |
