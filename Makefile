@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 SIGNOFF = signoff run signoff/burst_equalizer.toml
 FLOW = $(MAKE) -f flow/Makefile
 
-.PHONY: test model units bench bench-mutants flow-ci place signoff regress count checks-own test-checks test-keep
+.PHONY: test model units bench bench-mutants flow-ci place signoff regress count checks-own test-checks test-keep slack
 .PHONY: own-scan own-reset own-clocks own-area own-burst test-scan test-reset test-clocks test-area test-burst
 
 # the test command of the README and of CI
@@ -105,3 +105,10 @@ test-burst: $(WORKLOAD_LOG)
 test-keep:
 	rm -rf $(CHECKS)/bad_input/keep
 	python3 tests/flow/keep_registers_bad_input.py --scratch $(CHECKS)/bad_input/keep
+
+# setup and hold by clock and mode at the slow corner, before routing
+SLACK_DB ?= $(OUT)/3_4_placed.odb
+slack:
+	for mode in func shift; do \
+		SLACK_DB=$(SLACK_DB) SLACK_MODE=$$mode SLACK_CORNER=slow $(OWN_OPENROAD) -exit scripts/report_slack.tcl || exit 1; \
+	done

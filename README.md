@@ -72,6 +72,7 @@ Other targets:
 | `make regress` | the bench at BRANCH_METRIC_UNITS 4 and 8 |
 | `make -k checks-own` | the own checks below, on the final files |
 | `make -k test-checks` | each own check on a bad input and on the good one, and synthesis on a misspelt kept register (`make test-keep`) |
+| `make slack` | setup and hold WNS and TNS by clock and mode at the slow corner on the placed database (`SLACK_DB` names another), one OpenROAD session a mode; a report, not a check |
 | `make count UNITS=4` | cell count by unit (`scripts/cells_by_unit.py build/count/4/cells.txt`) |
 | `python3 -m model.schedule` | cycles per burst for 4 to 8 branch-metric units |
 | `python3 -m model.equalizer` | bit error rates of the model through multipath channels |
