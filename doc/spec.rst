@@ -552,9 +552,14 @@ Global routing offers the router 35% of Metal2's tracks, 50% of Metal3's
 and 85% of those above, because Metal2 and Metal3 carry most pin access.
 Timing is repaired on global-route parasitics and the design is routed
 globally again. After detailed routing, diodes are added where the
-antenna rules are broken, for up to five rounds. A last repair reads the
-extracted parasitics of the routed wires, repairs slew, capacitance, setup
-and hold, and routes only the nets of changed cells again. Filler cells
+antenna rules are broken, for up to five rounds. Two repair rounds
+read the extracted parasitics of the routed wires, repair slew,
+capacitance, setup and hold, and route only the nets of changed cells
+again. A last ECO stage mends what that rerouting breaks again: every
+buffer or inverter that drives an SRAM input slower than 80% of the
+SRAM's 0.5952 ns limit becomes its ``_8`` size, and diodes go on every
+net that breaks an antenna rule, in rounds, after the changed nets are
+routed (run route-6). Filler cells
 then close the rows. Decap cells are left out, since beside routed wires
 they break Metal1 spacing, and metal fill is left to the chip.
 

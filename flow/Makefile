@@ -26,6 +26,7 @@ GLOBAL_ROUTE = $(DIR)/5_1_global_route.odb
 ROUTED = $(DIR)/5_2_route.odb
 ROUTE_REPAIRED = $(DIR)/5_3_route_repaired.odb
 ROUTE_ECO = $(DIR)/5_4_route_eco.odb
+SIGNOFF_ECO = $(DIR)/5_5_signoff_eco.odb
 FINAL = $(DIR)/6_final.odb
 GDS = $(DIR)/6_final.gds
 CONSTRAINTS = $(filter-out %/views.sdc,$(wildcard $(ROOT)/constraints/*.sdc))
@@ -91,13 +92,14 @@ $(ROUTED): $(GLOBAL_ROUTE) $(ROOT)/flow/detail_route.tcl
 
 # A repair round on the extracted wires: extraction of the input in a
 # session of its own, scaled to both corners, the repair with the changed
-# nets routed again, and a report on the output's own extraction.
+# nets routed again (flow/route_repair.tcl, or the script given third), and a
+# report on the output's own extraction.
 define repair_round
 	cd $(ROOT) && EXTRACT_DB=$(DIR)/$(1).odb EXTRACT_SPEF=$(DIR)/$(1).spef openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
 		> $(LOG)/$(2)_extract_input.log 2>&1 || { tail -20 $(LOG)/$(2)_extract_input.log; exit 1; }
 	cd $(ROOT) && python3 flow/scale_spef.py $(DIR)/$(1).spef 1.12 $(DIR)/$(1)_max.spef
 	cd $(ROOT) && python3 flow/scale_spef.py $(DIR)/$(1).spef 0.88 $(DIR)/$(1)_min.spef
-	cd $(ROOT) && REPAIR_IN=$(1) REPAIR_OUT=$(2) openroad -no_init -threads $(THREADS) -exit flow/route_repair.tcl \
+	cd $(ROOT) && REPAIR_IN=$(1) REPAIR_OUT=$(2) openroad -no_init -threads $(THREADS) -exit flow/$(or $(3),route_repair).tcl \
 		> $(LOG)/$(2).log 2>&1 || { tail -20 $(LOG)/$(2).log; exit 1; }
 	cd $(ROOT) && EXTRACT_DB=$(DIR)/$(2).odb EXTRACT_SPEF=$(DIR)/$(2).spef openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
 		> $(LOG)/$(2)_extract.log 2>&1 || { tail -20 $(LOG)/$(2)_extract.log; exit 1; }
@@ -117,7 +119,11 @@ $(ROUTE_REPAIRED): $(ROUTED) $(REPAIR_SCRIPTS)
 $(ROUTE_ECO): $(ROUTE_REPAIRED) $(REPAIR_SCRIPTS)
 	$(call repair_round,5_3_route_repaired,5_4_route_eco)
 
-$(FINAL): $(ROUTE_ECO) $(ROOT)/flow/finish.tcl
+# a last ECO for the design rules that the rounds' rerouting broke again
+$(SIGNOFF_ECO): $(ROUTE_ECO) $(REPAIR_SCRIPTS) $(ROOT)/flow/route_eco.tcl
+	$(call repair_round,5_4_route_eco,5_5_signoff_eco,route_eco)
+
+$(FINAL): $(SIGNOFF_ECO) $(ROOT)/flow/finish.tcl
 	$(OPENROAD) flow/finish.tcl > $(LOG)/6_final.log 2>&1 || { tail -20 $(LOG)/6_final.log; exit 1; }
 
 $(GDS): $(FINAL) $(ROOT)/flow/stream.py
