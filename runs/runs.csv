@@ -8,3 +8,4 @@ route-2,2819112,4,GDS; whole sign-off,-0.096,-0.24,0.038,0,0,1306490,2446.08 x 1
 route-3,c1fc63f,4,GDS; whole sign-off,0.014,0.00,0.051,0,0,1306490,2446.08 x 1527.12,52.05%
 route-4,b84c08e,4,GDS; equiv and rtl only,-0.462,-0.46,0.050,0,0,not recorded (database lost),2450.88 x 1530.90,52.04%
 route-5,08b0aaf,4,GDS; whole sign-off,0.114,0.00,0.050,0,0,1314749,2450.88 x 1530.90,52.04%
+route-6,9ce84c8,4,GDS; sign-off without DRC and rtl,0.114,0.00,0.038,0,not run,1314749,2450.88 x 1530.90,52.04%

@@ -11,7 +11,7 @@ clock. It is one flat level, `burst_equalizer`, with eight 512x32 SRAMs,
 clocked at 117 MHz (equalizer), 104 MHz (transmit bus) and 26 MHz
 (register ring).
 
-![routed layout](runs/route-3.png)
+![routed layout](runs/route-6.png)
 
 The interface is specified in `doc/interface.rst`, the design in
 `doc/spec.rst`, and the review findings with their fixes and tests in
@@ -21,32 +21,37 @@ The interface is specified in `doc/interface.rst`, the design in
 
 The RTL is frozen at commit 2819112 (BRANCH_METRIC_UNITS = 4), and the
 design is taken from synthesis to a GDS by `make signoff`. It is **not
-signed off**: the last whole sign-off run (route-3) left the mutant bar
-and the proof of the netlist against the RTL open, as `signoff/pending`
-lists, and the design holds about three times its planned cells.
-Figures are from the runs named, which `runs/runs.csv` lists with their
-commits.
+signed off**. The last whole sign-off run (route-5, commit 0b5303c)
+passed 26 checks, rtl and DRC among them, and failed antenna (2 nets),
+electrical (slew at 2 SRAM inputs) and the mutant bar. A last ECO stage
+(route-6, commit 9ce84c8) mends the first two, and signoff's checks of
+the layout and timing on that layout pass, but DRC and rtl have not yet
+run on it, so no whole sign-off run stands for the current flow. The
+mutant bar stays open in `signoff/pending`, and the design holds about
+three times its planned cells. Figures are from the runs named, which
+`runs/runs.csv` lists with their commits.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | burst period | at most 2,048 cycles | 1,941 cycles (4 units) | bench `test=workload` |
-| testbench | every run passes, on RTL and netlists | 12 of 12 runs; gatesim 24 of 24 | route-3 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 in control | route-3 |
-| coverage | 90% of lines and of branches | 98.7% of lines, 97.1% of branches | route-3 |
+| testbench | every run passes, on RTL and netlists | 12 of 12 runs; gatesim 24 of 24 | route-5 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 in control | route-5 |
+| coverage | 90% of lines and of branches | 98.7% of lines, 97.1% of branches | route-5 |
 | size | about 33,000 cells | 90,562 cells by unit at 4 units | place-4 |
-| starting utilization | 52% | 52.05%, core 2,446.08 x 1,527.12 µm | place-4 |
-| setup, slow corner, OCV | met | clk_eq 0.014 ns, clk_tx 3.615 ns, clk_ring 18.237 ns | route-3 |
-| hold, every corner | met | 0.051 ns worst (clk_eq, fast) | route-3 |
-| SRAM clock lead | 0.6 to 0.8 ns | 0.649 to 0.708 ns (slow corner) | route-3, own check |
-| transmit stages | within 300 ps of their mean | 1.567 and 1.586 ns stage means | route-3, own check |
-| max transition | 1.5 ns | met | route-3 |
-| static IR drop | 2.5% per rail | 0.086% (1.03 mV), fed at every TopMetal1 pin | route-3 |
-| hold buffers | under 8% of cell area (ECO) | 1.29% | route-3, own check |
-| DRC, LVS | clean | DRC 0 markers (main and extra rules), LVS clean | route-3 |
+| starting utilization | 52% | 52.04%, core 2,450.88 x 1,530.90 µm | route-5 |
+| setup, slow corner, OCV | met | 0.114 ns worst (func, clk_eq) | route-5, route-6 |
+| hold, every corner | met | 0.038 ns worst (fast corner, both modes) | route-6 |
+| SRAM clock lead | 0.6 to 0.8 ns | 0.642 to 0.730 ns (slow corner) | route-5, own check |
+| transmit stages | within 300 ps of their mean | 1.572 and 1.589 ns stage means | route-5, own check |
+| max transition | 1.5 ns, and each pin's own limit | met | route-6 |
+| antenna | no net over the ratio | none | route-6 |
+| static IR drop | 2.5% per rail | 0.080% (0.955 mV), fed at every TopMetal1 pin | route-6 |
+| hold buffers | under 8% of cell area (ECO) | 1.10% | route-5, own check |
+| DRC, LVS | clean | DRC 0 markers (route-5), LVS clean (route-6, SRAMs as black boxes) | route-5, route-6 |
 
 Open items stand in `signoff/pending` with their figures.
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote on
-route-3's database; the record check holds later runs to them.
+route-5's layout; the record check holds later runs to them.
 
 ## Use
 
