@@ -4,7 +4,7 @@ export TMPDIR ?= /tmp
 SIGNOFF = signoff run signoff/burst_equalizer.toml
 FLOW = $(MAKE) -f flow/Makefile
 
-.PHONY: test model units bench bench-mutants flow-ci place signoff regress count checks-own test-checks test-keep slack
+.PHONY: test model units bench bench-mutants flow-ci place signoff regress count checks-own test-checks test-keep slack hold-endpoints
 .PHONY: own-scan own-reset own-clocks own-area own-burst test-scan test-reset test-clocks test-area test-burst
 
 # the test command of the README and of CI
@@ -44,7 +44,7 @@ place:
 signoff:
 	$(FLOW) gds views checks image final-image
 	$(SIGNOFF) --out build/signoff/burst_equalizer --record; verdict=$$?; \
-	$(MAKE) -k checks-own test-checks; own=$$?; \
+	$(MAKE) -k checks-own test-checks hold-endpoints; own=$$?; \
 	exit $$(( verdict || own ))
 
 # own checks on the final files, every one of them under make -k
@@ -105,6 +105,18 @@ test-burst: $(WORKLOAD_LOG)
 test-keep:
 	rm -rf $(CHECKS)/bad_input/keep
 	python3 tests/flow/keep_registers_bad_input.py --scratch $(CHECKS)/bad_input/keep
+
+# hold endpoints by slack in both modes at the fast corner, on sign-off's
+# own extraction of the final layout (a report for the run record)
+SIGNOFF_OUT ?= build/signoff/burst_equalizer
+HOLD_BINS ?= 0.02 0.05
+hold-endpoints:
+	mkdir -p $(CHECKS)
+	for mode in func shift; do \
+		HOLD_DB=$(FINAL_DB) HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef HOLD_MODE=$$mode HOLD_BINS="$(HOLD_BINS)" \
+			$(OWN_OPENROAD) -exit scripts/hold_endpoints.tcl > $(CHECKS)/hold_endpoints_$$mode.log 2>&1 || { tail -5 $(CHECKS)/hold_endpoints_$$mode.log; exit 1; }; \
+		sed -n '/^hold endpoints/,$$p' $(CHECKS)/hold_endpoints_$$mode.log; \
+	done
 
 # setup and hold by clock and mode at the slow corner, before routing
 SLACK_DB ?= $(OUT)/3_4_placed.odb

@@ -470,14 +470,30 @@ register stops synthesis before a netlist is written (``make test-keep``).
 Floorplan
 ---------
 
+Size as built. The estimate was about 33,000 cells. At the configured
+BRANCH_METRIC_UNITS = 4 the units synthesize to 90,562 cells counted by
+unit, without ABC's buffers (``runs/cell-count.rst``, ``make count``),
+about 2.8 times the estimate; the flat netlist of run route-5 holds
+164,901 cells at synthesis with those buffers, which the flow removes
+before the floorplan. The design is neither padded nor cut to the
+estimate, so the outline follows the cells as built.
+
 The outline is a rectangle of 1.6:1, east-west, sized for 52% starting
 utilization of the standard cells after scan replacement plus the eight
-SRAMs. In run place-3 (``runs/place-3.rst``) the scan-replaced netlist
-holds 1,301,676 µm² of standard cells and the SRAMs 637,759 µm²
-(8 x 79,720 µm²), so the core is (1,301,676 + 637,759) / 0.52 =
-3,729,683 µm², or 2,442.72 x 1,527.12 µm on the placement grid. That is
-1.54 times the planned 2.42 mm², because the units synthesize to about 2.8
-times the planned cells (``runs/cell-count.rst``).
+SRAMs. In run route-5 the scan-replaced netlist holds 1,314,749 µm² of
+standard cells and the SRAMs 637,759 µm² (8 x 79,720 µm²), so the core is
+(1,314,749 + 637,759) / 0.52 = 3,754,823 µm², snapped to the placement
+grid as 2,450.88 x 1,530.90 µm (52.04% starting utilization). With the
+core margin on each side the die is 2,466.24 x 1,546.02 µm, or
+3,812,856 µm². That is 1.58 times the planned 2.42 mm², because the units
+synthesize to about 2.8 times the planned cells while the SRAMs keep
+their planned size.
+
+Outline limit. The die area is at most 3,815,000 µm², the outline at
+RTL freeze (die 2,466.24 x 1,546.02 µm at 52% starting utilization) with
+the rounding of the figure above. The RTL and synthesis are frozen, so
+the netlist and the outline repeat from run to run; sign-off reads the
+figure die_area_um2 from the final layout and holds it to the limit.
 
 The SRAMs stand in two rows along the north and south edges of the core,
 with their signal pins, which are all on one edge of the macro, facing the
@@ -551,15 +567,23 @@ Routing and finishing
 Global routing offers the router 35% of Metal2's tracks, 50% of Metal3's
 and 85% of those above, because Metal2 and Metal3 carry most pin access.
 Timing is repaired on global-route parasitics and the design is routed
-globally again. After detailed routing, diodes are added where the
-antenna rules are broken, for up to five rounds. Two repair rounds
-read the extracted parasitics of the routed wires, repair slew,
-capacitance, setup and hold, and route only the nets of changed cells
-again. A last ECO stage mends what that rerouting breaks again: every
-buffer or inverter that drives an SRAM input slower than 80% of the
-SRAM's 0.5952 ns limit becomes its ``_8`` size, and diodes go on every
-net that breaks an antenna rule, in rounds, after the changed nets are
-routed (run route-6). Filler cells
+globally again, and diodes go where a net comes within 10% of an antenna
+rule. Every stage that routes wires ends with antenna repair: diodes
+wherever a net comes within 10% of a rule (``ANTENNA_MARGIN``), the
+changes routed again, in up to five rounds, so that each stage leaves its
+own wires within the rules. Two repair rounds read the extracted
+parasitics of the routed wires and route only the nets of changed cells
+again. Each round first sizes the drivers of SRAM inputs: a
+combinational driver whose SRAM input is slower than 80% of the SRAM's
+0.5952 ns limit becomes the largest size of its kind up to ``_8``, since
+repair_design buffers long nets but leaves a weak driver in place. It
+then repairs slew, capacitance, setup and hold, with hold repaired last,
+on the parasitics of the wires as routed. A safety net follows on the
+second round's own extraction: it looks for what sign-off would fail (a
+net over an antenna rule, an SRAM input over its limit, a negative setup
+or hold slack at either corner) and writes the database unchanged when
+there is none, which its log says. Only if it finds a miss does it repair
+and reroute as the rounds do. Filler cells
 then close the rows. Decap cells are left out, since beside routed wires
 they break Metal1 spacing, and metal fill is left to the chip.
 

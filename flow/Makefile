@@ -87,7 +87,7 @@ $(CTS_REPAIRED): $(CLOCK_BRANCHES) $(ROOT)/flow/cts_repair.tcl $(CONSTRAINTS)
 $(GLOBAL_ROUTE): $(CTS_REPAIRED) $(ROOT)/flow/global_route.tcl $(ROOT)/flow/chains.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/global_route.tcl > $(LOG)/5_1_global_route.log 2>&1 || { tail -20 $(LOG)/5_1_global_route.log; exit 1; }
 
-$(ROUTED): $(GLOBAL_ROUTE) $(ROOT)/flow/detail_route.tcl
+$(ROUTED): $(GLOBAL_ROUTE) $(ROOT)/flow/detail_route.tcl $(ROOT)/flow/antenna.tcl
 	$(OPENROAD) flow/detail_route.tcl > $(LOG)/5_2_route.log 2>&1 || { tail -20 $(LOG)/5_2_route.log; exit 1; }
 
 # A repair round on the extracted wires: extraction of the input in a
@@ -109,7 +109,8 @@ define repair_round
 		> $(LOG)/$(2)_report.log 2>&1 || { tail -20 $(LOG)/$(2)_report.log; exit 1; }
 endef
 
-REPAIR_SCRIPTS = $(ROOT)/flow/scale_spef.py $(ROOT)/flow/extract.tcl $(ROOT)/flow/route_repair.tcl $(ROOT)/flow/route_report.tcl $(CONSTRAINTS)
+REPAIR_SCRIPTS = $(ROOT)/flow/scale_spef.py $(ROOT)/flow/extract.tcl $(ROOT)/flow/route_repair.tcl $(ROOT)/flow/route_report.tcl \
+	$(ROOT)/flow/antenna.tcl $(ROOT)/flow/sram_drivers.tcl $(CONSTRAINTS)
 
 # the first round finds most misses; the second mends what the first
 # round's rerouting moved
@@ -119,7 +120,8 @@ $(ROUTE_REPAIRED): $(ROUTED) $(REPAIR_SCRIPTS)
 $(ROUTE_ECO): $(ROUTE_REPAIRED) $(REPAIR_SCRIPTS)
 	$(call repair_round,5_3_route_repaired,5_4_route_eco)
 
-# a last ECO for the design rules that the rounds' rerouting broke again
+# a safety net on the rounds' final extraction, which changes nothing
+# unless sign-off would fail
 $(SIGNOFF_ECO): $(ROUTE_ECO) $(REPAIR_SCRIPTS) $(ROOT)/flow/route_eco.tcl
 	$(call repair_round,5_4_route_eco,5_5_signoff_eco,route_eco)
 

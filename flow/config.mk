@@ -83,5 +83,9 @@ export ROUTING_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export CELL_GDS = $(KIT_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
 export RCX_RULES = $(KIT_DIR)/IHP_rcx_patterns.rules
+# antenna repair: a diode wherever a net comes within this share (percent)
+# of a rule, in at most this many rounds of diodes and rerouting a stage
+export ANTENNA_MARGIN = 10
+export ANTENNA_ROUNDS = 5
 export SRAM_OUTPUT_REACH = 200
 export SRAM_OUTPUT_BUFFER = sg13g2_buf_4

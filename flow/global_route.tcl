@@ -35,7 +35,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 detailed_placement
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_repaired.rpt -verbose
 
-repair_antennas -iterations 5
+repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas
 check_placement -verbose
 

@@ -1,7 +1,9 @@
-# Last ECO on the routed database: the design rules that the repair rounds'
-# own rerouting broke again (slew at a few SRAM inputs, and antenna ratios
-# on rerouted nets, which the rounds do not repair), with no timing repair
-# beyond hold. Cells that keep their place and size keep their wires.
+# Safety net on the routed database, on the final extraction of the repair
+# rounds: it looks for what sign-off would fail (a net over an antenna rule,
+# an SRAM input over its own slew limit, a negative setup or hold slack at
+# either corner) and changes nothing when there is none, which its log
+# says. The rounds before it carry the margins; this stage only catches a
+# miss they left, and then repairs it as they do.
 source flow/load.tcl
 read_db $::env(OUT)/$::env(REPAIR_IN).odb
 set ::clock_tree_built 1
@@ -10,59 +12,52 @@ source $::env(RC_SETTINGS)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set reports $::env(OUT)/reports
+source flow/sram_drivers.tcl
+source flow/antenna.tcl
 
 read_spef -corner slow $::env(OUT)/$::env(REPAIR_IN)_max.spef
 read_spef -corner fast $::env(OUT)/$::env(REPAIR_IN)_min.spef
+set misses 0
 foreach corner {slow fast} {
-    puts [format "%s as routed: setup wns %.3f tns %.2f, hold wns %.3f tns %.2f" $corner \
-        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    set setup [worst_slack -corner $corner -max]
+    set hold [worst_slack -corner $corner -min]
+    puts [format "%s as routed: setup wns %.4f tns %.2f, hold wns %.4f tns %.2f" $corner \
+        $setup [total_negative_slack -corner $corner -max] $hold [total_negative_slack -corner $corner -min]]
+    if {$setup < 0 || $hold < 0} {
+        puts "safety net: negative slack at the $corner corner"
+        incr misses
+    }
 }
 report_check_types -max_slew -max_capacitance -max_fanout
-puts "antenna before the ECO: [check_antennas -report_file $reports/$::env(REPAIR_OUT)_antenna_input.rpt] nets"
+set antenna [check_antennas -report_file $reports/$::env(REPAIR_OUT)_antenna_input.rpt]
+puts "safety net: $antenna nets over an antenna rule"
+incr misses $antenna
+set sram_limit [sram_input_limit]
+set over 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM)"] -filter "direction == input"] {
+    if {[get_nets -quiet -of_objects $pin] ne "" && [get_property $pin slew_max] > $sram_limit} {
+        puts [format "safety net: %s slew %.3f ns over the SRAM limit %.4f ns" [get_full_name $pin] [get_property $pin slew_max] $sram_limit]
+        incr over
+    }
+}
+puts "safety net: $over SRAM inputs over their slew limit"
+incr misses $over
+
+if {$misses == 0} {
+    puts "safety net: nothing to do, the database is written unchanged"
+    write_db $::env(OUT)/$::env(REPAIR_OUT).odb
+    exit
+}
+puts "safety net: $misses misses to repair"
 
 set before {}
 foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
-
-# repair_design buffers long nets but leaves a weak driver in place, and a
-# few SRAM inputs sit just over their limit after rerouting. A buffer or
-# inverter that drives an SRAM input slower than the limit less the slew
-# margin becomes the _8 size of its kind.
-# The limit is the smallest pin max_transition in the SRAM's slow Liberty.
-set sram_lib [lsearch -inline $::env(SLOW_LIBS) *$::env(SRAM)*]
-set file [open $sram_lib]
-set limits [regexp -all -inline {\n\s*max_transition\s*:\s*"([0-9.]+)"} [read $file]]
-close $file
-if {[llength $limits] == 0} {
-    error "no pin max_transition found in $sram_lib"
-}
-set sram_limit [tcl::mathfunc::min {*}[lmap {_ value} $limits {set value}]]
-set limit [expr {$sram_limit * (1 - $::env(SLEW_MARGIN) / 100.0)}]
-puts "SRAM input limit $sram_limit ns, upsizing above $limit ns"
-
-set upsized 0
-foreach inst [get_cells -filter "ref_name == $::env(SRAM)"] {
-    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq "" || [get_property $pin slew_max] <= $limit} {
-            continue
-        }
-        set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-        set master [get_property $driver ref_name]
-        if {[regexp {^(sg13g2_(buf|inv))_([0-9]+)$} $master -> kind _ size] && $size < 8} {
-            puts [format "%s slew %.3f ns: %s %s becomes %s_8" [get_full_name $pin] [get_property $pin slew_max] [get_full_name $driver] $master $kind]
-            replace_cell $driver ${kind}_8
-            incr upsized
-        } else {
-            puts [format "%s slew %.3f ns: driver %s %s left to repair_design" [get_full_name $pin] [get_property $pin slew_max] [get_full_name $driver] $master]
-        }
-    }
-}
-puts "SRAM input drivers upsized: $upsized"
+size_sram_drivers $::env(SLEW_MARGIN)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap"
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 1
 detailed_placement
 
@@ -87,19 +82,11 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO changed or added $changed cells; [dict size $touched] nets are routed again"
+puts "safety net changed or added $changed cells; [dict size $touched] nets are routed again"
 global_route -end_incremental
 set route_options [list -output_drc $reports/$::env(REPAIR_OUT)_drc.rpt -verbose 1]
 detailed_route {*}$route_options
-
-# diodes on every net that breaks an antenna rule, in rounds as after the
-# first detailed route
-for {set round 1} {[check_antennas -report_file $reports/$::env(REPAIR_OUT)_antenna_$round.rpt] && $round <= 5} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_options
-}
-set left [check_antennas -report_file $reports/$::env(REPAIR_OUT)_antenna.rpt]
-puts "antenna after the ECO: $left nets, after [expr {$round - 1}] rounds of repair"
+repair_antenna_rounds $reports/$::env(REPAIR_OUT) $route_options
 check_placement -verbose
 
 global_connect

@@ -17,6 +17,9 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout
 
+source flow/sram_drivers.tcl
+source flow/antenna.tcl
+
 # Every cell keeps its place and size unless the repair below changes it.
 # Nets on changed cells lose their wires and are routed again.
 set before {}
@@ -66,6 +69,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "SRAM outputs buffered at the pin: $buffered"
+
+# drivers of SRAM inputs against the pins' own limit, on the routed wires
+size_sram_drivers $::env(SLEW_MARGIN)
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $::env(CTS_REPAIR_SEQUENCE)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
@@ -94,8 +100,12 @@ dict for {name net} $touched {
 }
 puts "repair changed or added $changed cells; [dict size $touched] nets are routed again"
 global_route -end_incremental
-detailed_route -output_drc $reports/$::env(REPAIR_OUT)_drc.rpt -verbose 1
-check_antennas -report_file $reports/$::env(REPAIR_OUT)_antenna.rpt
+set route_options [list -output_drc $reports/$::env(REPAIR_OUT)_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# rerouted nets can break an antenna rule again: this stage leaves its own
+# wires within the rules
+repair_antenna_rounds $reports/$::env(REPAIR_OUT) $route_options
 check_placement -verbose
 
 global_connect
