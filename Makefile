@@ -2,15 +2,18 @@
 SHELL := /bin/bash
 export TMPDIR ?= /tmp
 SIGNOFF = signoff run signoff/burst_equalizer.toml
+SIGNOFF_ECO = signoff run signoff/burst_equalizer_eco.toml
 FLOW = $(MAKE) -f flow/Makefile
 
 .PHONY: test model units bench bench-mutants flow-ci place signoff regress count checks-own test-checks test-keep slack hold-endpoints
+.PHONY: eco-ci eco-constraints test-eco-constraints eco-layout test-eco-layout eco-own eco-hold-endpoints eco-checks
 .PHONY: own-scan own-reset own-clocks own-area own-burst test-scan test-reset test-clocks test-area test-burst
 
 # the test command of the README and of CI
 test:
 	$(MAKE) -j3 model units bench-mutants
 	$(FLOW) ci
+	$(MAKE) eco-ci
 
 model:
 	python3 -m pytest -q tests/model tests/unit/ring/test_ring_model.py tests/unit/ctrl/test_models.py
@@ -39,13 +42,21 @@ count:
 place:
 	$(FLOW) all checks image
 
-# the whole sign-off from a clean checkout: GDS and hand-off views, the command with its
-# figures recorded in runs/signoff.csv, then the own checks
+# the whole sign-off of both revisions from a clean checkout. The base's
+# sign-off starts once its GDS exists and runs while the ECO is built; each
+# command records its figures in runs/signoff.csv. Then the hand-off views
+# and the own checks of both.
 signoff:
-	$(FLOW) gds views checks image final-image
-	$(SIGNOFF) --out build/signoff/burst_equalizer --record; verdict=$$?; \
-	$(MAKE) -k checks-own test-checks hold-endpoints; own=$$?; \
-	exit $$(( verdict || own ))
+	$(FLOW) gds
+	mkdir -p build/signoff
+	{ $(SIGNOFF) --out build/signoff/burst_equalizer --record > build/signoff/burst_equalizer.log 2>&1; echo $$? > build/signoff/burst_equalizer.rc; } & \
+	$(FLOW) eco; built=$$?; \
+	if [ $$built -eq 0 ]; then $(SIGNOFF_ECO) --out build/signoff/burst_equalizer_eco --record; eco=$$?; else eco=1; fi; \
+	$(FLOW) views eco-views checks image final-image; views=$$?; \
+	wait; tail -3 build/signoff/burst_equalizer.log; base=$$(cat build/signoff/burst_equalizer.rc); \
+	$(MAKE) -k checks-own test-checks hold-endpoints eco-checks; own=$$?; \
+	echo "sign-off exit: base $$base, ECO $$eco; views $$views; own checks $$own"; \
+	exit $$(( base || eco || views || own ))
 
 # own checks on the final files, every one of them under make -k
 include flow/config.mk
@@ -110,13 +121,50 @@ test-keep:
 # own extraction of the final layout (a report for the run record)
 SIGNOFF_OUT ?= build/signoff/burst_equalizer
 HOLD_BINS ?= 0.02 0.05
+HOLD_MODE_DIR ?= constraints
 hold-endpoints:
 	mkdir -p $(CHECKS)
 	for mode in func shift; do \
-		HOLD_DB=$(FINAL_DB) HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef HOLD_MODE=$$mode HOLD_BINS="$(HOLD_BINS)" \
+		HOLD_DB=$(FINAL_DB) HOLD_SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef HOLD_MODE=$$mode HOLD_SDC=$(HOLD_MODE_DIR)/$$mode.sdc HOLD_BINS="$(HOLD_BINS)" \
 			$(OWN_OPENROAD) -exit scripts/hold_endpoints.tcl > $(CHECKS)/hold_endpoints_$$mode.log 2>&1 || { tail -5 $(CHECKS)/hold_endpoints_$$mode.log; exit 1; }; \
 		sed -n '/^hold endpoints/,$$p' $(CHECKS)/hold_endpoints_$$mode.log; \
 	done
+
+# ECO revision: its constraints held to its targets (in CI too), and its
+# layout held to the base's, with the base's own checks run on it
+ECO_OUT ?= build/eco
+ECO_CHECK_DB ?= $(OUT)/3_3_resized.odb
+ECO_CHECKS = build/checks-eco
+
+eco-ci:
+	signoff run signoff/burst_equalizer_eco.toml --early $(ECO_CHECK_DB)
+	$(MAKE) eco-constraints test-eco-constraints
+
+eco-constraints:
+	mkdir -p $(ECO_CHECKS)
+	for mode in func shift; do \
+		CHECK_DB=$(ECO_CHECK_DB) CHECK_SDC=constraints/eco/$$mode.sdc CHECK_SCRATCH=$(ECO_CHECKS)/constraints \
+			$(OWN_OPENROAD) -exit scripts/check_eco_constraints.tcl || exit 1; \
+	done
+
+test-eco-constraints:
+	THREADS=$(OWN_THREADS) python3 tests/flow/eco_constraints_bad_input.py --database $(ECO_CHECK_DB) --scratch $(ECO_CHECKS)/bad_input/constraints
+
+eco-layout:
+	python3 scripts/check_eco_layout.py --base $(ECO_OUT)/0_base.def --eco $(ECO_OUT)/6_final.def --max-changed-share 4
+
+test-eco-layout:
+	python3 tests/flow/eco_layout_bad_input.py --base $(ECO_OUT)/0_base.def --eco $(ECO_OUT)/6_final.def --scratch $(ECO_CHECKS)/bad_input/layout
+
+# the base's own checks on the ECO layout, with its hold-buffer share
+eco-own:
+	$(MAKE) -k own-scan own-reset own-clocks own-area FINAL_DB=$(ECO_OUT)/6_final.odb CHECKS=$(ECO_CHECKS)
+
+eco-hold-endpoints:
+	$(MAKE) hold-endpoints FINAL_DB=$(ECO_OUT)/6_final.odb CHECKS=$(ECO_CHECKS) SIGNOFF_OUT=build/signoff/burst_equalizer_eco HOLD_BINS="0.02 0.05" HOLD_MODE_DIR=constraints/eco
+
+eco-checks: eco-layout test-eco-layout eco-own eco-hold-endpoints
+	$(MAKE) eco-constraints test-eco-constraints ECO_CHECK_DB=$(ECO_OUT)/6_final.odb
 
 # setup and hold by clock and mode at the slow corner, before routing
 SLACK_DB ?= $(OUT)/3_4_placed.odb

@@ -131,30 +131,78 @@ $(FINAL): $(SIGNOFF_ECO) $(ROOT)/flow/finish.tcl
 $(GDS): $(FINAL) $(ROOT)/flow/stream.py
 	cd $(ROOT) && $(PYTHON_EXE) flow/stream.py > $(LOG)/6_stream.log 2>&1 || { tail -20 $(LOG)/6_stream.log; exit 1; }
 
-# hand-off views of the final layout: GDS, abstract, netlists, parasitics,
-# a timing model for each corner and the constraints of each mode
-VIEWS = $(DIR)/views
-VIEW = cd $(ROOT) && VIEW_DB=$(FINAL) VIEW_DIR=$(VIEWS) openroad -no_init -threads $(THREADS) -exit
-VIEW_SCRIPTS = $(ROOT)/flow/views_model.tcl $(ROOT)/flow/views_design.tcl $(ROOT)/flow/views_sdc.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/scale_spef.py $(CONSTRAINTS) $(ROOT)/constraints/views.sdc
+# hand-off views of a final layout: GDS, abstract, netlists, parasitics and
+# a timing model for each corner, the constraints of each mode and the pin
+# order. Arguments: database, GDS, views folder, log folder, mode files.
+export TYP_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+VIEW_SCRIPTS = $(ROOT)/flow/views_model.tcl $(ROOT)/flow/views_design.tcl $(ROOT)/flow/views_sdc.tcl $(ROOT)/flow/extract.tcl \
+	$(ROOT)/flow/scale_spef.py $(ROOT)/scripts/pin_order.py $(CONSTRAINTS) $(ROOT)/constraints/views.sdc
 
-views: $(VIEWS)/$(DESIGN).lib.done
-
-$(VIEWS)/$(DESIGN).lib.done: $(GDS) $(VIEW_SCRIPTS)
-	mkdir -p $(VIEWS)
-	cp $(GDS) $(VIEWS)/$(DESIGN).gds
-	cd $(ROOT) && EXTRACT_DB=$(FINAL) EXTRACT_SPEF=$(VIEWS)/$(DESIGN).spef openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
-		> $(LOG)/views_extract.log 2>&1 || { tail -20 $(LOG)/views_extract.log; exit 1; }
-	cd $(ROOT) && python3 flow/scale_spef.py $(VIEWS)/$(DESIGN).spef 1.12 $(VIEWS)/$(DESIGN)_slow.spef
-	cd $(ROOT) && python3 flow/scale_spef.py $(VIEWS)/$(DESIGN).spef 0.88 $(VIEWS)/$(DESIGN)_fast.spef
-	$(VIEW) flow/views_design.tcl > $(LOG)/views_design.log 2>&1 || { tail -20 $(LOG)/views_design.log; exit 1; }
+define views
+	mkdir -p $(3) $(4)
+	cp $(2) $(3)/$(DESIGN).gds
+	cd $(ROOT) && EXTRACT_DB=$(1) EXTRACT_SPEF=$(3)/$(DESIGN)_typ.spef openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
+		> $(4)/views_extract.log 2>&1 || { tail -20 $(4)/views_extract.log; exit 1; }
+	cd $(ROOT) && python3 flow/scale_spef.py $(3)/$(DESIGN)_typ.spef 1.12 $(3)/$(DESIGN)_slow.spef
+	cd $(ROOT) && python3 flow/scale_spef.py $(3)/$(DESIGN)_typ.spef 0.88 $(3)/$(DESIGN)_fast.spef
+	cd $(ROOT) && VIEW_DB=$(1) VIEW_DIR=$(3) openroad -no_init -threads $(THREADS) -exit flow/views_design.tcl \
+		> $(4)/views_design.log 2>&1 || { tail -20 $(4)/views_design.log; exit 1; }
+	cd $(ROOT) && openroad -no_init -threads $(THREADS) -python -exit scripts/pin_order.py $(1) $(3)/$(DESIGN)_pins.txt \
+		> $(4)/views_pins.log 2>&1 || { tail -20 $(4)/views_pins.log; exit 1; }
 	for mode in func shift; do \
-		cd $(ROOT) && VIEW_MODE=$$mode VIEW_DB=$(FINAL) VIEW_DIR=$(VIEWS) openroad -no_init -threads $(THREADS) -exit flow/views_sdc.tcl > $(LOG)/views_sdc_$$mode.log 2>&1 || { tail -20 $(LOG)/views_sdc_$$mode.log; exit 1; }; \
+		cd $(ROOT) && VIEW_SDC=$(5)/$$$$mode.sdc VIEW_MODE=$$$$mode VIEW_DB=$(1) VIEW_DIR=$(3) openroad -no_init -threads $(THREADS) -exit flow/views_sdc.tcl \
+			> $(4)/views_sdc_$$$$mode.log 2>&1 || { tail -20 $(4)/views_sdc_$$$$mode.log; exit 1; }; \
 	done
-	for corner in slow fast; do \
-		cd $(ROOT) && VIEW_DB=$(FINAL) VIEW_CORNER=$$corner VIEW_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef VIEW_LIB=$(VIEWS)/$(DESIGN)_$$corner.lib \
-			openroad -no_init -threads $(THREADS) -exit flow/views_model.tcl > $(LOG)/views_model_$$corner.log 2>&1 || { tail -20 $(LOG)/views_model_$$corner.log; exit 1; }; \
+	for corner in slow typ fast; do \
+		cd $(ROOT) && VIEW_DB=$(1) VIEW_CORNER=$$$$corner VIEW_SPEF=$(3)/$(DESIGN)_$$$$corner.spef VIEW_LIB=$(3)/$(DESIGN)_$$$$corner.lib \
+			openroad -no_init -threads $(THREADS) -exit flow/views_model.tcl > $(4)/views_model_$$$$corner.log 2>&1 || { tail -20 $(4)/views_model_$$$$corner.log; exit 1; }; \
 	done
-	touch $@
+	touch $(3)/$(DESIGN).done
+endef
+
+VIEWS = $(DIR)/views
+views: $(VIEWS)/$(DESIGN).done
+
+$(VIEWS)/$(DESIGN).done: $(GDS) $(VIEW_SCRIPTS)
+	$(call views,$(FINAL),$(GDS),$(VIEWS),$(LOG),$(ROOT)/constraints)
+
+# ECO revision: a scripted change on a copy of the base's routed database
+# and its scaled extraction, in a build folder of its own
+ECO_OUT ?= build/eco
+ECO := $(if $(filter /%,$(ECO_OUT)),$(ECO_OUT),$(ROOT)/$(ECO_OUT))
+ECO_BASE = $(ECO)/0_base.odb
+ECO_FINAL = $(ECO)/6_final.odb
+ECO_GDS = $(ECO)/6_final.gds
+ECO_SCRIPTS = $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_report.tcl $(ROOT)/flow/antenna.tcl $(ROOT)/flow/sram_drivers.tcl \
+	$(ROOT)/flow/extract.tcl $(ROOT)/flow/scale_spef.py $(wildcard $(ROOT)/constraints/eco/*.sdc) $(CONSTRAINTS)
+
+.PHONY: base-routed eco eco-views
+base-routed: $(FINAL)
+eco: $(ECO_GDS)
+
+$(ECO_BASE): $(FINAL)
+	mkdir -p $(ECO)/logs $(ECO)/reports
+	cp $(DIR)/5_5_signoff_eco_max.spef $(ECO)/0_base_max.spef
+	cp $(DIR)/5_5_signoff_eco_min.spef $(ECO)/0_base_min.spef
+	cp $(DIR)/6_final.def $(ECO)/0_base.def
+	cp $(FINAL) $@
+
+$(ECO_FINAL): $(ECO_BASE) $(ECO_SCRIPTS)
+	cd $(ROOT) && ECO_OUT=$(ECO) openroad -no_init -threads $(THREADS) -exit flow/eco.tcl > $(ECO)/logs/eco.log 2>&1 || { tail -20 $(ECO)/logs/eco.log; exit 1; }
+	cd $(ROOT) && EXTRACT_DB=$@ EXTRACT_SPEF=$(ECO)/6_final.spef openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
+		> $(ECO)/logs/eco_extract.log 2>&1 || { tail -20 $(ECO)/logs/eco_extract.log; exit 1; }
+	cd $(ROOT) && python3 flow/scale_spef.py $(ECO)/6_final.spef 1.12 $(ECO)/6_final_max.spef
+	cd $(ROOT) && python3 flow/scale_spef.py $(ECO)/6_final.spef 0.88 $(ECO)/6_final_min.spef
+	cd $(ROOT) && ECO_OUT=$(ECO) openroad -no_init -threads $(THREADS) -exit flow/eco_report.tcl \
+		> $(ECO)/logs/eco_report.log 2>&1 || { tail -20 $(ECO)/logs/eco_report.log; exit 1; }
+
+$(ECO_GDS): $(ECO_FINAL) $(ROOT)/flow/stream.py
+	cd $(ROOT) && OUT=$(ECO) $(PYTHON_EXE) flow/stream.py > $(ECO)/logs/6_stream.log 2>&1 || { tail -20 $(ECO)/logs/6_stream.log; exit 1; }
+
+eco-views: $(ECO)/views/$(DESIGN).done
+
+$(ECO)/views/$(DESIGN).done: $(ECO_GDS) $(VIEW_SCRIPTS)
+	$(call views,$(ECO_FINAL),$(ECO_GDS),$(ECO)/views,$(ECO)/logs,$(ROOT)/constraints/eco)
 
 # CI: through global placement, scan stitching and legalization
 ci: $(RESIZED)

@@ -1,0 +1,154 @@
+# ECO revision on a copy of the base's routed database: slew to 1.0 ns and
+# hold at 0.06 ns of uncertainty, with the clock trees, SRAMs, pins and
+# power grid left as they are. Only buffers are added and combinational
+# gates resized; every cell of the base keeps its place.
+source flow/load.tcl
+read_db $::env(ECO_OUT)/0_base.odb
+set ::clock_tree_built 1
+read_sdc constraints/eco/flow.sdc
+source $::env(RC_SETTINGS)
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set reports $::env(ECO_OUT)/reports
+source flow/antenna.tcl
+source flow/sram_drivers.tcl
+
+# base parasitics, scaled to each corner
+read_spef -corner slow $::env(ECO_OUT)/0_base_max.spef
+read_spef -corner fast $::env(ECO_OUT)/0_base_min.spef
+foreach corner {slow fast} {
+    puts [format "%s at the base: setup wns %.4f tns %.2f, hold wns %.4f tns %.2f" $corner \
+        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout
+
+# frozen cells: flops, latches, clock gates, every driver of a clock net,
+# the SRAMs, and the clock nets themselves
+set block [ord::get_db_block]
+set frozen {}
+set clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_nets [$net getName]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set frozen [[$iterm getInst] getName] 1
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+        dict set frozen [$inst getName] 1
+    }
+}
+# Flops and clock gates are kept at their size by barring every other
+# sequential master; marking them dont_touch would also bar buffers at
+# their inputs. A change to any frozen cell stops the stage below.
+set sequential {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isSequential]} {
+            lappend sequential [$master getName]
+        }
+    }
+}
+set_dont_use $sequential
+foreach name $clock_nets {
+    [$block findNet $name] setDoNotTouch 1
+}
+puts "frozen: [dict size $frozen] cells, [llength $clock_nets] clock nets"
+
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+global_route -start_incremental
+
+# slew: repeaters along long wires and buffers beside drivers, as
+# repair_design places them; SRAM inputs keep their own limit
+size_sram_drivers $::env(SLEW_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length $::env(MAX_WIRE_LENGTH)
+
+# hold buffers at the capture side, then setup by sizing alone
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 4
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap"
+
+# legalize only the new cells: every cell of the base is locked in place
+dict for {name entry} $before {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] eq [lindex $entry 0]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {name entry} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus [lindex $entry 2]
+    }
+}
+
+# changed cells and their nets; the clock nets keep their wires
+set added 0
+set resized 0
+set moved 0
+set removed 0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        set is_resized [expr {[[$inst getMaster] getName] ne $master}]
+        set is_moved [expr {[$inst getLocation] ne $location}]
+        incr resized $is_resized
+        incr moved $is_moved
+        if {!$is_resized && !$is_moved} {
+            continue
+        }
+        if {[dict exists $frozen $name]} {
+            error "frozen cell $name was changed"
+        }
+    } else {
+        incr added
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            if {[$net getSigType] eq "CLOCK"} {
+                error "clock net [$net getName] would be routed again"
+            }
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name entry} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+puts "ECO cells: $added added, $resized resized, $moved moved, $removed removed; [dict size $touched] nets are routed again"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+set route_options [list -output_drc $reports/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_options
+repair_antenna_rounds $reports/eco $route_options
+
+foreach name $clock_nets {
+    [$block findNet $name] setDoNotTouch 0
+}
+
+# fillers back in the gaps
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+write_db $::env(ECO_OUT)/6_final.odb
+write_def $::env(ECO_OUT)/6_final.def

@@ -1,0 +1,56 @@
+include = "signoff/burst_equalizer.limits.toml"
+design = "design.json"
+
+# about 100,000 cells flat, three times a typical block
+patience = 4
+
+# the base's synthesized netlist: equiv proves the ECO against the frozen one
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/eco/6_final.odb"
+gds = "build/eco/6_final.gds"
+
+# ECO targets: 0.06 ns hold uncertainty and 1.0 ns max transition
+[[mode]]
+name = "func"
+sdc = ["constraints/eco/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eco/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[frozen]
+start = "build/eco/0_base.odb"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the ECO adds buffers and resizes combinational gates on the base's routed database; clock trees, SRAMs, pins and outline stay"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_eq_n", "rst_tx_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-flop reset synchronizer in every domain it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_eq_n", "rst_tx_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in test the pins clear every flop directly and the tester releases them between patterns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.u_command_fifo.write_gray", "*.u_command_fifo.read_gray", "*.u_reply_fifo.write_gray", "*.u_reply_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per push or pop, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.u_command_fifo.g_word*", "*.u_reply_fifo.g_word*"]
+reason = "a FIFO word is read only once the synchronized write pointer has passed it, and stays unchanged until the synchronized read pointer frees it"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after global placement"
