@@ -156,3 +156,57 @@ Second review
      - medium
      - Burst order, byte position, padding and sign are specified.
      - every bench run with bursts (exact soft words)
+
+ECO plan review
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - A slew buffer placed beside the sink leaves the driver on the same
+       wire with nearly the same load, so the violation moves to the new
+       buffer's input and the repair ends on upsizing, which eats the 4%
+       budget of changed cells.
+     - high
+     - The ECO repairs slew with repair_design, which puts repeaters
+       along the wire and buffers beside the driver, and upsizes only
+       combinational drivers. The nets over 1.0 ns are counted by cause
+       on the base before the ECO is planned.
+     - ``scripts/slew_nets.tcl`` on the base's sign-off parasitics, and
+       the changed-cell share of ``scripts/check_eco_layout.py``
+   * - 19
+     - A resized or moved flop reroutes a clock leaf, which the frozen
+       clock-tree comparison of sign-off does not see, while the 0.06 ns
+       uncertainty takes fast-corner hold from about +0.04 ns to about
+       +0.02 ns.
+     - medium
+     - Every sequential master is barred from sizing, every cell of the
+       base is locked while the new cells are legalized, and clock nets
+       are marked dont_touch and never lose their wires. Hold buffers are
+       added at the capture side.
+     - clock-wire comparison of ``scripts/check_eco_layout.py``, and its
+       bad input with one clock segment dropped
+   * - 20
+     - Run one after the other, ``make signoff`` for both revisions takes
+       up to about 7.4 hours of an 8-hour session.
+     - medium
+     - The base's sign-off starts as soon as its GDS exists and runs while
+       the ECO is built and signed off.
+     - the duration of the release run, in the README
+   * - 21
+     - An ECO mode file that lost its two tightened lines would still pass
+       sign-off at the base's limits.
+     - low
+     - The ECO's constraints are read back in each mode and held to 0.06
+       ns of hold uncertainty on every clock and 1.0 ns of max transition,
+       in CI and in ``make signoff``.
+     - ``scripts/check_eco_constraints.tcl`` and
+       ``tests/flow/eco_constraints_bad_input.py`` (base mode files and an
+       ECO mode file without the two lines)

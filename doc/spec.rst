@@ -578,8 +578,12 @@ combinational driver whose SRAM input is slower than 80% of the SRAM's
 0.5952 ns limit becomes the largest size of its kind up to ``_8``, since
 repair_design buffers long nets but leaves a weak driver in place. It
 then repairs slew, capacitance, setup and hold, with hold repaired last,
-on the parasitics of the wires as routed. A safety net follows on the
-second round's own extraction: it looks for what sign-off would fail (a
+on the parasitics of the wires as routed. The rounds repair hold before
+their own rerouting, and the router also moves neighbouring wires, so a
+hold stage follows on the extraction of the second round's wires: it adds
+hold buffers where the slack is under the margin, with every other cell
+locked in place, and routes only their nets. A safety net follows on the
+hold stage's own extraction: it looks for what sign-off would fail (a
 net over an antenna rule, an SRAM input over its limit, a negative setup
 or hold slack at either corner) and writes the database unchanged when
 there is none, which its log says. Only if it finds a miss does it repair

@@ -26,7 +26,8 @@ GLOBAL_ROUTE = $(DIR)/5_1_global_route.odb
 ROUTED = $(DIR)/5_2_route.odb
 ROUTE_REPAIRED = $(DIR)/5_3_route_repaired.odb
 ROUTE_ECO = $(DIR)/5_4_route_eco.odb
-SIGNOFF_ECO = $(DIR)/5_5_signoff_eco.odb
+ROUTE_HOLD = $(DIR)/5_5_route_hold.odb
+SIGNOFF_ECO = $(DIR)/5_6_signoff_eco.odb
 FINAL = $(DIR)/6_final.odb
 GDS = $(DIR)/6_final.gds
 CONSTRAINTS = $(filter-out %/views.sdc,$(wildcard $(ROOT)/constraints/*.sdc))
@@ -122,8 +123,12 @@ $(ROUTE_ECO): $(ROUTE_REPAIRED) $(REPAIR_SCRIPTS)
 
 # a safety net on the rounds' final extraction, which changes nothing
 # unless sign-off would fail
-$(SIGNOFF_ECO): $(ROUTE_ECO) $(REPAIR_SCRIPTS) $(ROOT)/flow/route_eco.tcl
-	$(call repair_round,5_4_route_eco,5_5_signoff_eco,route_eco)
+# hold once more on the final wires, with only hold buffers added
+$(ROUTE_HOLD): $(ROUTE_ECO) $(REPAIR_SCRIPTS) $(ROOT)/flow/route_hold.tcl
+	$(call repair_round,5_4_route_eco,5_5_route_hold,route_hold)
+
+$(SIGNOFF_ECO): $(ROUTE_HOLD) $(REPAIR_SCRIPTS) $(ROOT)/flow/route_eco.tcl
+	$(call repair_round,5_5_route_hold,5_6_signoff_eco,route_eco)
 
 $(FINAL): $(SIGNOFF_ECO) $(ROOT)/flow/finish.tcl
 	$(OPENROAD) flow/finish.tcl > $(LOG)/6_final.log 2>&1 || { tail -20 $(LOG)/6_final.log; exit 1; }
@@ -182,8 +187,8 @@ eco: $(ECO_GDS)
 
 $(ECO_BASE): $(FINAL)
 	mkdir -p $(ECO)/logs $(ECO)/reports
-	cp $(DIR)/5_5_signoff_eco_max.spef $(ECO)/0_base_max.spef
-	cp $(DIR)/5_5_signoff_eco_min.spef $(ECO)/0_base_min.spef
+	cp $(DIR)/5_6_signoff_eco_max.spef $(ECO)/0_base_max.spef
+	cp $(DIR)/5_6_signoff_eco_min.spef $(ECO)/0_base_min.spef
 	cp $(DIR)/6_final.def $(ECO)/0_base.def
 	cp $(FINAL) $@
 

@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_db $::env(OUT)/5_5_signoff_eco.odb
+read_db $::env(OUT)/5_6_signoff_eco.odb
 
 # filler cells in every gap of the rows; decap cells are left out because
 # they break Metal1 spacing beside routed wires

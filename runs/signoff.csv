@@ -13,3 +13,5 @@ burst_equalizer,setup_slack_ns,0.113571
 burst_equalizer,synth_cells,164893
 burst_equalizer,timed_endpoints,57362
 burst_equalizer,wire_length_um,4.30605e+06
+burst_equalizer_eco,bench_cycles_per_burst,1941
+burst_equalizer_eco,synth_cells,164893

@@ -1,0 +1,181 @@
+Burst equalizer integration notes
+=================================
+
+``burst_equalizer`` is delivered as one hardened block in two revisions.
+The base revision goes to first silicon. The ECO revision is a scripted
+change of the base's routed database with tighter hold and slew targets,
+and goes to the next stepping. Both have the same ports, pins, outline,
+SRAMs, clock trees and power grid, so the chip sees the same abstract and
+the same pin order. Only the timing models and the netlists differ.
+
+Boundary
+--------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ns)
+     - reset
+     - minimum reset low time
+   * - clk_eq
+     - 8.547 (117 MHz)
+     - rst_eq_n
+     - 40 ns
+   * - clk_tx
+     - 9.615 (104 MHz)
+     - rst_tx_n
+     - 10 ns
+   * - clk_ring
+     - 38.461 (26 MHz)
+     - rst_ring_n
+     - 40 ns
+
+The three clocks are mutually asynchronous. Every reset is active low,
+asserts asynchronously and is released through a two-flop synchronizer in
+each domain that it clears. The resets may be asserted in any order and
+may overlap, and all three must be asserted after power-up. The behaviour
+of each reset is given in the Burst equalizer interface (Clocks and
+resets).
+
+Each clock pin feeds its own tree inside the block. The chip must not
+balance the block's registers against its own beyond the insertion
+delays that the timing models carry.
+
+Port budgets
+~~~~~~~~~~~~
+
+The block was closed with the budgets below, counted from the mean
+arrival of the block's own tree at its registers. Inputs are assumed to
+be driven by an ``sg13g2_buf_4`` and every output to see 20 fF. The chip
+must keep its side of each path within the rest of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, output delay (ns)
+   * - sample_valid, sample_data, sample_carrier, sample_slot, sample_first, sample_last, sample_ready
+     - clk_eq
+     - 3.4
+   * - soft_valid, soft_data, soft_carrier, soft_slot, soft_first, soft_last, soft_ready
+     - clk_eq
+     - 4.3
+   * - tx_in_data, tx_out_data
+     - clk_tx
+     - 4.3
+   * - ring_in_valid, ring_in_data, ring_out_valid, ring_out_data
+     - clk_ring
+     - 15.0
+   * - scan_in, scan_out, scan_en, test_mode
+     - the chain's clock
+     - 4.3 in functional mode, 15.0 in shift
+
+The minimum input and output delays are 0. Sign-off added a clock
+uncertainty of 0.25 ns (clk_eq), 0.30 ns (clk_tx) and 1.00 ns (clk_ring)
+for setup, and 0.04 ns for hold in the base revision and 0.06 ns in the
+ECO revision, with 5% on-chip variation on cells and wires.
+
+Scan
+~~~~
+
+Every flop is a scan flop, stitched into ten chains: scan_in[0] to
+scan_in[7] on clk_eq, scan_in[8] on clk_tx and scan_in[9] on clk_ring,
+each ending on the scan_out of the same index. The tester runs all three
+clocks at 40 ns (25 MHz) for shift and capture, holds scan_en high while
+shifting and test_mode high for the whole test, and drives the scan ports
+within 15 ns of the launching edge. With test_mode high the reset pins
+clear the flops directly, bypassing their synchronizers.
+
+Power
+-----
+
+VDD and VSS are the block's supply pins: vertical TopMetal1 straps, 2.2
+µm wide at a 75.6 µm pitch across the whole block. The chip connects them
+from TopMetal2, which the block leaves free. Each SRAM's VDD!, VDDARRAY!
+and VSS! pins are joined inside the block.
+
+The static drop measured by sign-off with every TopMetal1 pin as a source
+is given in the table of results below. The chip may use the rest of the
+2.5% budget of each rail for its own grid up to those pins.
+
+SRAMs
+-----
+
+The eight ``RM_IHPSG13_1P_512x32_c2_bm_bist`` macros have A_DLY tied
+high, as their datasheet asks, and the BIST inputs held inactive
+(A_BIST_EN low). Their timing comes from the kit's Liberty at each
+corner, which covers no A_DLY setting, so timing at their pins is as
+good as that model.
+
+Timing models
+-------------
+
+Each revision has a Liberty model for the slow, typical and fast
+corners. Each was written in an OpenROAD session that loaded only its
+own corner, from the extracted parasitics scaled as sign-off scales them
+(1.12 times the capacitance at the slow corner, 1.0 at the typical, 0.88
+at the fast), with the functional mode's case analysis, the built clock
+trees and 5% on-chip variation. They carry no driving cell, no load and no
+port budget, and no clock uncertainty is meant to be read from them: the
+chip's own constraints give those. A model must be used at its own
+corner only. Use the fast model for hold at the fast corner, never the
+slow one scaled.
+
+Revisions and files
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - stepping
+     - hold uncertainty
+     - max transition
+     - sign-off configuration
+     - make target
+     - folder
+   * - base
+     - first silicon
+     - 0.04 ns
+     - 1.5 ns
+     - ``signoff/burst_equalizer.toml``
+     - ``make -f flow/Makefile views``
+     - ``build/flow/views/``
+   * - ECO
+     - next stepping
+     - 0.06 ns
+     - 1.0 ns
+     - ``signoff/burst_equalizer_eco.toml``
+     - ``make -f flow/Makefile eco-views``
+     - ``build/eco/views/``
+
+Each views folder holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``burst_equalizer.gds``
+     - layout, with the kit's cell and SRAM layouts merged
+   * - ``burst_equalizer.lef``
+     - abstract: outline, pins and blockages
+   * - ``burst_equalizer.v``, ``burst_equalizer_power.v``
+     - netlist without and with supply pins, fillers left out
+   * - ``burst_equalizer_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - extracted parasitics at each corner
+   * - ``burst_equalizer_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model at each corner
+   * - ``burst_equalizer_func.sdc``, ``_shift.sdc``
+     - the block's constraints of each mode, as OpenSTA wrote them
+   * - ``burst_equalizer_pins.txt``
+     - edge, order, layer and place of all 342 signal pins
+
+The pin order of both revisions is committed in
+``doc/pin_order_base.txt`` and ``doc/pin_order_eco.txt``, written from
+their databases by ``scripts/pin_order.py``. The two are the same.
