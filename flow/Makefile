@@ -155,12 +155,12 @@ define views
 	cd $(ROOT) && openroad -no_init -threads $(THREADS) -python -exit scripts/pin_order.py $(1) $(3)/$(DESIGN)_pins.txt \
 		> $(4)/views_pins.log 2>&1 || { tail -20 $(4)/views_pins.log; exit 1; }
 	for mode in func shift; do \
-		cd $(ROOT) && VIEW_SDC=$(5)/$$$$mode.sdc VIEW_MODE=$$$$mode VIEW_DB=$(1) VIEW_DIR=$(3) openroad -no_init -threads $(THREADS) -exit flow/views_sdc.tcl \
-			> $(4)/views_sdc_$$$$mode.log 2>&1 || { tail -20 $(4)/views_sdc_$$$$mode.log; exit 1; }; \
+		cd $(ROOT) && VIEW_SDC=$(5)/$$mode.sdc VIEW_MODE=$$mode VIEW_DB=$(1) VIEW_DIR=$(3) openroad -no_init -threads $(THREADS) -exit flow/views_sdc.tcl \
+			> $(4)/views_sdc_$$mode.log 2>&1 || { tail -20 $(4)/views_sdc_$$mode.log; exit 1; }; \
 	done
 	for corner in slow typ fast; do \
-		cd $(ROOT) && VIEW_DB=$(1) VIEW_CORNER=$$$$corner VIEW_SPEF=$(3)/$(DESIGN)_$$$$corner.spef VIEW_LIB=$(3)/$(DESIGN)_$$$$corner.lib \
-			openroad -no_init -threads $(THREADS) -exit flow/views_model.tcl > $(4)/views_model_$$$$corner.log 2>&1 || { tail -20 $(4)/views_model_$$$$corner.log; exit 1; }; \
+		cd $(ROOT) && VIEW_DB=$(1) VIEW_CORNER=$$corner VIEW_SPEF=$(3)/$(DESIGN)_$$corner.spef VIEW_LIB=$(3)/$(DESIGN)_$$corner.lib \
+			openroad -no_init -threads $(THREADS) -exit flow/views_model.tcl > $(4)/views_model_$$corner.log 2>&1 || { tail -20 $(4)/views_model_$$corner.log; exit 1; }; \
 	done
 	touch $(3)/$(DESIGN).done
 endef
