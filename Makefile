@@ -6,7 +6,7 @@ SIGNOFF_ECO = signoff run signoff/burst_equalizer_eco.toml
 FLOW = $(MAKE) -f flow/Makefile
 
 .PHONY: test model units bench bench-mutants flow-ci place signoff regress count checks-own test-checks test-keep slack hold-endpoints
-.PHONY: eco-ci eco-constraints test-eco-constraints eco-layout test-eco-layout eco-own eco-hold-endpoints eco-checks
+.PHONY: eco-plan eco-ci eco-constraints test-eco-constraints eco-layout test-eco-layout eco-own eco-hold-endpoints eco-checks
 .PHONY: own-scan own-reset own-clocks own-area own-burst test-scan test-reset test-clocks test-area test-burst
 
 # the test command of the README and of CI
@@ -54,7 +54,7 @@ signoff:
 	if [ $$built -eq 0 ]; then $(SIGNOFF_ECO) --out build/signoff/burst_equalizer_eco --record; eco=$$?; else eco=1; fi; \
 	$(FLOW) views eco-views checks image final-image; views=$$?; \
 	wait; tail -3 build/signoff/burst_equalizer.log; base=$$(cat build/signoff/burst_equalizer.rc); \
-	$(MAKE) -k checks-own test-checks hold-endpoints eco-checks; own=$$?; \
+	$(MAKE) -k checks-own test-checks hold-endpoints eco-plan eco-checks; own=$$?; \
 	echo "sign-off exit: base $$base, ECO $$eco; views $$views; own checks $$own"; \
 	exit $$(( base || eco || views || own ))
 
@@ -162,6 +162,18 @@ eco-own:
 
 eco-hold-endpoints:
 	$(MAKE) hold-endpoints FINAL_DB=$(ECO_OUT)/6_final.odb CHECKS=$(ECO_CHECKS) SIGNOFF_OUT=build/signoff/burst_equalizer_eco HOLD_BINS="0.02 0.05" HOLD_MODE_DIR=constraints/eco
+
+# the ECO's plan on the base's sign-off extraction: nets over 1.0 ns of
+# transition by cause at the slow corner, hold endpoints by slack at the
+# fast corner (reports)
+eco-plan:
+	mkdir -p $(ECO_CHECKS)
+	for mode in func shift; do \
+		SLEW_DB=$(FINAL_DB) SLEW_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef SLEW_SDC=constraints/eco/$$mode.sdc SLEW_LIMIT=1.0 \
+			$(OWN_OPENROAD) -exit scripts/slew_nets.tcl > $(ECO_CHECKS)/plan_slew_$$mode.log 2>&1 || { tail -5 $(ECO_CHECKS)/plan_slew_$$mode.log; exit 1; }; \
+		sed -n '/^nets over/,$$p' $(ECO_CHECKS)/plan_slew_$$mode.log; \
+	done
+	$(MAKE) hold-endpoints CHECKS=$(ECO_CHECKS)/plan HOLD_BINS="0.02 0.05 0.06"
 
 eco-checks: eco-layout test-eco-layout eco-own eco-hold-endpoints
 	$(MAKE) eco-constraints test-eco-constraints ECO_CHECK_DB=$(ECO_OUT)/6_final.odb

@@ -594,16 +594,44 @@ they break Metal1 spacing, and metal fill is left to the chip.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make -f flow/Makefile views`` writes the chip's views of the final
-layout to ``build/flow/views/``: the GDS, an abstract LEF, the netlist
-with and without supply pins, the extracted parasitics scaled to each
-corner as sign-off scales them (1.12 times the capacitance at the slow
-corner, 0.88 at the fast one), the constraints of each mode as written by
-OpenSTA, and a Liberty timing model for each corner. Each timing model is
-written in an OpenROAD session that loads only its own corner, so the
-fast model carries no slow delays, and from ``constraints/views.sdc``,
-which gives the built trees and the crossings but no driving cell or
-port budget, since the chip's own constraints give those at its level.
+``make -f flow/Makefile views`` writes the chip's views of the base's
+final layout to ``build/flow/views/``, and ``eco-views`` those of the ECO
+revision to ``build/eco/views/``: the GDS, an abstract LEF, the netlist
+with and without supply pins, the extracted parasitics at the slow,
+typical and fast corners (scaled as sign-off scales them: 1.12, 1.0 and
+0.88 times the capacitance), the constraints of each mode as written by
+OpenSTA, a Liberty timing model for each of the three corners, and the
+pin order (``scripts/pin_order.py``). Each timing model is written in an
+OpenROAD session that loads only its own corner, so the fast model
+carries no slow delays, from ``constraints/views.sdc``, which gives the
+built trees, the functional case analysis and the crossings but no
+driving cell or port budget, since the chip's own constraints give those
+at its level. The sessions apply sign-off's 5% early and late derates.
+
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision holds hold slack against 0.06 ns of uncertainty on
+every clock and a max transition of 1.0 ns on the design
+(``constraints/eco/func.sdc``, ``shift.sdc`` and ``flow.sdc``, which read
+the base's files and add those two lines). ``flow/eco.tcl`` changes a copy
+of the base's routed database in ``build/eco/``, with the base's
+extraction scaled to the corners. Sequential masters are barred from
+sizing, so flip-flops and clock gates keep their size, and the clock
+nets are dont_touch. repair_design mends slew with repeaters along long
+wires, buffers beside drivers and upsizing of combinational drivers, and
+hold buffers are added at the capture side, then setup is repaired by
+sizing alone. The new cells are legalized with every cell of the base
+locked, the fillers are removed first and put back last, and only the
+nets of changed cells are routed again. The clock nets never lose their
+wires, but the detailed router rips up neighbouring wires to clear its
+violations, clock wires among them, and dont_touch does not stop it, so
+a few clock nets can come out with segments moved (run eco-1).
+``scripts/check_eco_layout.py`` reports every such net. Antenna repair,
+extraction and the GDS follow as in the base. The clock trees, SRAMs, pins and power grid stay as they are, and
+``signoff/burst_equalizer_eco.toml`` proves the logic equivalent to the
+base's synthesized netlist and compares the layout with the base's
+routed database.
 
 Scan
 ~~~~
