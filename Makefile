@@ -42,21 +42,28 @@ count:
 place:
 	$(FLOW) all checks image
 
-# the whole sign-off of both revisions from a clean checkout. The base's
-# sign-off starts once its GDS exists and runs while the ECO is built; each
-# command records its figures in runs/signoff.csv. Then the hand-off views
-# and the own checks of both.
+# the whole sign-off of both revisions from a clean checkout. Each
+# revision's sign-off starts once its GDS exists and runs in the background
+# while the rest is built: the ECO, the hand-off views and the own checks.
+# Each command records its figures in runs/signoff.csv. The reports that
+# read sign-off's extraction come last.
 signoff:
 	$(FLOW) gds
 	mkdir -p build/signoff
 	{ $(SIGNOFF) --out build/signoff/burst_equalizer --record > build/signoff/burst_equalizer.log 2>&1; echo $$? > build/signoff/burst_equalizer.rc; } & \
-	$(FLOW) eco; built=$$?; \
-	if [ $$built -eq 0 ]; then $(SIGNOFF_ECO) --out build/signoff/burst_equalizer_eco --record; eco=$$?; else eco=1; fi; \
+	if $(FLOW) eco; then \
+		{ $(SIGNOFF_ECO) --out build/signoff/burst_equalizer_eco --record > build/signoff/burst_equalizer_eco.log 2>&1; echo $$? > build/signoff/burst_equalizer_eco.rc; } & \
+	else \
+		echo 1 > build/signoff/burst_equalizer_eco.rc; \
+	fi; \
 	$(FLOW) views eco-views checks image final-image; views=$$?; \
-	wait; tail -3 build/signoff/burst_equalizer.log; base=$$(cat build/signoff/burst_equalizer.rc); \
-	$(MAKE) -k checks-own test-checks hold-endpoints eco-plan eco-checks; own=$$?; \
-	echo "sign-off exit: base $$base, ECO $$eco; views $$views; own checks $$own"; \
-	exit $$(( base || eco || views || own ))
+	$(MAKE) -k checks-own test-checks eco-checks; own=$$?; \
+	wait; \
+	$(MAKE) -k hold-endpoints eco-plan eco-hold-endpoints; reports=$$?; \
+	tail -n 1 build/signoff/burst_equalizer.log build/signoff/burst_equalizer_eco.log; \
+	base=$$(cat build/signoff/burst_equalizer.rc); eco=$$(cat build/signoff/burst_equalizer_eco.rc); \
+	echo "sign-off exit: base $$base, ECO $$eco; views $$views; own checks $$own; reports $$reports"; \
+	exit $$(( base || eco || views || own || reports ))
 
 # own checks on the final files, every one of them under make -k
 include flow/config.mk
@@ -175,7 +182,7 @@ eco-plan:
 	done
 	$(MAKE) hold-endpoints CHECKS=$(ECO_CHECKS)/plan HOLD_BINS="0.02 0.05 0.06"
 
-eco-checks: eco-layout test-eco-layout eco-own eco-hold-endpoints
+eco-checks: eco-layout test-eco-layout eco-own
 	$(MAKE) eco-constraints test-eco-constraints ECO_CHECK_DB=$(ECO_OUT)/6_final.odb
 
 # setup and hold by clock and mode at the slow corner, before routing
