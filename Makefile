@@ -161,7 +161,7 @@ eco-layout:
 	python3 scripts/check_eco_layout.py --base $(ECO_OUT)/0_base.def --eco $(ECO_OUT)/6_final.def --max-changed-share 4
 
 test-eco-layout:
-	python3 tests/flow/eco_layout_bad_input.py --base $(ECO_OUT)/0_base.def --eco $(ECO_OUT)/6_final.def --scratch $(ECO_CHECKS)/bad_input/layout
+	python3 tests/flow/eco_layout_bad_input.py --base $(ECO_OUT)/0_base.def --scratch $(ECO_CHECKS)/bad_input/layout
 
 # the base's own checks on the ECO layout, with its hold-buffer share
 eco-own:
