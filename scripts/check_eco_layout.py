@@ -105,7 +105,7 @@ check(base_special and not supply_misses, f"{len(base_special)} supply nets keep
 clocks = [name for name, text in base_nets.items() if "+ USE CLOCK" in text]
 clock_misses = [name for name in clocks if name not in eco_nets or shapes(eco_nets[name]) != shapes(base_nets[name])]
 check(clocks and not clock_misses,
-      f"{len(clocks)} clock nets keep their connections and wires ({', '.join(clock_misses[:5])}{' ...' if len(clock_misses) > 5 else ''})")
+      f"{len(clocks)} clock nets keep their connections and wires ({len(clock_misses)} changed: {', '.join(clock_misses[:5])}{' ...' if len(clock_misses) > 5 else ''})")
 
 if misses:
     print(f"ECO layout: {len(misses)} misses")
