@@ -6,7 +6,7 @@ SIGNOFF_ECO = signoff run signoff/burst_equalizer_eco.toml
 FLOW = $(MAKE) -f flow/Makefile
 
 .PHONY: test model units bench bench-mutants flow-ci place signoff regress count checks-own test-checks test-keep slack hold-endpoints
-.PHONY: eco-plan eco-ci eco-constraints test-eco-constraints eco-layout test-eco-layout eco-own eco-hold-endpoints eco-checks
+.PHONY: eco-final-constraints eco-plan eco-ci eco-constraints test-eco-constraints eco-layout test-eco-layout eco-own eco-hold-endpoints eco-checks
 .PHONY: own-scan own-reset own-clocks own-area own-burst test-scan test-reset test-clocks test-area test-burst
 
 # the test command of the README and of CI
@@ -182,7 +182,9 @@ eco-plan:
 	done
 	$(MAKE) hold-endpoints CHECKS=$(ECO_CHECKS)/plan HOLD_BINS="0.02 0.05 0.06"
 
-eco-checks: eco-layout test-eco-layout eco-own
+eco-checks: eco-layout test-eco-layout eco-own eco-final-constraints
+
+eco-final-constraints:
 	$(MAKE) eco-constraints test-eco-constraints ECO_CHECK_DB=$(ECO_OUT)/6_final.odb
 
 # setup and hold by clock and mode at the slow corner, before routing
