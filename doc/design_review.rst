@@ -199,7 +199,7 @@ ECO plan review
      - medium
      - The base's sign-off starts as soon as its GDS exists and runs while
        the ECO is built and signed off.
-     - the duration of the release run, in the README
+     - the durations of runs route-7 and eco-3, given in the README
    * - 21
      - An ECO mode file that lost its two tightened lines would still pass
        sign-off at the base's limits.

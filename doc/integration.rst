@@ -99,9 +99,11 @@ VDD and VSS are the block's supply pins: vertical TopMetal1 straps, 2.2
 from TopMetal2, which the block leaves free. Each SRAM's VDD!, VDDARRAY!
 and VSS! pins are joined inside the block.
 
-The static drop measured by sign-off with every TopMetal1 pin as a source
-is given in the table of results below. The chip may use the rest of the
-2.5% budget of each rail for its own grid up to those pins.
+Sign-off measured a static drop of 0.080% (0.955 mV on VSS, 0.920 mV on
+VDD) with every TopMetal1 pin shape as an ideal source (32 on VDD, 33 on
+VSS) and the workload's activity, in both revisions (runs route-7 and
+eco-3). Of the 2.5% budget of each rail the chip may use 2.42% for its
+own grid up to those pins.
 
 SRAMs
 -----
@@ -179,3 +181,39 @@ Each views folder holds:
 The pin order of both revisions is committed in
 ``doc/pin_order_base.txt`` and ``doc/pin_order_eco.txt``, written from
 their databases by ``scripts/pin_order.py``. The two are the same.
+
+Measured
+--------
+
+Worst slack from sign-off, in ns, with 5% on-chip variation and each
+corner's extraction (base run route-7 at 0.04 ns hold uncertainty, ECO run
+eco-3 at 0.06 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, mode
+     - slow setup / hold
+     - typical setup / hold
+     - fast setup / hold
+   * - base, func
+     - 0.114 / 0.065
+     - 2.144 / 0.056
+     - 2.824 / 0.050
+   * - base, shift
+     - 2.869 / 0.066
+     - 4.854 / 0.056
+     - 6.005 / 0.050
+   * - ECO, func
+     - 0.172 / 0.060
+     - 2.146 / 0.073
+     - 2.825 / 0.049
+   * - ECO, shift
+     - 2.878 / 0.060
+     - 4.860 / 0.073
+     - 6.009 / 0.049
+
+In the sessions that wrote the timing models, which have no port
+budgets and the base's clock uncertainties, the block read 0.178 ns
+(base) and 0.194 ns (ECO) of setup slack at the slow corner, and 0.050 and
+0.069 ns of hold at the fast corner.

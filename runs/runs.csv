@@ -9,3 +9,9 @@ route-3,c1fc63f,4,GDS; whole sign-off,0.014,0.00,0.051,0,0,1306490,2446.08 x 152
 route-4,b84c08e,4,GDS; equiv and rtl only,-0.462,-0.46,0.050,0,0,not recorded (database lost),2450.88 x 1530.90,52.04%
 route-5,08b0aaf,4,GDS; whole sign-off,0.114,0.00,0.050,0,0,1314749,2450.88 x 1530.90,52.04%
 route-6,9ce84c8,4,GDS; sign-off without DRC and rtl,0.114,0.00,0.038,0,not run,1314749,2450.88 x 1530.90,52.04%
+rounds-1,ef34cbd,4,GDS from route-6's detailed route; flow report only,0.114 (flow),0.00,0.050 (flow),0,not run,1314749,2450.88 x 1530.90,52.04%
+route-7,ef34cbd,4,GDS; whole sign-off OPEN (mutants),0.114,0.00,0.050,0,0,1314749,2450.88 x 1530.90,52.04%
+mutants-1,ef34cbd,4,mutant check only at patience 16,not run,not run,not run,not run,not run,not run,not run,not run
+eco-1,742fbed,4,ECO GDS on route-6; flow report and own layout check,0.178 (flow),0.00,0.049 (flow),not reported,not run,1314749,2450.88 x 1530.90,52.04%
+eco-2,not committed,4,ECO detailed route stopped in its second pass,not reached,not reached,not reached,not reported,not run,1314749,2450.88 x 1530.90,52.04%
+eco-3,78f8488,4,ECO GDS on route-7; whole sign-off OPEN (mutants),0.172,0.00,0.049,not reported,0,1314749,2450.88 x 1530.90,52.04%

@@ -11,47 +11,80 @@ clock. It is one flat level, `burst_equalizer`, with eight 512x32 SRAMs,
 clocked at 117 MHz (equalizer), 104 MHz (transmit bus) and 26 MHz
 (register ring).
 
-![routed layout](runs/route-6.png)
+![routed layout, base revision](runs/route-7.png)
 
 The interface is specified in `doc/interface.rst`, the design in
-`doc/spec.rst`, and the review findings with their fixes and tests in
-`doc/design_review.rst`.
+`doc/spec.rst`, the review findings with their fixes and tests in
+`doc/design_review.rst`, the closure of both revisions in
+`doc/closure.rst`, and what the chip must supply in
+`doc/integration.rst`.
+
+The block comes in two revisions. The base revision goes to first
+silicon. The ECO revision is a scripted change of the base's routed
+database (`flow/eco.tcl`) with 0.06 ns of hold uncertainty and a 1.0 ns
+max transition, and goes to the next stepping. It changes no RTL, so
+`eco/` holds no patch.
 
 ## State
 
-The RTL is frozen at commit 2819112 (BRANCH_METRIC_UNITS = 4), and the
-design is taken from synthesis to a GDS by `make signoff`. It is **not
-signed off**. The last whole sign-off run (route-5, commit 0b5303c)
-passed 26 checks, rtl and DRC among them, and failed antenna (2 nets),
-electrical (slew at 2 SRAM inputs) and the mutant bar. A last ECO stage
-(route-6, commit 9ce84c8) mends the first two, and signoff's checks of
-the layout and timing on that layout pass, but DRC and rtl have not yet
-run on it, so no whole sign-off run stands for the current flow. The
-mutant bar stays open in `signoff/pending`, and the design holds about
-three times its planned cells. Figures are from the runs named, which
-`runs/runs.csv` lists with their commits.
+Both revisions come from one build folder made by `make signoff` on a
+fresh clone, runs route-7 (base) and eco-3 (ECO). The clone moved from
+f73e534 to ef34cbd before the routed repair rounds, with make started
+again there, so the base's layout is that of ef34cbd, and the ECO, views
+and checks ran on later commits up to 78f8488 (`runs/route-7.rst` gives
+each step). The verdicts:
 
-| target | specification | measured | run |
+    SIGNOFF OPEN burst_equalizer (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN burst_equalizer_eco (not signed off): 28 passed; open: mutants; not applicable: lock, rebuilt, levels, faults, record
+
+Neither revision is signed off, and release 1.0 is not tagged: its rule
+asks for one clean-checkout `make signoff` of the tagged commit, and this
+run moved across commits, and its own checks and views were run by hand
+beside the two sign-off runs on the same files. The base's flow took 3 h
+15 min to its GDS (1 h 59 min, then 1 h 16 min after the restart), its
+sign-off 2 h 12 min, and the ECO 45 min to its GDS and its sign-off
+2 h 0 min, on a machine shared with other runs.
+
+Closed: setup and hold at every corner in both modes, slew, capacitance
+and fanout, antenna, DRC, LVS, static IR drop, equivalence with the
+synthesized netlist and with the RTL, crossings, coverage and the bench on
+RTL and netlists, and for the ECO its own targets (0.06 ns hold
+uncertainty, 1.0 ns max transition, changed cells, hold-buffer share) and
+sign-off's frozen comparison with the base. Open, in `signoff/pending`:
+the mutant bar at 25 of 30 for both configurations (a 'tool:' row: the
+five survivors change no output, and the proof's 20 s CPU limit did not
+grow with `patience`, run mutants-1; no own check stands in, since a
+proof of the survivors would repeat the command's own check, so the
+reasons stand in the row), and for the ECO the own check of
+clock wires (10 of 2,456 clock nets have segments moved by the router,
+run eco-3). The design holds about 2.8 times its planned
+cells (`runs/cell-count.rst`).
+
+| target | specification | base | ECO |
 |---|---|---|---|
-| burst period | at most 2,048 cycles | 1,941 cycles (4 units) | bench `test=workload` |
-| testbench | every run passes, on RTL and netlists | 12 of 12 runs; gatesim 24 of 24 | route-5 |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 in control | route-5 |
-| coverage | 90% of lines and of branches | 98.7% of lines, 97.1% of branches | route-5 |
-| size | about 33,000 cells | 90,562 cells by unit at 4 units | place-4 |
-| starting utilization | 52% | 52.04%, core 2,450.88 x 1,530.90 µm | route-5 |
-| setup, slow corner, OCV | met | 0.114 ns worst (func, clk_eq) | route-5, route-6 |
-| hold, every corner | met | 0.038 ns worst (fast corner, both modes) | route-6 |
-| SRAM clock lead | 0.6 to 0.8 ns | 0.642 to 0.730 ns (slow corner) | route-5, own check |
-| transmit stages | within 300 ps of their mean | 1.572 and 1.589 ns stage means | route-5, own check |
-| max transition | 1.5 ns, and each pin's own limit | met | route-6 |
-| antenna | no net over the ratio | none | route-6 |
-| static IR drop | 2.5% per rail | 0.080% (0.955 mV), fed at every TopMetal1 pin | route-6 |
-| hold buffers | under 8% of cell area (ECO) | 1.10% | route-5, own check |
-| DRC, LVS | clean | DRC 0 markers (route-5), LVS clean (route-6, SRAMs as black boxes) | route-5, route-6 |
+| burst period | at most 2,048 cycles | 1,941 cycles (4 units), bench `test=workload` | same RTL |
+| testbench, RTL and netlists | every run passes | 17 of 17 bench items, gatesim 24 of 24 (route-7) | gatesim 24 of 24 (eco-3) |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 in control (route-7), open | the same (eco-3), open |
+| coverage | 90% of lines and of branches | 98.7% of lines, 97.1% of branches (route-7) | same RTL |
+| size | about 33,000 cells | 90,562 cells by unit at 4 units (place-4) | 186 cells added (eco-3) |
+| outline | die at most 3,815,000 µm², 52% starting utilization | 2,466.24 x 1,546.02 µm, 3,812,856 µm², 52.04% (route-7) | unchanged (eco-3) |
+| setup, every mode and corner, 5% OCV | met | 0.114 ns worst, func slow (route-7) | 0.172 ns worst, func slow (eco-3) |
+| hold, every mode and corner | met, at 0.04 ns (base) and 0.06 ns (ECO) uncertainty | 0.050 ns worst, fast (route-7) | 0.049 ns worst, fast (eco-3) |
+| max transition on core nets | 1.5 ns (base), 1.0 ns (ECO), SRAM pins their own | met (route-7) | met (eco-3) |
+| antenna | no net over the ratio | none (route-7) | none (eco-3) |
+| static IR drop | 2.5% per rail | 0.080% (0.955 mV), fed at every TopMetal1 pin (route-7) | 0.080% (0.956 mV) (eco-3) |
+| power | | 75.2 mW (route-7) | 75.2 mW (eco-3) |
+| SRAM clock lead | 0.6 to 0.8 ns | 0.642 to 0.730 ns, slow corner (route-7, own check) | the same (eco-3, own check) |
+| transmit stages | within 300 ps of their mean | 1.572 and 1.589 ns stage means (route-7, own check) | the same (eco-3, own check) |
+| hold buffers | under 8% of cell area (ECO) | 1.10% (route-7, own check) | 1.20% (eco-3, own check) |
+| changed cells | at most 4% of the base's (ECO) | | 64 resized, 38 of them moved, of 101,112: 0.06% (eco-3, own check) |
+| clock tree, SRAMs, pins, power grid | unchanged (ECO) | | frozen check passed; SRAMs and supply wires unchanged; 10 of 2,456 clock nets with moved segments, open (eco-3, own check) |
+| function | equivalent to the frozen netlist (ECO) | equiv and rtl passed (route-7) | equiv passed, rtl passed (eco-3) |
+| DRC, LVS | clean | DRC 0 markers, LVS clean, SRAMs as black boxes (route-7) | DRC 0 markers, LVS clean (eco-3) |
 
 Open items stand in `signoff/pending` with their figures.
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote on
-route-5's layout; the record check holds later runs to them.
+both revisions; the record check holds later runs to them.
 
 ## Use
 
@@ -65,15 +98,24 @@ through global placement, scan stitching and legalization with its checks
 (no unconstrained endpoint, no unmatched constraint, legal macros,
 connected supplies), `signoff run --early` on the placed database, and
 `scripts/check_floorplan.py`, which holds the placed design to the
-floorplan and scan targets.
+floorplan and scan targets. Then `make eco-ci` runs `signoff run --early`
+with the ECO's configuration on the same database, and holds the ECO's
+mode files to 0.06 ns of hold uncertainty on every clock and 1.0 ns of
+max transition (`scripts/check_eco_constraints.tcl`), with the bad inputs
+of that check.
 
 Other targets:
 
 | command | what it does |
 |---|---|
 | `make place` | the flow through placement and timing repair at both corners, with checks and a picture |
-| `make signoff` | the flow to the GDS and the hand-off views from a clean checkout, the whole sign-off run recorded in `runs/signoff.csv`, and the own checks |
-| `make -f flow/Makefile views` | hand-off views of the final layout in `build/flow/views/`: GDS, abstract LEF, netlists, parasitics and a timing model for each corner, constraints for each mode |
+| `make signoff` | both revisions from a clean checkout: the base to the GDS, its sign-off run while the ECO is built and signed off, the hand-off views of both, and the own checks of both; each sign-off run recorded in `runs/signoff.csv` |
+| `make -f flow/Makefile base-routed` | the base's final routed database, `build/flow/6_final.odb` |
+| `make -f flow/Makefile eco` | the ECO on a copy of the base's routed database and extraction, to its GDS in `build/eco/` |
+| `make -f flow/Makefile views`, `eco-views` | hand-off views of each revision in `build/flow/views/` and `build/eco/views/`: GDS, abstract LEF, netlists with and without supplies, parasitics and a Liberty model for the slow, typical and fast corners, constraints for each mode, pin order |
+| `make hold-endpoints` | hold endpoints by slack in both modes at the fast corner on sign-off's extraction (`HOLD_BINS` sets the bins); a report |
+| `make eco-plan` | the ECO's plan on the base's sign-off extraction: nets over 1.0 ns of transition by cause (`scripts/slew_nets.tcl`) and hold endpoints by slack; reports |
+| `make -k eco-checks` | the ECO's own checks below, on `build/eco/` |
 | `make regress` | the bench at BRANCH_METRIC_UNITS 4 and 8 |
 | `make -k checks-own` | the own checks below, on the final files |
 | `make -k test-checks` | each own check on a bad input and on the good one, and synthesis on a misspelt kept register (`make test-keep`) |
@@ -125,6 +167,21 @@ holds them to 70%, the bin density limit, and under 8%.
 `scripts/burst_cycles.py` reads `FIGURE cycles_per_burst` from the bench's
 workload run at the RTL's BRANCH_METRIC_UNITS and requires at most 2,048
 cycles, printing the model's period beside it.
+
+### ECO revision
+
+`scripts/check_eco_layout.py` compares the DEFs of the ECO and of its
+base: resized plus moved cells at most 4% of the base's cells without
+fillers and diodes, no cell of the base removed, every SRAM in its place
+and orientation, the supply nets' wires and every clock net's connections
+and wire segments unchanged. `scripts/check_eco_constraints.tcl` reads
+each ECO mode file alone, writes it back through OpenSTA and requires at
+least 0.06 ns of hold uncertainty on every clock and at most 1.0 ns of
+max transition on the design. `make -k eco-checks` runs both, their bad
+inputs (`tests/flow/eco_layout_bad_input.py`,
+`tests/flow/eco_constraints_bad_input.py`), the base's scan, reset,
+clock and area checks on the ECO layout, with the hold-buffer share held
+under 8% of the cell area, and the hold endpoints by slack.
 
 ## Tools
 
