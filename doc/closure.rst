@@ -8,6 +8,12 @@ that carries it, and the figures before and after with the runs that gave
 them. Slack figures are sign-off's own unless the flow is named, in ns,
 with 5% on-chip variation and the extracted parasitics of each corner.
 
+The release run of commit a5406c6 (one ``make signoff`` from a clean
+clone, runs route-8 and eco-4) rebuilt both revisions and gave the figures of route-7 and eco-3 again
+in every one compared (the stages' counts and slack, sign-off's slack by
+mode and corner, area, drop, power and DRC, and the own checks), so the
+tables name the runs in which each figure first came.
+
 Base revision
 -------------
 
@@ -180,11 +186,12 @@ The mutant bar stays at 25 of 30 for both configurations. Each of the
 five survivors was worked through from the RTL for any input sequence at
 the ports, and none can change an output, so no test can catch it. The
 command's proof gives up on them within a 20 s CPU limit that
-``patience`` did not raise (run mutants-1), and the row in
+``patience`` did not raise (run mutants-1), nor did signoff 1.6d
+(run mutants-2), and the row in
 ``signoff/pending`` starts with "tool:".
 
 In the ECO, 10 of the 2,456 clock nets come out with segments moved by
-the detailed router (run eco-3). Their connections, the clock-tree cells
+the detailed router (runs eco-3 and eco-4). Their connections, the clock-tree cells
 and places are unchanged, and sign-off's timing reads the moved wires.
 Holding the clock wires as special nets during the route left the router
 with 4,217 violations (run eco-2), and no other way to hold them was found.

@@ -16,3 +16,5 @@ eco-1,742fbed,4,ECO GDS on route-6; flow report and own layout check,0.178 (flow
 eco-2,not committed,4,ECO detailed route stopped in its second pass,not reached,not reached,not reached,not reported,not run,1314749,2450.88 x 1530.90,52.04%
 eco-3,78f8488,4,ECO GDS on route-7; whole sign-off OPEN (mutants),0.172,0.00,0.049,not reported,0,1314749,2450.88 x 1530.90,52.04%
 mutants-2,a5406c6,4,mutant check only with signoff 1.6d,not run,not run,not run,not run,not run,not run,not run,not run
+route-8,a5406c6,4,GDS in the release run; whole sign-off OPEN (mutants),0.114,0.00,0.050,0,0,1314749,2450.88 x 1530.90,52.04%
+eco-4,a5406c6,4,ECO GDS on route-8 in the release run; whole sign-off OPEN (mutants),0.172,0.00,0.049,not reported,0,1314749,2450.88 x 1530.90,52.04%

@@ -11,7 +11,7 @@ clock. It is one flat level, `burst_equalizer`, with eight 512x32 SRAMs,
 clocked at 117 MHz (equalizer), 104 MHz (transmit bus) and 26 MHz
 (register ring).
 
-![routed layout, base revision](runs/route-7.png)
+![routed layout, base revision](runs/route-8.png)
 
 The interface is specified in `doc/interface.rst`, the design in
 `doc/spec.rst`, the review findings with their fixes and tests in
@@ -27,23 +27,22 @@ max transition, and goes to the next stepping. It changes no RTL, so
 
 ## State
 
-Both revisions come from one build folder made by `make signoff` on a
-fresh clone, runs route-7 (base) and eco-3 (ECO). The clone moved from
-f73e534 to ef34cbd before the routed repair rounds, with make started
-again there, so the base's layout is that of ef34cbd, and the ECO, views
-and checks ran on later commits up to 78f8488 (`runs/route-7.rst` gives
-each step). The verdicts:
+Release 1.0 is commit a5406c6, tagged `v1.0`. One `make signoff` on a
+fresh clone of that commit, with an empty `build/` and nothing pulled or
+restarted, built both revisions (runs route-8 and eco-4) and gave:
 
     SIGNOFF OPEN burst_equalizer (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN burst_equalizer_eco (not signed off): 28 passed; open: mutants; not applicable: lock, rebuilt, levels, faults, record
 
-Neither revision is signed off, and release 1.0 is not tagged: its rule
-asks for one clean-checkout `make signoff` of the tagged commit, and this
-run moved across commits, and its own checks and views were run by hand
-beside the two sign-off runs on the same files. The base's flow took 3 h
-15 min to its GDS (1 h 59 min, then 1 h 16 min after the restart), its
-sign-off 2 h 12 min, and the ECO 45 min to its GDS and its sign-off
-2 h 0 min, on a machine shared with other runs.
+Neither revision is signed off: the only misses are the pending rows in
+`signoff/pending` (the mutant bar of both, and the ECO's clock wires,
+the one own check that failed). Lock is not applicable in a clone with
+no locked limits beside it; `signoff lock` passes in the working
+checkout. The whole target took 4 h 42 min (16,911 s) on an otherwise
+idle machine: the base to its GDS 2 h 25 min, each sign-off 1 h 30 min
+(the base's beside the ECO's 34 min build, the views and the own checks),
+and exited 1 on that own check alone. The figures below come from that
+run, and equal those of runs route-7 and eco-3 in every figure compared.
 
 Closed: setup and hold at every corner in both modes, slew, capacitance
 and fanout, antenna, DRC, LVS, static IR drop, equivalence with the
@@ -53,34 +52,34 @@ uncertainty, 1.0 ns max transition, changed cells, hold-buffer share) and
 sign-off's frozen comparison with the base. Open, in `signoff/pending`:
 the mutant bar at 25 of 30 for both configurations (a 'tool:' row: the
 five survivors change no output, and the proof's 20 s CPU limit did not
-grow with `patience`, run mutants-1; no own check stands in, since a
+grow with `patience`, runs mutants-1 and mutants-2 (signoff 1.6d); no own check stands in, since a
 proof of the survivors would repeat the command's own check, so the
 reasons stand in the row), and for the ECO the own check of
 clock wires (10 of 2,456 clock nets have segments moved by the router,
-run eco-3). The design holds about 2.8 times its planned
+run eco-4). The design holds about 2.8 times its planned
 cells (`runs/cell-count.rst`).
 
 | target | specification | base | ECO |
 |---|---|---|---|
 | burst period | at most 2,048 cycles | 1,941 cycles (4 units), bench `test=workload` | same RTL |
-| testbench, RTL and netlists | every run passes | 17 of 17 bench items, gatesim 24 of 24 (route-7) | gatesim 24 of 24 (eco-3) |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 in control (route-7), open | the same (eco-3), open |
-| coverage | 90% of lines and of branches | 98.7% of lines, 97.1% of branches (route-7) | same RTL |
-| size | about 33,000 cells | 90,562 cells by unit at 4 units (place-4) | 186 cells added (eco-3) |
-| outline | die at most 3,815,000 µm², 52% starting utilization | 2,466.24 x 1,546.02 µm, 3,812,856 µm², 52.04% (route-7) | unchanged (eco-3) |
-| setup, every mode and corner, 5% OCV | met | 0.114 ns worst, func slow (route-7) | 0.172 ns worst, func slow (eco-3) |
-| hold, every mode and corner | met, at 0.04 ns (base) and 0.06 ns (ECO) uncertainty | 0.050 ns worst, fast (route-7) | 0.049 ns worst, fast (eco-3) |
-| max transition on core nets | 1.5 ns (base), 1.0 ns (ECO), SRAM pins their own | met (route-7) | met (eco-3) |
-| antenna | no net over the ratio | none (route-7) | none (eco-3) |
-| static IR drop | 2.5% per rail | 0.080% (0.955 mV), fed at every TopMetal1 pin (route-7) | 0.080% (0.956 mV) (eco-3) |
-| power | | 75.2 mW (route-7) | 75.2 mW (eco-3) |
-| SRAM clock lead | 0.6 to 0.8 ns | 0.642 to 0.730 ns, slow corner (route-7, own check) | the same (eco-3, own check) |
-| transmit stages | within 300 ps of their mean | 1.572 and 1.589 ns stage means (route-7, own check) | the same (eco-3, own check) |
-| hold buffers | under 8% of cell area (ECO) | 1.10% (route-7, own check) | 1.20% (eco-3, own check) |
-| changed cells | at most 4% of the base's (ECO) | | 64 resized, 38 of them moved, of 101,112: 0.06% (eco-3, own check) |
-| clock tree, SRAMs, pins, power grid | unchanged (ECO) | | frozen check passed; SRAMs and supply wires unchanged; 10 of 2,456 clock nets with moved segments, open (eco-3, own check) |
-| function | equivalent to the frozen netlist (ECO) | equiv and rtl passed (route-7) | equiv passed, rtl passed (eco-3) |
-| DRC, LVS | clean | DRC 0 markers, LVS clean, SRAMs as black boxes (route-7) | DRC 0 markers, LVS clean (eco-3) |
+| testbench, RTL and netlists | every run passes | 17 of 17 bench items, gatesim 24 of 24 (route-8) | gatesim 24 of 24 (eco-4) |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 in control (route-8), open | the same (eco-4), open |
+| coverage | 90% of lines and of branches | 98.7% of lines, 97.1% of branches (route-8) | same RTL |
+| size | about 33,000 cells | 90,562 cells by unit at 4 units (place-4) | 186 cells added (eco-4) |
+| outline | die at most 3,815,000 µm², 52% starting utilization | 2,466.24 x 1,546.02 µm, 3,812,856 µm², 52.04% (route-8) | unchanged (eco-4) |
+| setup, every mode and corner, 5% OCV | met | 0.114 ns worst, func slow (route-8) | 0.172 ns worst, func slow (eco-4) |
+| hold, every mode and corner | met, at 0.04 ns (base) and 0.06 ns (ECO) uncertainty | 0.050 ns worst, fast (route-8) | 0.049 ns worst, fast (eco-4) |
+| max transition on core nets | 1.5 ns (base), 1.0 ns (ECO), SRAM pins their own | met (route-8) | met (eco-4) |
+| antenna | no net over the ratio | none (route-8) | none (eco-4) |
+| static IR drop | 2.5% per rail | 0.080% (0.955 mV), fed at every TopMetal1 pin (route-8) | 0.080% (0.956 mV) (eco-4) |
+| power | | 75.2 mW (route-8) | 75.2 mW (eco-4) |
+| SRAM clock lead | 0.6 to 0.8 ns | 0.642 to 0.730 ns, slow corner (route-8, own check) | the same (eco-4, own check) |
+| transmit stages | within 300 ps of their mean | 1.572 and 1.589 ns stage means (route-8, own check) | the same (eco-4, own check) |
+| hold buffers | under 8% of cell area (ECO) | 1.10% (route-8, own check) | 1.20% (eco-4, own check) |
+| changed cells | at most 4% of the base's (ECO) | | 64 resized, 38 of them moved, of 101,112: 0.06% (eco-4, own check) |
+| clock tree, SRAMs, pins, power grid | unchanged (ECO) | | frozen check passed; SRAMs and supply wires unchanged; 10 of 2,456 clock nets with moved segments, open (eco-4, own check) |
+| function | equivalent to the frozen netlist (ECO) | equiv and rtl passed (route-8) | equiv passed, rtl passed (eco-4) |
+| DRC, LVS | clean | DRC 0 markers, LVS clean, SRAMs as black boxes (route-8) | DRC 0 markers, LVS clean (eco-4) |
 
 Open items stand in `signoff/pending` with their figures.
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote on
