@@ -111,9 +111,11 @@ Duration
 --------
 
 The whole ``make signoff`` took 16,911 s (4 h 42 min) from the clean
-clone: the base's GDS at 2 h 25 min, the base's sign-off 1 h 30 min
-beside the ECO's build (34 min), the views of both revisions and the own
-checks, then the ECO's sign-off 1 h 30 min, and the closing reports. It
+clone: the base's GDS at 2 h 25 min; the base's sign-off (1 h 30 min)
+from there, beside the ECO's build (34 min); the ECO's sign-off (1 h 30
+min) from the ECO's GDS, overlapping the base's by 56 min, with the views
+of both revisions and the own checks beside them; then the closing
+reports. It
 exited 1 on one own check, the ECO's clock wires (run eco-4), whose miss
 stands in ``signoff/pending``; both sign-off runs, the views and the
 reports exited 0.
