@@ -43,20 +43,20 @@ place:
 	$(FLOW) all checks image
 
 # the whole sign-off of both revisions from a clean checkout. Each
-# revision's sign-off starts once its GDS exists and runs in the background
+# revision's sign-off starts once its GDS and pin order exist and runs in the background
 # while the rest is built: the ECO, the hand-off views and the own checks.
 # Each command records its figures in runs/signoff.csv. The reports that
 # read sign-off's extraction come last.
 signoff:
-	$(FLOW) gds
+	$(FLOW) gds pin-order
 	mkdir -p build/signoff
 	{ $(SIGNOFF) --out build/signoff/burst_equalizer --record > build/signoff/burst_equalizer.log 2>&1; echo $$? > build/signoff/burst_equalizer.rc; } & \
-	if $(FLOW) eco; then \
+	if $(FLOW) eco eco-pin-order; then \
 		{ $(SIGNOFF_ECO) --out build/signoff/burst_equalizer_eco --record > build/signoff/burst_equalizer_eco.log 2>&1; echo $$? > build/signoff/burst_equalizer_eco.rc; } & \
 	else \
 		echo 1 > build/signoff/burst_equalizer_eco.rc; \
 	fi; \
-	$(FLOW) views eco-views checks image final-image; views=$$?; \
+	$(FLOW) views eco-views checks image final-image floorplan-image; views=$$?; \
 	$(MAKE) -k checks-own test-checks eco-checks; own=$$?; \
 	wait; \
 	$(MAKE) -k hold-endpoints eco-plan eco-hold-endpoints; reports=$$?; \

@@ -168,6 +168,16 @@ endef
 VIEWS = $(DIR)/views
 views: $(VIEWS)/$(DESIGN).done
 
+# pin order of a final layout, which sign-off's rebuilt check holds to the
+# committed one (doc/pin_order_base.txt, doc/pin_order_eco.txt)
+.PHONY: pin-order eco-pin-order
+pin-order: $(DIR)/pin_order.txt
+eco-pin-order: $(ECO)/pin_order.txt
+
+$(DIR)/pin_order.txt: $(FINAL) $(ROOT)/scripts/pin_order.py
+	cd $(ROOT) && openroad -no_init -threads $(THREADS) -python -exit scripts/pin_order.py $(FINAL) $@ \
+		> $(LOG)/pin_order.log 2>&1 || { tail -20 $(LOG)/pin_order.log; exit 1; }
+
 $(VIEWS)/$(DESIGN).done: $(GDS) $(VIEW_SCRIPTS)
 	$(call views,$(FINAL),$(GDS),$(VIEWS),$(LOG),$(ROOT)/constraints)
 
@@ -206,6 +216,10 @@ $(ECO_GDS): $(ECO_FINAL) $(ROOT)/flow/stream.py
 
 eco-views: $(ECO)/views/$(DESIGN).done
 
+$(ECO)/pin_order.txt: $(ECO_FINAL) $(ROOT)/scripts/pin_order.py
+	cd $(ROOT) && openroad -no_init -threads $(THREADS) -python -exit scripts/pin_order.py $(ECO_FINAL) $@ \
+		> $(ECO)/logs/pin_order.log 2>&1 || { tail -20 $(ECO)/logs/pin_order.log; exit 1; }
+
 $(ECO)/views/$(DESIGN).done: $(ECO_GDS) $(VIEW_SCRIPTS)
 	$(call views,$(ECO_FINAL),$(ECO_GDS),$(ECO)/views,$(ECO)/logs,$(ROOT)/constraints/eco)
 
@@ -237,3 +251,10 @@ FINAL_IMAGE ?= $(DIR)/6_final.png
 final-image: $(FINAL)
 	cd $(ROOT) && klayout -zz -r flow/layout_image.py -rd definition=$(DIR)/6_final.def \
 		-rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" -rd layers=$(KIT_DIR)/sg13g2.lyp -rd image=$(FINAL_IMAGE) -rd width=1200 > $(LOG)/final_image.log 2>&1
+
+# placement by unit, with the SRAMs, the transmit stages and the pins
+FLOORPLAN_DB ?= $(FINAL)
+FLOORPLAN_IMAGE ?= $(DIR)/floorplan.png
+.PHONY: floorplan-image
+floorplan-image: $(FLOORPLAN_DB)
+	$(PYTHON) scripts/floorplan_image.py --db $(FLOORPLAN_DB) --image $(FLOORPLAN_IMAGE)

@@ -54,3 +54,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after global placement"
+
+# the committed pin order equals the one written from this revision's final
+# database before the run (make -f flow/Makefile eco-pin-order)
+[[rebuilt]]
+committed = "doc/pin_order_eco.txt"
+built = "build/eco/pin_order.txt"
