@@ -188,7 +188,7 @@ ECO := $(if $(filter /%,$(ECO_OUT)),$(ECO_OUT),$(ROOT)/$(ECO_OUT))
 ECO_BASE = $(ECO)/0_base.odb
 ECO_FINAL = $(ECO)/6_final.odb
 ECO_GDS = $(ECO)/6_final.gds
-ECO_SCRIPTS = $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_report.tcl $(ROOT)/flow/antenna.tcl $(ROOT)/flow/sram_drivers.tcl \
+ECO_SCRIPTS = $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/eco_report.tcl $(ROOT)/flow/sram_drivers.tcl \
 	$(ROOT)/flow/extract.tcl $(ROOT)/flow/scale_spef.py $(wildcard $(ROOT)/constraints/eco/*.sdc) $(CONSTRAINTS)
 
 .PHONY: base-routed eco eco-views
@@ -213,6 +213,21 @@ $(ECO_FINAL): $(ECO_BASE) $(ECO_SCRIPTS)
 
 $(ECO_GDS): $(ECO_FINAL) $(ROOT)/flow/stream.py
 	cd $(ROOT) && OUT=$(ECO) $(PYTHON_EXE) flow/stream.py > $(ECO)/logs/6_stream.log 2>&1 || { tail -20 $(ECO)/logs/6_stream.log; exit 1; }
+
+# diagnosis of the ECO route: the stage in the form of release 1.0, in which
+# the router may move any regular net, with a DRC report for each pass and a
+# DEF after each detailed route, and each DEF held to the base's clock wires
+ECO_DIAGNOSIS ?= build/eco-diagnosis
+ECO_DIAG := $(if $(filter /%,$(ECO_DIAGNOSIS)),$(ECO_DIAGNOSIS),$(ROOT)/$(ECO_DIAGNOSIS))
+.PHONY: eco-diagnosis
+eco-diagnosis: $(ECO_BASE) $(ECO_SCRIPTS)
+	rm -rf $(ECO_DIAG) && mkdir -p $(ECO_DIAG)/logs $(ECO_DIAG)/reports $(ECO_DIAG)/diag
+	cd $(ECO) && cp 0_base.odb 0_base.def 0_base_max.spef 0_base_min.spef $(ECO_DIAG)/
+	cd $(ROOT) && ECO_OUT=$(ECO_DIAG) ECO_ROUTE=inplace ECO_KEEPOUT=0 ECO_DIAGNOSE=1 openroad -no_init -threads $(THREADS) -exit flow/eco.tcl \
+		> $(ECO_DIAG)/logs/eco.log 2>&1 || { tail -20 $(ECO_DIAG)/logs/eco.log; exit 1; }
+	cd $(ROOT) && python3 scripts/eco_wire_moves.py --base $(ECO_DIAG)/0_base.def --log $(ECO_DIAG)/logs/eco.log \
+		--reports $(ECO_DIAG)/reports --defs $(ECO_DIAG)/diag/eco_main.def $$(ls $(ECO_DIAG)/diag | grep "^eco_antenna_.*\.def$$" | sort -V | sed "s|^|$(ECO_DIAG)/diag/|") \
+		> $(ECO_DIAG)/wire_moves.txt
 
 eco-views: $(ECO)/views/$(DESIGN).done
 

@@ -10,7 +10,7 @@ source $::env(RC_SETTINGS)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set reports $::env(ECO_OUT)/reports
-source flow/antenna.tcl
+source flow/eco_route.tcl
 source flow/sram_drivers.tcl
 
 # base parasitics, scaled to each corner
@@ -77,12 +77,18 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -m
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 4
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap"
 
-# legalize only the new cells: every cell of the base is locked in place
+# legalize only the new cells: every cell of the base is locked in place,
+# and with ECO_KEEPOUT the new and resized cells keep clear of the clock
+# wires (flow/eco_route.tcl)
 dict for {name entry} $before {
     set inst [$block findInst $name]
     if {[[$inst getMaster] getName] eq [lindex $entry 0]} {
         $inst setPlacementStatus LOCKED
     }
+}
+set keepouts {}
+if {[eco_keepout]} {
+    set keepouts [eco_clock_keepouts [expr {[$block getDbUnitsPerMicron] / 2}]]
 }
 detailed_placement
 dict for {name entry} $before {
@@ -138,15 +144,21 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
-set route_options [list -output_drc $reports/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_options
-repair_antenna_rounds $reports/eco $route_options
+if {[eco_diagnose]} {
+    file mkdir $::env(ECO_OUT)/diag
+    write_db $::env(ECO_OUT)/diag/eco_route_in.odb
+}
+eco_route eco_main $touched
+eco_antenna_rounds
 
 foreach name $clock_nets {
     [$block findNet $name] setDoNotTouch 0
 }
 
-# fillers back in the gaps
+# fillers back in the gaps, once the clock keepouts are gone
+foreach keepout $keepouts {
+    odb::dbBlockage_destroy $keepout
+}
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
