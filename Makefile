@@ -12,6 +12,7 @@ FLOW = $(MAKE) -f flow/Makefile
 # the test command of the README and of CI
 test:
 	$(MAKE) -j3 model units bench-mutants
+	python3 tests/flow/def_splice_bad_input.py
 	$(FLOW) ci
 	$(MAKE) eco-ci
 

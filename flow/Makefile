@@ -188,7 +188,7 @@ ECO := $(if $(filter /%,$(ECO_OUT)),$(ECO_OUT),$(ROOT)/$(ECO_OUT))
 ECO_BASE = $(ECO)/0_base.odb
 ECO_FINAL = $(ECO)/6_final.odb
 ECO_GDS = $(ECO)/6_final.gds
-ECO_SCRIPTS = $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/eco_report.tcl $(ROOT)/flow/sram_drivers.tcl \
+ECO_SCRIPTS = $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/eco_scratch.tcl $(ROOT)/scripts/def_splice.py $(ROOT)/flow/eco_report.tcl $(ROOT)/flow/sram_drivers.tcl \
 	$(ROOT)/flow/extract.tcl $(ROOT)/flow/scale_spef.py $(wildcard $(ROOT)/constraints/eco/*.sdc) $(CONSTRAINTS)
 
 .PHONY: base-routed eco eco-views

@@ -5,6 +5,10 @@
 #   all      every net that the call does not route is held
 #   inplace  none: the router may rip up and reroute any regular net, as in
 #            release 1.0
+#   scratch  every clock net, in a scratch OpenROAD session read from a DEF
+#            of the stage (flow/eco_scratch.tcl); the regular nets whose
+#            wiring the scratch route changed are spliced back into this
+#            session's database (scripts/def_splice.py)
 # A held net's wire is copied as special wires, shape for shape, and the net
 # is made special, so that the detailed router only avoids it. The router
 # neither reads nor writes a special net's regular wire, so once the copies
@@ -24,8 +28,8 @@
 
 proc eco_route_form {} {
     set form [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "clocks"}]
-    if {$form ni {clocks all inplace}} {
-        error "ECO_ROUTE is '$form'; it is clocks, all or inplace"
+    if {$form ni {clocks all inplace scratch}} {
+        error "ECO_ROUTE is '$form'; it is clocks, all, inplace or scratch"
     }
     return $form
 }
@@ -267,6 +271,117 @@ proc eco_clear_pin_access {} {
     puts "pin access: catalog of [expr {$last + 1}] patterns a master cleared"
 }
 
+# Reads the steps of scripts/def_splice.py and gives each net listed there
+# the wire that they describe, in place of its own.
+proc eco_splice {path} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set encoder [odb::dbWireEncoder]
+    set open 0
+    set nets 0
+    set vias 0
+    set via NULL
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        set fields [split $line]
+        switch -- [lindex $fields 0] {
+            via {
+                set name [lindex $fields 1]
+                if {[$block findVia $name] ne "NULL"} {
+                    error "splice: block via $name exists already"
+                }
+                set via [odb::dbVia_create $block $name]
+                $via setDefault 1
+                incr vias
+            }
+            viarect {
+                lassign $fields - layer x1 y1 x2 y2
+                odb::dbBox_create $via [$tech findLayer $layer] $x1 $y1 $x2 $y2
+            }
+            net {
+                set name [lindex $fields 1]
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    error "splice: net $name not in the database"
+                }
+                if {[$net getSigType] eq "CLOCK"} {
+                    error "splice: clock net $name"
+                }
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+                $encoder begin [odb::dbWire_create $net]
+                set open 1
+                incr nets
+            }
+            path {
+                lassign $fields - layer type
+                $encoder newPath [$tech findLayer $layer] $type
+            }
+            point {
+                if {[llength $fields] == 4} {
+                    $encoder addPoint [lindex $fields 1] [lindex $fields 2] [lindex $fields 3]
+                } else {
+                    $encoder addPoint [lindex $fields 1] [lindex $fields 2]
+                }
+            }
+            techvia {
+                set name [lindex $fields 1]
+                set techvia [$tech findVia $name]
+                if {$techvia eq "NULL"} {
+                    error "splice: tech via $name not found"
+                }
+                $encoder addTechVia $techvia
+            }
+            blockvia {
+                set name [lindex $fields 1]
+                set blockvia [$block findVia $name]
+                if {$blockvia eq "NULL"} {
+                    error "splice: block via $name not found"
+                }
+                $encoder addVia $blockvia
+            }
+            rect {
+                lassign $fields - x1 y1 x2 y2
+                $encoder addRect $x1 $y1 $x2 $y2
+            }
+            end {
+                $encoder end
+                set open 0
+            }
+            "" {
+            }
+            default {
+                error "splice: unparsed line '$line'"
+            }
+        }
+    }
+    close $channel
+    if {$open} {
+        error "splice: $path ends inside a net"
+    }
+    puts "splice: $nets nets rewired, $vias block vias added"
+}
+
+# The detailed route of one call in a scratch session read from a DEF,
+# with the guides of this session; the nets that it changed are spliced
+# back.
+proc eco_route_scratch {tag options} {
+    set dir $::env(ECO_OUT)/scratch
+    file mkdir $dir
+    write_def $dir/${tag}_in.def
+    write_guides $dir/${tag}.guide
+    set ::env(SCRATCH_DEF) $dir/${tag}_in.def
+    set ::env(SCRATCH_GUIDES) $dir/${tag}.guide
+    set ::env(SCRATCH_OUT) $dir/${tag}_out.def
+    set ::env(SCRATCH_OPTIONS) $options
+    exec openroad -no_init -threads $::env(THREADS) -exit flow/eco_scratch.tcl >& $dir/${tag}.log
+    exec python3 scripts/def_splice.py --before $dir/${tag}_in.def --after $dir/${tag}_out.def \
+        --splice $dir/${tag}.splice >& $dir/${tag}_splice.log
+    eco_splice $dir/${tag}.splice
+}
+
 # One detailed route of the nets in $routed. Returns the violations that
 # the router reports at its end.
 proc eco_route {tag routed} {
@@ -276,13 +391,17 @@ proc eco_route {tag routed} {
         lappend options -drc_report_iter_step 1
     }
     set held {}
-    if {[eco_route_form] ne "inplace"} {
-        set held [eco_hold_nets $routed [expr {[eco_route_form] eq "clocks"}]]
-        eco_clear_pin_access
-    }
     set start [clock seconds]
-    detailed_route {*}$options
-    eco_release_nets $held
+    if {[eco_route_form] eq "scratch"} {
+        eco_route_scratch $tag $options
+    } else {
+        if {[eco_route_form] ne "inplace"} {
+            set held [eco_hold_nets $routed [expr {[eco_route_form] eq "clocks"}]]
+            eco_clear_pin_access
+        }
+        detailed_route {*}$options
+        eco_release_nets $held
+    }
     puts "$tag: [eco_route_form] route of [dict size $routed] nets in [expr {[clock seconds] - $start}] s"
     if {[eco_diagnose]} {
         write_def $::env(ECO_OUT)/diag/${tag}.def
