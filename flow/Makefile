@@ -170,9 +170,8 @@ views: $(VIEWS)/$(DESIGN).done
 
 # pin order of a final layout, which sign-off's rebuilt check holds to the
 # committed one (doc/pin_order_base.txt, doc/pin_order_eco.txt)
-.PHONY: pin-order eco-pin-order
+.PHONY: pin-order
 pin-order: $(DIR)/pin_order.txt
-eco-pin-order: $(ECO)/pin_order.txt
 
 $(DIR)/pin_order.txt: $(FINAL) $(ROOT)/scripts/pin_order.py
 	cd $(ROOT) && openroad -no_init -threads $(THREADS) -python -exit scripts/pin_order.py $(FINAL) $@ \
@@ -230,6 +229,10 @@ eco-diagnosis: $(ECO_BASE) $(ECO_SCRIPTS)
 		> $(ECO_DIAG)/wire_moves.txt
 
 eco-views: $(ECO)/views/$(DESIGN).done
+
+# the ECO's pin order, once ECO is defined above
+.PHONY: eco-pin-order
+eco-pin-order: $(ECO)/pin_order.txt
 
 $(ECO)/pin_order.txt: $(ECO_FINAL) $(ROOT)/scripts/pin_order.py
 	cd $(ROOT) && openroad -no_init -threads $(THREADS) -python -exit scripts/pin_order.py $(ECO_FINAL) $@ \
