@@ -154,8 +154,15 @@ are held while the changed nets are routed.
    * - clock wires
      - The detailed router rips up neighbouring wires, clock wires among
        them, although the clock nets are dont_touch.
-     - The clock nets are special, with their shapes as special wires,
-       while the changed nets are routed.
+     - ``flow/eco_route.tcl``: for each detailed route of the stage (the
+       main route and each antenna round's), every clock net's wire is
+       copied shape for shape as special wires and the net is made
+       special, so the router only avoids it; the net gets its own wire
+       back after the call. New and resized cells are legalized clear of
+       the clock nets' Metal1 and Metal2 shapes (placement blockages, taken
+       out before the fillers), and the router's pin-access catalog is
+       built afresh for these routes. Signal nets are not held: the router
+       may still rip them up and route them again in place.
      - ``eco``
      - 9 of 2,456 clock nets changed (eco-1), 10 of 2,456, open (eco-3)
    * - DRC
@@ -190,11 +197,15 @@ command's proof gives up on them within a 20 s CPU limit that
 (run mutants-2), and the row in
 ``signoff/pending`` starts with "tool:".
 
-In the ECO, 10 of the 2,456 clock nets come out with segments moved by
-the detailed router (runs eco-3 and eco-4). Their connections, the clock-tree cells
-and places are unchanged, and sign-off's timing reads the moved wires.
-Holding the clock wires as special nets during the route left the router
-with 4,217 violations (run eco-2), and no other way to hold them was found.
+In the ECO of release 1.0, 10 of the 2,456 clock nets came out with
+segments moved by the detailed router (runs eco-3 and eco-4): eight by the
+main route, where a changed pin or wire could only be reached through the
+clock wire, and two by the antenna round's route through the neighbours
+that it ripped up (run eco-5). Holding every unchanged net left pins of
+new and resized cells unreachable under held wires (run eco-6), and the
+first form that held the clock nets with the cells kept clear of them
+stopped in the router's writer (run eco-7). Since run eco-8 the clock
+nets are held in both routes, and none changes.
 
 Hold at the fast corner is at the flow's margin of 0.05 ns in the base
 and 0.049 ns in the ECO, both at SRAM data inputs or scan inputs, with no

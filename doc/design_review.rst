@@ -210,3 +210,63 @@ ECO plan review
      - ``scripts/check_eco_constraints.tcl`` and
        ``tests/flow/eco_constraints_bad_input.py`` (base mode files and an
        ECO mode file without the two lines)
+
+Release 1.1 plan review
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - With ``build/`` lost, the base's routed database (about 2 h 25 min)
+       and the release run (about 4 h 42 min) together take about 7 h of
+       an 8-hour session before any attempt on the ECO can run.
+     - high
+     - The release run starts first from a clean clone and builds the
+       base; the diagnosis and the attempts run on copies of the base's
+       routed database that it writes.
+     - the start times in the run records of the release run and the
+       attempts, and the release run's duration in the README
+   * - 23
+     - Putting moved clock wires back and routing again need not end,
+       and holding only the clock nets still lets signal nets move, so a
+       wire spliced back after a separate route can short the original
+       of a moved neighbour.
+     - high
+     - The held nets are never put back: the router reads them only as
+       special wires to avoid, and each held net gets its own wire back
+       untouched after the call. New and resized cells are legalized
+       clear of the clock nets' lower-metal shapes, so no changed pin lies
+       under a held clock wire.
+     - the clock-wire comparison of ``scripts/check_eco_layout.py`` on
+       the ECO's DEF, and sign-off's DRC and LVS of the ECO
+   * - 24
+     - The main ECO route and the antenna round's route wrote one DRC
+       report, so the report showed only the last route, and the antenna
+       round, a second full route, may be the one that moves a clock wire.
+     - medium
+     - Each detailed route of the stage writes its own report, and the
+       diagnosis target writes one a pass and a DEF after each route.
+     - run eco-5 (the diagnosis)
+   * - 25
+     - A clock-wire miss left open makes ``make signoff`` exit 1 while
+       the release asks every own check to pass.
+     - medium
+     - The release entry in the README gives the exit status of
+       ``make signoff`` and the check that caused it; a miss that stands
+       is listed in ``signoff/pending`` with its figure and cause.
+     - the release 1.1 entry of the README
+   * - 26
+     - The ECO adds and resizes cells, so its stepping changes the
+       front-end layers as well as metal, and a mask plan that expects a
+       metal-only change would be wrong.
+     - low
+     - The integration notes state which layers the next stepping
+       changes.
+     - ``doc/integration.rst``, Revisions and files

@@ -6,7 +6,8 @@ The base revision goes to first silicon. The ECO revision is a scripted
 change of the base's routed database with tighter hold and slew targets,
 and goes to the next stepping. Both have the same ports, pins, outline,
 SRAMs, clock trees and power grid, so the chip sees the same abstract and
-the same pin order. Only the timing models and the netlists differ.
+the same pin order. The timing models, the netlists and the layout
+inside the outline differ (see Revisions and files).
 
 Boundary
 --------
@@ -155,6 +156,13 @@ Revisions and files
      - ``signoff/burst_equalizer_eco.toml``
      - ``make -f flow/Makefile eco-views``
      - ``build/eco/views/``
+
+The ECO revision is not a metal-only stepping. It adds cells (hold
+buffers, repeaters, antenna diodes) and resizes others, so its next
+stepping changes the front-end layers (active area, poly, implants and
+contacts) under those cells as well as the metal and via layers; every
+other cell of the base keeps its place and master. Its masks are to be
+planned as a full set, not as a metal change of the base's.
 
 Each views folder holds:
 

@@ -622,12 +622,17 @@ nets are dont_touch. repair_design mends slew with repeaters along long
 wires, buffers beside drivers and upsizing of combinational drivers, and
 hold buffers are added at the capture side, then setup is repaired by
 sizing alone. The new cells are legalized with every cell of the base
-locked, the fillers are removed first and put back last, and only the
-nets of changed cells are routed again. The clock nets never lose their
-wires, but the detailed router rips up neighbouring wires to clear its
-violations, clock wires among them, and dont_touch does not stop it, so
-a few clock nets can come out with segments moved (run eco-1).
-``scripts/check_eco_layout.py`` reports every such net. Antenna repair,
+locked and with placement blockages over the clock nets' Metal1 and
+Metal2 shapes, so that no changed pin lies under a clock wire; the
+fillers are removed first and put back last, and only the nets of changed
+cells are routed again. The detailed router rips up neighbouring wires to
+clear its violations, clock wires among them, and dont_touch does not stop it
+(runs eco-1 and eco-5), so for each detailed route of the stage, the main
+one and each antenna round's, every clock net's wire is copied shape for
+shape as special wires and the net is made special: the router only
+avoids it, and the net gets its own wire back after the call
+(``flow/eco_route.tcl``). ``scripts/check_eco_layout.py`` holds every
+clock net's connections and wire segments to the base's. Antenna repair,
 extraction and the GDS follow as in the base. The clock trees, SRAMs, pins and power grid stay as they are, and
 ``signoff/burst_equalizer_eco.toml`` proves the logic equivalent to the
 base's synthesized netlist and compares the layout with the base's

@@ -18,3 +18,9 @@ eco-3,78f8488,4,ECO GDS on route-7; whole sign-off OPEN (mutants),0.172,0.00,0.0
 mutants-2,a5406c6,4,mutant check only with signoff 1.6d,not run,not run,not run,not run,not run,not run,not run,not run
 route-8,a5406c6,4,GDS in the release run; whole sign-off OPEN (mutants),0.114,0.00,0.050,0,0,1314749,2450.88 x 1530.90,52.04%
 eco-4,a5406c6,4,ECO GDS on route-8 in the release run; whole sign-off OPEN (mutants),0.172,0.00,0.049,not reported,0,1314749,2450.88 x 1530.90,52.04%
+eco-5,ad973eb,4,ECO diagnosis on route-9 (release 1.0's route form; flow only),not reported,not reported,not reported,not reported,0,1314749,2450.88 x 1530.90,52.04%
+eco-6,uncommitted,4,ECO main route with every unchanged net held; stopped after pass 9 at 148 violations,not run,not run,not run,not reported,148,1314749,2450.88 x 1530.90,52.04%
+eco-7,uncommitted,4,ECO main route with clock nets held and keepouts; converged then DRT-0300 in the router's writer,not run,not run,not run,not reported,0,1314749,2450.88 x 1530.90,52.04%
+route-9,284da2a,4,GDS in a release run stopped during sign-off (ECO sign-off did not start),0.114 (flow),0.00,0.050 (flow),0,not run,1314749,2450.88 x 1530.90,52.04%
+eco-8,284da2a,4,ECO GDS on route-9 with clock nets held; 0 of 2456 clock nets changed; not signed off,0.156 (flow),0.00,0.038 (flow),not reported,0,1314749,2450.88 x 1530.90,52.04%
+eco-9,ad973eb,4,ECO database on route-9 with clock nets held in a scratch session; 0 of 2456 clock nets changed; not signed off,0.159 (flow),0.00,0.038 (flow),not reported,0,1314749,2450.88 x 1530.90,52.04%

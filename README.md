@@ -11,7 +11,17 @@ clock. It is one flat level, `burst_equalizer`, with eight 512x32 SRAMs,
 clocked at 117 MHz (equalizer), 104 MHz (transmit bus) and 26 MHz
 (register ring).
 
-![routed layout, base revision](runs/route-8.png)
+![placement of the base revision by unit](doc/floorplan.png)
+
+Placement of the base revision, drawn from its final database by
+`scripts/floorplan_image.py` (`make -f flow/Makefile floorplan-image`):
+cells coloured by unit, the eight SRAMs outlined and named along the top
+and bottom edges, the two transmit stages in red at the left and right
+edges, and the signal pins as black marks on the edges. Cells named by
+their module take its colour; gates that synthesis named only by number
+take the unit of most of their neighbours on signal nets, so the edges
+between units are approximate. Route pictures of each run stand in
+`runs/`.
 
 The interface is specified in `doc/interface.rst`, the design in
 `doc/spec.rst`, the review findings with their fixes and tests in
@@ -27,7 +37,7 @@ max transition, and goes to the next stepping. It changes no RTL, so
 
 ## State
 
-Release 1.0 is commit a5406c6, tagged `v1.0`. One `make signoff` on a
+Release 1.0 is commit a5406c6. One `make signoff` on a
 fresh clone of that commit, with an empty `build/` and nothing pulled or
 restarted, built both revisions (runs route-8 and eco-4) and gave:
 
@@ -101,7 +111,11 @@ floorplan and scan targets. Then `make eco-ci` runs `signoff run --early`
 with the ECO's configuration on the same database, and holds the ECO's
 mode files to 0.06 ns of hold uncertainty on every clock and 1.0 ns of
 max transition (`scripts/check_eco_constraints.tcl`), with the bad inputs
-of that check.
+of that check. `tests/flow/def_splice_bad_input.py` runs
+`scripts/def_splice.py` (the splice of the ECO route's `scratch` form) on
+small DEFs: a changed signal net must give its steps, and a changed clock
+net, an unrouted net, an unknown routing statement and a new via by rule
+must stop it.
 
 Other targets:
 
@@ -111,6 +125,9 @@ Other targets:
 | `make signoff` | both revisions from a clean checkout: the base to the GDS, its sign-off run while the ECO is built and signed off, the hand-off views of both, and the own checks of both; each sign-off run recorded in `runs/signoff.csv` |
 | `make -f flow/Makefile base-routed` | the base's final routed database, `build/flow/6_final.odb` |
 | `make -f flow/Makefile eco` | the ECO on a copy of the base's routed database and extraction, to its GDS in `build/eco/` |
+| `make -f flow/Makefile eco-diagnosis` | the ECO stage in release 1.0's routing form (nothing held, `ECO_ROUTE=inplace ECO_KEEPOUT=0`) in `build/eco-diagnosis/`, with a DRC report for each pass of each detailed route and a DEF after each, and `scripts/eco_wire_moves.py`'s report of which route moves which clock net (`wire_moves.txt`) |
+| `make -f flow/Makefile pin-order`, `eco-pin-order` | the pin order of each revision's final database, which sign-off's rebuilt check holds to `doc/pin_order_base.txt` and `doc/pin_order_eco.txt` |
+| `make -f flow/Makefile floorplan-image` | the placement picture by unit from the final database (`FLOORPLAN_DB`, `FLOORPLAN_IMAGE`) |
 | `make -f flow/Makefile views`, `eco-views` | hand-off views of each revision in `build/flow/views/` and `build/eco/views/`: GDS, abstract LEF, netlists with and without supplies, parasitics and a Liberty model for the slow, typical and fast corners, constraints for each mode, pin order |
 | `make hold-endpoints` | hold endpoints by slack in both modes at the fast corner on sign-off's extraction (`HOLD_BINS` sets the bins); a report |
 | `make eco-plan` | the ECO's plan on the base's sign-off extraction: nets over 1.0 ns of transition by cause (`scripts/slew_nets.tcl`) and hold endpoints by slack; reports |
