@@ -6,6 +6,8 @@ a fresh clone, started 14:13 UTC; run route-9 is its base), with 8
 threads on a copy of route-9's final database, from 15:42 to 16:18 UTC
 (the ECO's GDS). The release run itself did not complete: see below.
 
+.. image:: eco-8.png
+
 Form
 ----
 

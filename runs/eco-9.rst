@@ -8,6 +8,8 @@ make target of ``build/eco/6_final.odb``) of commit ad973eb with
 signed off: it shows the other form of the fix, and the release keeps
 the default form of eco-8.
 
+.. image:: eco-9.png
+
 Form
 ----
 
