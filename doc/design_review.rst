@@ -190,7 +190,9 @@ ECO plan review
      - Every sequential master is barred from sizing, every cell of the
        base is locked while the new cells are legalized, and clock nets
        are marked dont_touch and never lose their wires. Hold buffers are
-       added at the capture side.
+       added at the capture side. Since dont_touch does not stop the
+       detailed router from moving a clock wire, every clock net is also
+       held as special wires in each route of the stage (case 23).
      - clock-wire comparison of ``scripts/check_eco_layout.py``, and its
        bad input with one clock segment dropped
    * - 20

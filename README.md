@@ -33,7 +33,16 @@ The block comes in two revisions. The base revision goes to first
 silicon. The ECO revision is a scripted change of the base's routed
 database (`flow/eco.tcl`) with 0.06 ns of hold uncertainty and a 1.0 ns
 max transition, and goes to the next stepping. It changes no RTL, so
-`eco/` holds no patch.
+`eco/` holds no patch. It adds and resizes cells, so that stepping changes
+the front-end layers as well as metal (`doc/integration.rst`). In each
+detailed route of the ECO, every clock net is held as special wires, so
+that the router only avoids it and every clock wire stays as the base
+routed it (`flow/eco_route.tcl`; `ECO_ROUTE` selects the form: `clocks`,
+the default, in the ECO's own session; `scratch`, in a scratch session
+read from a DEF, with the changed nets spliced back by
+`scripts/def_splice.py`; `all`, every unchanged net held, the form of
+run eco-6; `inplace`, nothing held, release 1.0's form, which
+`make -f flow/Makefile eco-diagnosis` runs).
 
 ## State
 
