@@ -2,17 +2,20 @@ Burst equalizer closure record
 ==============================
 
 The base revision was closed over the runs route-1 to route-7, and the
-ECO revision over eco-1 to eco-3, both recorded in ``runs/``. For each
-class of violation the tables give the cause, the fix and the flow stage
-that carries it, and the figures before and after with the runs that gave
-them. Slack figures are sign-off's own unless the flow is named, in ns,
-with 5% on-chip variation and the extracted parasitics of each corner.
+ECO revision over eco-1 to eco-3, with its clock wires held from eco-8
+on, all recorded in ``runs/``. For each class of violation the tables
+give the cause, the fix and the flow stage that carries it, and the
+figures before and after with the runs that gave them. Slack figures are
+sign-off's own unless the flow is named, in ns, with 5% on-chip
+variation and the extracted parasitics of each corner.
 
-The release run of commit a5406c6 (one ``make signoff`` from a clean
-clone, runs route-8 and eco-4) rebuilt both revisions and gave the figures of route-7 and eco-3 again
+The release run of commit a5406c6 (release 1.0, runs route-8 and eco-4)
+rebuilt both revisions and gave the figures of route-7 and eco-3 again
 in every one compared (the stages' counts and slack, sign-off's slack by
-mode and corner, area, drop, power and DRC, and the own checks), so the
-tables name the runs in which each figure first came.
+mode and corner, area, drop, power and DRC, and the own checks). The
+release run of commit f4640ac (release 1.1, runs route-10 and eco-10)
+gave the base's figures of route-8 again in every one compared, and the
+ECO's as the ECO table gives them for eco-10.
 
 Base revision
 -------------
@@ -121,14 +124,14 @@ are held while the changed nets are routed.
      - none found
      - Setup repaired by sizing alone after the hold buffers.
      - ``eco``
-     - 0.114 (base, flow, slow), 0.172 (eco-3)
+     - 0.114 (base, flow, slow), 0.172 (eco-3), 0.156 (eco-10)
    * - hold
      - The 0.06 ns uncertainty takes 0.02 ns from every hold path of the
        base.
      - Hold buffers at the capture side of every endpoint under the flow's
        margin.
      - ``eco``
-     - 0.030 in the flow at 0.06 ns uncertainty, fast (route-7 read by the ECO), 0.049 fast, 0.060 slow (eco-3)
+     - 0.030 in the flow at 0.06 ns uncertainty, fast (route-7 read by the ECO), 0.049 fast, 0.060 slow (eco-3), 0.038 fast, 0.056 slow (eco-10)
    * - slew
      - Nets that met 1.5 ns but not 1.0 ns: long wires, high fanout and
        weak drivers.
@@ -150,10 +153,12 @@ are held while the changed nets are routed.
      - Rerouted nets can break a rule again.
      - Antenna repair with a 10% margin after the ECO route.
      - ``eco``
-     - 2 nets after the ECO route, 3 diodes, none over (eco-3)
+     - 2 nets after the ECO route, 3 diodes, none over (eco-3, and again in eco-10)
    * - clock wires
      - The detailed router rips up neighbouring wires, clock wires among
-       them, although the clock nets are dont_touch.
+       them, although the clock nets are dont_touch: the main route where
+       a changed pin or wire lies under a clock wire, and the antenna
+       round's route through the neighbours that it rips up (eco-5).
      - ``flow/eco_route.tcl``: for each detailed route of the stage (the
        main route and each antenna round's), every clock net's wire is
        copied shape for shape as special wires and the net is made
@@ -164,22 +169,22 @@ are held while the changed nets are routed.
        built afresh for these routes. Signal nets are not held: the router
        may still rip them up and route them again in place.
      - ``eco``
-     - 9 of 2,456 clock nets changed (eco-1), 10 of 2,456, open (eco-3)
+     - 9 of 2,456 clock nets changed (eco-1), 10 of 2,456 (eco-3, eco-4), 0 of 2,456 (eco-8, eco-10)
    * - DRC
      - none found
      - none
      - ``eco``
-     - 0 markers, 7,186 s (eco-3)
+     - 0 markers, 7,186 s (eco-3), 0 markers (eco-10)
    * - LVS
      - none found
      - none
      - ``eco``
-     - clean (eco-3)
+     - clean (eco-3, eco-10)
    * - IR drop
      - none found
      - power grid unchanged
      - none
-     - 0.080% (eco-3)
+     - 0.080% (eco-3, eco-10)
    * - mutants
      - as the base, since the RTL is the same
      - none
@@ -208,6 +213,8 @@ stopped in the router's writer (run eco-7). Since run eco-8 the clock
 nets are held in both routes, and none changes.
 
 Hold at the fast corner is at the flow's margin of 0.05 ns in the base
-and 0.049 ns in the ECO, both at SRAM data inputs or scan inputs, with no
-further margin kept. The SRAM timing rests on the kit's Liberty, which
+(route-10), and in the ECO of release 1.1 at 0.038 ns, under that margin,
+at u_buffer1's A_DIN[10] (eco-10; 0.049 ns in eco-4): met with the 0.06 ns
+uncertainty, with no further margin kept and no hold repair after the
+route. The SRAM timing rests on the kit's Liberty, which
 covers no A_DLY setting, and LVS treats the SRAMs as black boxes.

@@ -24,3 +24,5 @@ eco-7,uncommitted,4,ECO main route with clock nets held and keepouts; converged 
 route-9,284da2a,4,GDS in a release run stopped during sign-off (ECO sign-off did not start),0.114 (flow),0.00,0.050 (flow),0,not run,1314749,2450.88 x 1530.90,52.04%
 eco-8,284da2a,4,ECO GDS on route-9 with clock nets held; 0 of 2456 clock nets changed; not signed off,0.156 (flow),0.00,0.038 (flow),not reported,0,1314749,2450.88 x 1530.90,52.04%
 eco-9,ad973eb,4,ECO database on route-9 with clock nets held in a scratch session; 0 of 2456 clock nets changed; not signed off,0.159 (flow),0.00,0.038 (flow),not reported,0,1314749,2450.88 x 1530.90,52.04%
+route-10,f4640ac,4,GDS in the release run of 1.1; whole sign-off OPEN (mutants),0.114,0.00,0.050,0,0,1314749,2450.88 x 1530.90,52.04%
+eco-10,f4640ac,4,ECO GDS on route-10 in the release run of 1.1; 0 of 2456 clock nets changed; whole sign-off OPEN (mutants),0.156,0.00,0.038,not reported,0,1314749,2450.88 x 1530.90,52.04%

@@ -19,11 +19,11 @@ burst_equalizer_eco,core_area_um2,3.75205e+06
 burst_equalizer_eco,die_area_um2,3.81286e+06
 burst_equalizer_eco,excepted_endpoints,12892
 burst_equalizer_eco,exceptions,10
-burst_equalizer_eco,hold_slack_ns,0.049061
+burst_equalizer_eco,hold_slack_ns,0.037739
 burst_equalizer_eco,max_delays_ns,8
 burst_equalizer_eco,period_ns,8.547
-burst_equalizer_eco,power_mw,75.192
-burst_equalizer_eco,setup_slack_ns,0.171885
+burst_equalizer_eco,power_mw,75.186
+burst_equalizer_eco,setup_slack_ns,0.156055
 burst_equalizer_eco,synth_cells,164893
 burst_equalizer_eco,timed_endpoints,57362
 burst_equalizer_eco,wire_length_um,4.30823e+06

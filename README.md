@@ -46,59 +46,79 @@ run eco-6; `inplace`, nothing held, release 1.0's form, which
 
 ## State
 
-Release 1.0 is commit a5406c6. One `make signoff` on a
-fresh clone of that commit, with an empty `build/` and nothing pulled or
-restarted, built both revisions (runs route-8 and eco-4) and gave:
+### Releases
 
-    SIGNOFF OPEN burst_equalizer (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
-    SIGNOFF OPEN burst_equalizer_eco (not signed off): 28 passed; open: mutants; not applicable: lock, rebuilt, levels, faults, record
+The releases are named by commit and run; the repository carries no tags.
 
-Neither revision is signed off: the only misses are the pending rows in
-`signoff/pending` (the mutant bar of both, and the ECO's clock wires,
-the one own check that failed). Lock is not applicable in a clone with
-no locked limits beside it; `signoff lock` passes in the working
-checkout. The whole target took 4 h 42 min (16,911 s) on an otherwise
-idle machine: the base to its GDS 2 h 25 min, each sign-off 1 h 30 min
-(the base's beside the ECO's 34 min build, the views and the own checks),
-and exited 1 on that own check alone. The figures below come from that
-run, and equal those of runs route-7 and eco-3 in every figure compared.
+| release | commit | runs | what it changed |
+|---|---|---|---|
+| 1.0 | a5406c6 | route-8, eco-4 | both revisions: the base for first silicon, the ECO at 0.06 ns of hold uncertainty and 1.0 ns max transition. The ECO's route moved 10 of 2,456 clock nets, the one own check that failed, listed in `signoff/pending`; `make signoff` exited 1 on it, after 4 h 42 min |
+| 1.1 | f4640ac | route-10, eco-10 | the ECO holds every clock net as special wires in each of its detailed routes and legalizes new and resized cells clear of the clock wires, so every clock wire stays as the base routed it (runs eco-5 to eco-10); sign-off holds the committed pin orders to those built from each final database; the README's picture shows the placement by unit. The base revision is unchanged |
+
+Release 1.1 is commit f4640ac. One `make signoff` on a fresh clone of that
+commit, with an empty `build/` and nothing pulled or restarted, built both
+revisions (runs route-10 and eco-10) in 3 h 1 min (10,833 s) and gave:
+
+    SIGNOFF OPEN burst_equalizer (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, levels, faults, record
+    SIGNOFF OPEN burst_equalizer_eco (not signed off): 29 passed; open: mutants; not applicable: lock, levels, faults, record
+
+`make signoff` exited 0: both sign-off runs, the views, every own check
+of both revisions and the closing reports exited 0
+(`sign-off exit: base 0, ECO 0; views 0; own checks 0; reports 0`).
+Neither revision is signed off: the only open check is the mutant bar of
+both, the 'tool:' rows of `signoff/pending`. Lock is not applicable in a
+clone with no locked limits beside it; `signoff lock` passes in the
+working checkout. The base's figures in that run equal route-8's (slack
+by mode and corner, cells, area, DRC, drop, power, the own checks) and
+its layout picture is identical to route-8's; the ECO keeps 0 of 2,456
+clock nets changed, with 64 resized and 42 moved of the base's 101,112
+cells (0.06%) and hold buffers at 1.20% of the cell area. The figures
+below come from that run.
 
 Closed: setup and hold at every corner in both modes, slew, capacitance
 and fanout, antenna, DRC, LVS, static IR drop, equivalence with the
 synthesized netlist and with the RTL, crossings, coverage and the bench on
-RTL and netlists, and for the ECO its own targets (0.06 ns hold
-uncertainty, 1.0 ns max transition, changed cells, hold-buffer share) and
-sign-off's frozen comparison with the base. Open, in `signoff/pending`:
-the mutant bar at 25 of 30 for both configurations (a 'tool:' row: the
-five survivors change no output, and the proof's 20 s CPU limit did not
-grow with `patience`, runs mutants-1 and mutants-2 (signoff 1.6d); no own check stands in, since a
-proof of the survivors would repeat the command's own check, so the
-reasons stand in the row), and for the ECO the own check of
-clock wires (10 of 2,456 clock nets have segments moved by the router,
-run eco-4). The design holds about 2.8 times its planned
-cells (`runs/cell-count.rst`).
+RTL and netlists, the committed pin orders, and for the ECO its own
+targets (0.06 ns hold uncertainty, 1.0 ns max transition, changed cells,
+hold-buffer share, every clock wire kept) and sign-off's frozen
+comparison with the base. Open, in `signoff/pending`: the mutant bar at
+25 of 30 for both configurations (a 'tool:' row: the five survivors
+change no output, and the proof's 20 s CPU limit did not grow with
+`patience`, runs mutants-1 and mutants-2 (signoff 1.6d), and tried again
+in route-9 and route-10 with the same result; no own check stands in,
+since a proof of the survivors would repeat the command's own check, so
+the reasons stand in the row). Weakness: the ECO's worst hold endpoint,
+u_buffer1's A_DIN[10], is at 0.038 ns, met with the 0.06 ns uncertainty
+but under the flow's 0.05 ns margin and 0.011 ns below eco-4's (run
+eco-10). The design holds about 2.8 times its planned cells
+(`runs/cell-count.rst`).
 
-| target | specification | base | ECO |
+| target | specification | base (release 1.1) | ECO (release 1.1) |
 |---|---|---|---|
-| burst period | at most 2,048 cycles | 1,941 cycles (4 units), bench `test=workload` | same RTL |
-| testbench, RTL and netlists | every run passes | 17 of 17 bench items, gatesim 24 of 24 (route-8) | gatesim 24 of 24 (eco-4) |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 in control (route-8), open | the same (eco-4), open |
-| coverage | 90% of lines and of branches | 98.7% of lines, 97.1% of branches (route-8) | same RTL |
-| size | about 33,000 cells | 90,562 cells by unit at 4 units (place-4) | 186 cells added (eco-4) |
-| outline | die at most 3,815,000 µm², 52% starting utilization | 2,466.24 x 1,546.02 µm, 3,812,856 µm², 52.04% (route-8) | unchanged (eco-4) |
-| setup, every mode and corner, 5% OCV | met | 0.114 ns worst, func slow (route-8) | 0.172 ns worst, func slow (eco-4) |
-| hold, every mode and corner | met, at 0.04 ns (base) and 0.06 ns (ECO) uncertainty | 0.050 ns worst, fast (route-8) | 0.049 ns worst, fast (eco-4) |
-| max transition on core nets | 1.5 ns (base), 1.0 ns (ECO), SRAM pins their own | met (route-8) | met (eco-4) |
-| antenna | no net over the ratio | none (route-8) | none (eco-4) |
-| static IR drop | 2.5% per rail | 0.080% (0.955 mV), fed at every TopMetal1 pin (route-8) | 0.080% (0.956 mV) (eco-4) |
-| power | | 75.2 mW (route-8) | 75.2 mW (eco-4) |
-| SRAM clock lead | 0.6 to 0.8 ns | 0.642 to 0.730 ns, slow corner (route-8, own check) | the same (eco-4, own check) |
-| transmit stages | within 300 ps of their mean | 1.572 and 1.589 ns stage means (route-8, own check) | the same (eco-4, own check) |
-| hold buffers | under 8% of cell area (ECO) | 1.10% (route-8, own check) | 1.20% (eco-4, own check) |
-| changed cells | at most 4% of the base's (ECO) | | 64 resized, 38 of them moved, of 101,112: 0.06% (eco-4, own check) |
-| clock tree, SRAMs, pins, power grid | unchanged (ECO) | | frozen check passed; SRAMs and supply wires unchanged; 10 of 2,456 clock nets with moved segments, open (eco-4, own check) |
-| function | equivalent to the frozen netlist (ECO) | equiv and rtl passed (route-8) | equiv passed, rtl passed (eco-4) |
-| DRC, LVS | clean | DRC 0 markers, LVS clean, SRAMs as black boxes (route-8) | DRC 0 markers, LVS clean (eco-4) |
+| burst period | at most 2,048 cycles | 1,941 cycles (4 units), bench `test=workload` (route-10) | same RTL |
+| testbench, RTL and netlists | every run passes | 17 of 17 bench items, gatesim 24 of 24 (route-10) | gatesim 24 of 24 (eco-10) |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 in control (route-10), open | the same (eco-10), open |
+| coverage | 90% of lines and of branches | 98.7% of lines, 97.1% of branches (route-10) | same RTL |
+| size | about 33,000 cells | 90,562 cells by unit at 4 units (place-4) | 186 cells added (eco-10) |
+| outline | die at most 3,815,000 µm², 52% starting utilization | 2,466.24 x 1,546.02 µm, 3,812,856 µm², 52.04% (route-10) | unchanged (eco-10) |
+| setup, every mode and corner, 5% OCV | met | 0.114 ns worst, func slow (route-10) | 0.156 ns worst, func slow (eco-10) |
+| hold, every mode and corner | met, at 0.04 ns (base) and 0.06 ns (ECO) uncertainty | 0.050 ns worst, fast (route-10) | 0.038 ns worst, fast (eco-10) |
+| max transition on core nets | 1.5 ns (base), 1.0 ns (ECO), SRAM pins their own | met (route-10) | met (eco-10) |
+| antenna | no net over the ratio | none (route-10) | none (eco-10) |
+| static IR drop | 2.5% per rail | 0.080% (0.955 mV), fed at every TopMetal1 pin (route-10) | 0.080% (0.956 mV) (eco-10) |
+| power | | 75.2 mW (route-10) | 75.2 mW (eco-10) |
+| SRAM clock lead | 0.6 to 0.8 ns | 0.642 to 0.730 ns, slow corner (route-10, own check) | the same (eco-10, own check) |
+| transmit stages | within 300 ps of their mean | 1.572 and 1.589 ns stage means (route-10, own check) | the same (eco-10, own check) |
+| hold buffers | under 8% of cell area (ECO) | 1.10% (route-10, own check) | 1.20% (eco-10, own check) |
+| changed cells | at most 4% of the base's (ECO) | | 64 resized, 42 moved, of 101,112: 0.06% (eco-10, own check) |
+| clock tree, SRAMs, pins, power grid | unchanged (ECO) | | frozen check passed; SRAMs and supply wires unchanged; 0 of 2,456 clock nets changed (eco-10, own check) |
+| function | equivalent to the frozen netlist (ECO) | equiv and rtl passed (route-10) | equiv passed, rtl passed (eco-10) |
+| DRC, LVS | clean | DRC 0 markers, LVS clean, SRAMs as black boxes (route-10) | DRC 0 markers, LVS clean (eco-10) |
+| pin order | the committed order | equal to `doc/pin_order_base.txt`, rebuilt check (route-10) | equal to `doc/pin_order_eco.txt`, rebuilt check (eco-10) |
+
+Release 1.0's figures (route-8, eco-4) are in those runs' records; the
+base's are the same, and the ECO's differ in setup (0.172 ns), hold
+(0.049 ns), moved cells (38) and clock nets (10 of 2,456 changed).
 
 Open items stand in `signoff/pending` with their figures.
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote on
