@@ -13,6 +13,7 @@ FLOW = $(MAKE) -f flow/Makefile
 test:
 	$(MAKE) -j3 model units bench-mutants
 	python3 tests/flow/def_splice_bad_input.py
+	python3 tests/flow/lef_antenna_bad_input.py
 	$(FLOW) ci
 	$(MAKE) eco-ci
 

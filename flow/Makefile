@@ -136,12 +136,13 @@ $(FINAL): $(SIGNOFF_ECO) $(ROOT)/flow/finish.tcl
 $(GDS): $(FINAL) $(ROOT)/flow/stream.py
 	cd $(ROOT) && $(PYTHON_EXE) flow/stream.py > $(LOG)/6_stream.log 2>&1 || { tail -20 $(LOG)/6_stream.log; exit 1; }
 
-# hand-off views of a final layout: GDS, abstract, netlists, parasitics and
-# a timing model for each corner, the constraints of each mode and the pin
-# order. Arguments: database, GDS, views folder, log folder, mode files.
+# hand-off views of a final layout: GDS, abstract with the antenna areas
+# behind each signal pin, netlists, parasitics and a timing model for each
+# corner, the constraints of each mode and the pin order. Arguments:
+# database, GDS, views folder, log folder, mode files.
 export TYP_LIBS = $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 VIEW_SCRIPTS = $(ROOT)/flow/views_model.tcl $(ROOT)/flow/views_design.tcl $(ROOT)/flow/views_sdc.tcl $(ROOT)/flow/extract.tcl \
-	$(ROOT)/flow/scale_spef.py $(ROOT)/scripts/pin_order.py $(CONSTRAINTS) $(ROOT)/constraints/views.sdc
+	$(ROOT)/flow/scale_spef.py $(ROOT)/scripts/pin_order.py $(ROOT)/scripts/pin_antenna.py $(ROOT)/scripts/lef_antenna.py $(CONSTRAINTS) $(ROOT)/constraints/views.sdc
 
 define views
 	mkdir -p $(3) $(4)
@@ -154,6 +155,11 @@ define views
 		> $(4)/views_design.log 2>&1 || { tail -20 $(4)/views_design.log; exit 1; }
 	cd $(ROOT) && openroad -no_init -threads $(THREADS) -python -exit scripts/pin_order.py $(1) $(3)/$(DESIGN)_pins.txt \
 		> $(4)/views_pins.log 2>&1 || { tail -20 $(4)/views_pins.log; exit 1; }
+	cd $(ROOT) && openroad -no_init -threads $(THREADS) -python -exit scripts/pin_antenna.py $(1) $(3)/$(DESIGN)_antenna.txt \
+		> $(4)/views_antenna.log 2>&1 || { tail -20 $(4)/views_antenna.log; exit 1; }
+	mv $(3)/$(DESIGN).lef $(4)/views_abstract_no_antenna.lef
+	cd $(ROOT) && python3 scripts/lef_antenna.py --lef $(4)/views_abstract_no_antenna.lef --table $(3)/$(DESIGN)_antenna.txt \
+		--output $(3)/$(DESIGN).lef >> $(4)/views_antenna.log 2>&1 || { tail -20 $(4)/views_antenna.log; exit 1; }
 	for mode in func shift; do \
 		cd $(ROOT) && VIEW_SDC=$(5)/$$mode.sdc VIEW_MODE=$$mode VIEW_DB=$(1) VIEW_DIR=$(3) openroad -no_init -threads $(THREADS) -exit flow/views_sdc.tcl \
 			> $(4)/views_sdc_$$mode.log 2>&1 || { tail -20 $(4)/views_sdc_$$mode.log; exit 1; }; \
