@@ -100,11 +100,12 @@ VDD and VSS are the block's supply pins: vertical TopMetal1 straps, 2.2
 from TopMetal2, which the block leaves free. Each SRAM's VDD!, VDDARRAY!
 and VSS! pins are joined inside the block.
 
-Sign-off measured a static drop of 0.080% (0.955 mV on VSS, 0.920 mV on
-VDD) with every TopMetal1 pin shape as an ideal source (32 on VDD, 33 on
-VSS) and the workload's activity, in both revisions (runs route-7 and
-eco-3). Of the 2.5% budget of each rail the chip may use 2.42% for its
-own grid up to those pins.
+Sign-off measured a static drop of 0.080% with every TopMetal1 pin shape
+as an ideal source (32 on VDD, 33 on VSS) and the workload's activity:
+0.955 mV on VSS and 0.920 mV on VDD in the base revision (run route-10),
+0.956 mV and 0.919 mV in the ECO revision (run eco-10). Of the 2.5%
+budget of each rail the chip may use 2.42% for its own grid up to those
+pins.
 
 SRAMs
 -----
@@ -174,7 +175,11 @@ Each views folder holds:
    * - ``burst_equalizer.gds``
      - layout, with the kit's cell and SRAM layouts merged
    * - ``burst_equalizer.lef``
-     - abstract: outline, pins and blockages
+     - abstract: outline, pins and blockages, with the antenna areas
+       behind each signal pin (see Antenna areas at the pins)
+   * - ``burst_equalizer_antenna.txt``
+     - gate and diffusion area behind each signal pin, from which the
+       abstract's antenna areas were written
    * - ``burst_equalizer.v``, ``burst_equalizer_power.v``
      - netlist without and with supply pins, fillers left out
    * - ``burst_equalizer_slow.spef``, ``_typ.spef``, ``_fast.spef``
@@ -186,6 +191,27 @@ Each views folder holds:
    * - ``burst_equalizer_pins.txt``
      - edge, order, layer and place of all 342 signal pins
 
+Antenna areas at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+OpenROAD's abstract writer gives a block's pins no antenna values, so an
+antenna check or repair at the chip would see no gate behind the block's
+inputs. The views' abstract therefore carries, in each signal pin, the
+sum of the kit's ANTENNAGATEAREA over the instance pins on that pin's net
+(as ANTENNAGATEAREA, oxide model 1) and the sum of their ANTENNADIFFAREA
+(drivers and diodes, as ANTENNADIFFAREA), both taken from the final
+database by ``scripts/pin_antenna.py`` and written by
+``scripts/lef_antenna.py``. The metal inside the block between a pin and
+its cells is not written as partial metal area: the block's own antenna
+check covers it as routed, but a chip check that sums metal over both
+levels for a cumulative ratio sees only the chip's share. In both
+revisions, 140 inputs reach 0.109 µm² of gate, 2 reach 0.213 µm², 30
+reach 0.315 µm², and the clock pins 1.451 (clk_tx), 2.902 (clk_ring) and
+4.352 µm² (clk_eq); every output has 1.414 µm² of driver diffusion (run
+views-1). Release 1.1's views (commit f4640ac) were written before this
+step, and their abstract has no antenna values; the rest of their files
+equal those of run views-1, apart from the date line of the parasitics.
+
 The pin order of both revisions is committed in
 ``doc/pin_order_base.txt`` and ``doc/pin_order_eco.txt``, written from
 their databases by ``scripts/pin_order.py``. The two are the same.
@@ -193,9 +219,9 @@ their databases by ``scripts/pin_order.py``. The two are the same.
 Measured
 --------
 
-Worst slack from sign-off, in ns, with 5% on-chip variation and each
-corner's extraction (base run route-7 at 0.04 ns hold uncertainty, ECO run
-eco-3 at 0.06 ns):
+Worst slack from sign-off of release 1.1, in ns, with 5% on-chip
+variation and each corner's extraction (base run route-10 at 0.04 ns hold
+uncertainty, ECO run eco-10 at 0.06 ns):
 
 .. list-table::
    :header-rows: 1
@@ -213,15 +239,16 @@ eco-3 at 0.06 ns):
      - 4.854 / 0.056
      - 6.005 / 0.050
    * - ECO, func
-     - 0.172 / 0.060
-     - 2.146 / 0.073
-     - 2.825 / 0.049
+     - 0.156 / 0.056
+     - 2.146 / 0.045
+     - 2.826 / 0.038
    * - ECO, shift
-     - 2.878 / 0.060
-     - 4.860 / 0.073
-     - 6.009 / 0.049
+     - 2.879 / 0.056
+     - 4.861 / 0.045
+     - 6.009 / 0.038
 
-In the sessions that wrote the timing models, which have no port
-budgets and the base's clock uncertainties, the block read 0.178 ns
-(base) and 0.194 ns (ECO) of setup slack at the slow corner, and 0.050 and
-0.069 ns of hold at the fast corner.
+In the sessions that wrote the timing models of release 1.1, which have
+no port budgets and the base's clock uncertainties, the block read
+0.178 ns (base) and 0.197 ns (ECO) of setup slack at the slow corner, and
+0.050 and 0.069 ns of hold at the fast corner (runs route-10 and
+eco-10).

@@ -85,7 +85,7 @@ comparison with the base. Open, in `signoff/pending`: the mutant bar at
 25 of 30 for both configurations (a 'tool:' row: the five survivors
 change no output, and the proof's 20 s CPU limit did not grow with
 `patience`, runs mutants-1 and mutants-2 (signoff 1.6d), and tried again
-in route-9 and route-10 with the same result; no own check stands in,
+in route-9, route-10 and mutants-3 with the same result; no own check stands in,
 since a proof of the survivors would repeat the command's own check, so
 the reasons stand in the row). Weakness: the ECO's worst hold endpoint,
 u_buffer1's A_DIN[10], is at 0.038 ns, met with the 0.06 ns uncertainty
@@ -120,6 +120,12 @@ Release 1.0's figures (route-8, eco-4) are in those runs' records; the
 base's are the same, and the ECO's differ in setup (0.172 ns), hold
 (0.049 ns), moved cells (38) and clock nets (10 of 2,456 changed).
 
+After release 1.1, main changes only the hand-off views: the abstract
+LEF of each revision carries the antenna gate and diffusion area behind
+each signal pin (run views-1, on the release run's layouts, with every
+other view file unchanged). No layout, constraint or sign-off figure
+changed.
+
 Open items stand in `signoff/pending` with their figures.
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote on
 both revisions; the record check holds later runs to them.
@@ -144,7 +150,12 @@ of that check. `tests/flow/def_splice_bad_input.py` runs
 `scripts/def_splice.py` (the splice of the ECO route's `scratch` form) on
 small DEFs: a changed signal net must give its steps, and a changed clock
 net, an unrouted net, an unknown routing statement and a new via by rule
-must stop it.
+must stop it. `tests/flow/lef_antenna_bad_input.py` runs
+`scripts/lef_antenna.py` on a small abstract: the areas must be written
+into each signal pin, and seven bad inputs (a pin missing from the table
+or the LEF, a direction that differs, values already present, a supply
+pin in the table, an unreadable line, a PIN without its END) must stop
+it.
 
 Other targets:
 
@@ -157,7 +168,7 @@ Other targets:
 | `make -f flow/Makefile eco-diagnosis` | the ECO stage in release 1.0's routing form (nothing held, `ECO_ROUTE=inplace ECO_KEEPOUT=0`) in `build/eco-diagnosis/`, with a DRC report for each pass of each detailed route and a DEF after each, and `scripts/eco_wire_moves.py`'s report of which route moves which clock net (`wire_moves.txt`) |
 | `make -f flow/Makefile pin-order`, `eco-pin-order` | the pin order of each revision's final database, which sign-off's rebuilt check holds to `doc/pin_order_base.txt` and `doc/pin_order_eco.txt` |
 | `make -f flow/Makefile floorplan-image` | the placement picture by unit from the final database (`FLOORPLAN_DB`, `FLOORPLAN_IMAGE`) |
-| `make -f flow/Makefile views`, `eco-views` | hand-off views of each revision in `build/flow/views/` and `build/eco/views/`: GDS, abstract LEF, netlists with and without supplies, parasitics and a Liberty model for the slow, typical and fast corners, constraints for each mode, pin order |
+| `make -f flow/Makefile views`, `eco-views` | hand-off views of each revision in `build/flow/views/` and `build/eco/views/`: GDS, abstract LEF with the antenna gate and diffusion area behind each signal pin (`scripts/pin_antenna.py`, `scripts/lef_antenna.py`), netlists with and without supplies, parasitics and a Liberty model for the slow, typical and fast corners, constraints for each mode, pin order |
 | `make hold-endpoints` | hold endpoints by slack in both modes at the fast corner on sign-off's extraction (`HOLD_BINS` sets the bins); a report |
 | `make eco-plan` | the ECO's plan on the base's sign-off extraction: nets over 1.0 ns of transition by cause (`scripts/slew_nets.tcl`) and hold endpoints by slack; reports |
 | `make -k eco-checks` | the ECO's own checks below, on `build/eco/` |
