@@ -13,17 +13,17 @@ block's abstract.
 
 import argparse
 
-from openroad import Design, Tech
+import odb
 
 parser = argparse.ArgumentParser(description="Write the antenna gate and diffusion area behind every signal pin.")
 parser.add_argument("database")
 parser.add_argument("output")
 args = parser.parse_args()
 
-tech = Tech()
-design = Design(tech)
-design.readDb(args.database)
-block = design.getBlock()
+database = odb.dbDatabase.create()
+if odb.read_db(database, args.database) is None or database.getChip() is None:
+    raise SystemExit(f"cannot read a block from {args.database}")
+block = database.getChip().getBlock()
 
 rows = []
 unknown = []
