@@ -5,13 +5,14 @@ SIGNOFF = signoff run signoff/burst_equalizer.toml
 SIGNOFF_ECO = signoff run signoff/burst_equalizer_eco.toml
 FLOW = $(MAKE) -f flow/Makefile
 
-.PHONY: test model units bench bench-mutants flow-ci place signoff regress count checks-own test-checks test-keep slack hold-endpoints
+.PHONY: test model units bench bench-mutants flow-resize flow-ci place signoff regress count checks-own test-checks test-keep slack hold-endpoints
 .PHONY: eco-final-constraints eco-plan eco-ci eco-constraints test-eco-constraints eco-layout test-eco-layout eco-own eco-hold-endpoints eco-checks
 .PHONY: own-scan own-reset own-clocks own-area own-burst test-scan test-reset test-clocks test-area test-burst
 
-# the test command of the README and of CI
+# the test command of the README and of CI; the flow's placement for its
+# checks (8 threads) runs beside the benches and the mutant check
 test:
-	$(MAKE) -j3 model units bench-mutants
+	$(MAKE) -j4 model units bench-mutants flow-resize
 	python3 tests/flow/def_splice_bad_input.py
 	python3 tests/flow/lef_antenna_bad_input.py
 	$(FLOW) ci
@@ -29,6 +30,9 @@ units:
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench -j 4
+
+flow-resize:
+	$(FLOW) resize
 
 bench-mutants:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/mutants -j 6
