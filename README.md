@@ -120,11 +120,14 @@ Release 1.0's figures (route-8, eco-4) are in those runs' records; the
 base's are the same, and the ECO's differ in setup (0.172 ns), hold
 (0.049 ns), moved cells (38) and clock nets (10 of 2,456 changed).
 
-After release 1.1, main changes only the hand-off views: the abstract
-LEF of each revision carries the antenna gate and diffusion area behind
-each signal pin (run views-1, on the release run's layouts, with every
-other view file unchanged). No layout, constraint or sign-off figure
-changed.
+After release 1.1, main changes the hand-off views and the order of
+`make test`. The abstract LEF of each revision carries the antenna gate
+and diffusion area behind each signal pin (run views-1, on the release
+run's layouts, with every other view file unchanged). `make test` runs
+the flow's placement beside the benches: `.ci/run` on a clean clone of
+b44c82a passed in 17 min 15 s, against 25 min 41 s with them in series, and
+its placed database is byte for byte the one of the full flow. No
+layout, constraint or sign-off figure changed.
 
 Open items stand in `signoff/pending` with their figures.
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote on
@@ -137,9 +140,9 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs the model tests, the unit testbenches, `signoff run
-signoff/burst_equalizer.toml --only lock,design,bench,mutants,coverage`, and the flow
-through global placement, scan stitching and legalization with its checks
-(no unconstrained endpoint, no unmatched constraint, legal macros,
+signoff/burst_equalizer.toml --only lock,design,bench,mutants,coverage`, and, beside them, the flow
+through global placement, scan stitching and legalization; then the
+flow's checks on that database (no unconstrained endpoint, no unmatched constraint, legal macros,
 connected supplies), `signoff run --early` on the placed database, and
 `scripts/check_floorplan.py`, which holds the placed design to the
 floorplan and scan targets. Then `make eco-ci` runs `signoff run --early`
