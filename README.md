@@ -125,7 +125,7 @@ After release 1.1, main changes the hand-off views and the order of
 and diffusion area behind each signal pin (run views-1, on the release
 run's layouts, with every other view file unchanged). `make test` runs
 the flow's placement beside the benches: `.ci/run` on a clean clone of
-b44c82a passed in 17 min 15 s, against 25 min 41 s with them in series, and
+b44c82a passed in 17 min 15 s, against 25 min 41 s with them in series (9e6f012), and
 its placed database is byte for byte the one of the full flow. No
 layout, constraint or sign-off figure changed.
 
