@@ -5,7 +5,7 @@ SIGNOFF = signoff run signoff/burst_equalizer.toml
 SIGNOFF_ECO = signoff run signoff/burst_equalizer_eco.toml
 FLOW = $(MAKE) -f flow/Makefile
 
-.PHONY: test model units bench bench-mutants flow-resize flow-ci place signoff regress count checks-own test-checks test-keep slack hold-endpoints
+.PHONY: test model units bench bench-mutants flow-resize flow-ci place signoff regress count kinds causes slack-units checks-own test-checks test-keep slack hold-endpoints
 .PHONY: eco-final-constraints eco-plan eco-ci eco-constraints test-eco-constraints eco-layout test-eco-layout eco-own eco-hold-endpoints eco-checks
 .PHONY: own-scan own-reset own-clocks own-area own-burst test-scan test-reset test-clocks test-area test-burst
 
@@ -44,6 +44,19 @@ count:
 	mkdir -p build/count/$(UNITS)
 	OUT=build/count/$(UNITS) UNITS=$(UNITS) RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")" \
 		yosys -c scripts/count_cells.tcl > build/count/$(UNITS)/log.txt
+
+# cells by unit and kind: one mapping with nothing taken out and one
+# without each kind of operator, side by side
+KINDS = none multiply add shift index
+kinds:
+	mkdir -p build/kinds/$(UNITS)
+	for kind in $(KINDS); do \
+		OUT=build/kinds/$(UNITS) UNITS=$(UNITS) KIND=$$kind RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")" \
+			yosys -c scripts/cells_by_kind.tcl > build/kinds/$(UNITS)/log_$$kind.txt 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	[ $$failed = 0 ] || { echo "a mapping failed: build/kinds/$(UNITS)/log_*.txt"; exit 1; }
+	cd scripts && python3 cells_by_kind.py ../build/kinds/$(UNITS)
 
 place:
 	$(FLOW) all checks image
@@ -192,6 +205,15 @@ eco-checks: eco-layout test-eco-layout eco-own eco-final-constraints
 
 eco-final-constraints:
 	$(MAKE) eco-constraints test-eco-constraints ECO_CHECK_DB=$(ECO_OUT)/6_final.odb
+
+# cells of a database by the flow step that made them
+CAUSE_DB ?= $(FINAL_DB)
+causes:
+	$(OWN_OPENROAD) -python -exit scripts/cells_by_cause.py $(CAUSE_DB)
+
+# setup slack of every endpoint by unit, functional mode, slow corner
+slack-units:
+	SLACK_DB=$(SLACK_DB) $(OWN_OPENROAD) -exit scripts/slack_by_unit.tcl
 
 # setup and hold by clock and mode at the slow corner, before routing
 SLACK_DB ?= $(OUT)/3_4_placed.odb

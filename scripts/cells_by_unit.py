@@ -18,20 +18,6 @@ UNITS = (
     ("transmit pipe", "transmit_pipe"),
 )
 
-report = open(sys.argv[1]).read()
-modules = {}
-for match in re.finditer(r"=== (\S+) ===(.*?)(?==== |\Z)", report, re.S):
-    name, body = match.groups()
-    total = re.search(r"^\s+(\d+)\s+\S+\s+cells$", body, re.M)
-    if total is None:
-        sys.exit(f"no cell count for {name}")
-    buffers = re.search(r"^\s+(\d+)\s+\S+\s+sg13g2_buf_1$", body, re.M)
-    flops = sum(int(count) for count in re.findall(r"^\s+(\d+)\s+\S+\s+sg13g2_s?dfrbpq?_\d$", body, re.M))
-    modules[name] = (int(total.group(1)) - (int(buffers.group(1)) if buffers else 0), flops)
-
-if not modules:
-    sys.exit("no modules in the report")
-
 # an instance path inside a module name says where the copy sits
 def unit_of(name):
     path = name.split("$", 1)[1] if "$" in name else ""
@@ -46,13 +32,36 @@ def unit_of(name):
         return "SRAM wrappers"
     return "top and glue"
 
-totals = {}
-for name, (cells, flops) in modules.items():
-    unit = unit_of(name)
-    cells_sum, flops_sum = totals.get(unit, (0, 0))
-    totals[unit] = (cells_sum + cells, flops_sum + flops)
 
-print(f"{'unit':20s} {'cells':>8s} {'flops':>7s}")
-for unit, (cells, flops) in sorted(totals.items(), key=lambda item: -item[1][0]):
-    print(f"{unit:20s} {cells:8d} {flops:7d}")
-print(f"{'total':20s} {sum(c for c, f in totals.values()):8d} {sum(f for c, f in totals.values()):7d}")
+def main():
+    report = open(sys.argv[1]).read()
+    modules = {}
+    for match in re.finditer(r"=== (\S+) ===(.*?)(?==== |\Z)", report, re.S):
+        name, body = match.groups()
+        total = re.search(r"^\s+(\d+)\s+\S+\s+cells$", body, re.M)
+        if total is None:
+            sys.exit(f"no cell count for {name}")
+        buffers = re.search(r"^\s+(\d+)\s+\S+\s+sg13g2_buf_1$", body, re.M)
+        flops = sum(int(count) for count in re.findall(r"^\s+(\d+)\s+\S+\s+sg13g2_s?dfrbpq?_\d$", body, re.M))
+        area = sum(float(size) for size, cell in re.findall(r"^\s+\d+\s+(\S+)\s+((?:sg13g2|RM_IHPSG13)_\S+)$", body, re.M)
+                   if cell != "sg13g2_buf_1")
+        modules[name] = (int(total.group(1)) - (int(buffers.group(1)) if buffers else 0), flops, area)
+
+    if not modules:
+        sys.exit("no modules in the report")
+
+    totals = {}
+    for name, (cells, flops, area) in modules.items():
+        unit = unit_of(name)
+        cells_sum, flops_sum, area_sum = totals.get(unit, (0, 0, 0.0))
+        totals[unit] = (cells_sum + cells, flops_sum + flops, area_sum + area)
+
+    print(f"{'unit':20s} {'cells':>8s} {'flops':>7s} {'area um2':>10s}")
+    for unit, (cells, flops, area) in sorted(totals.items(), key=lambda item: -item[1][0]):
+        print(f"{unit:20s} {cells:8d} {flops:7d} {area:10.0f}")
+    print(f"{'total':20s} {sum(row[0] for row in totals.values()):8d} {sum(row[1] for row in totals.values()):7d}"
+          f" {sum(row[2] for row in totals.values()):10.0f}")
+
+
+if __name__ == "__main__":
+    main()
