@@ -67,7 +67,8 @@ $(GRID): $(FLOORPLAN) $(ROOT)/flow/grid.tcl
 $(GLOBAL): $(GRID) $(ROOT)/flow/global_place.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/global_place.tcl > $(LOG)/3_1_global.log 2>&1 || { tail -20 $(LOG)/3_1_global.log; exit 1; }
 
-$(STITCHED): $(GLOBAL) $(ROOT)/flow/stitch.py
+$(STITCHED): $(GLOBAL) $(ROOT)/flow/ties.py $(ROOT)/flow/stitch.py $(ROOT)/flow/config.mk
+	$(PYTHON) flow/ties.py > $(LOG)/3_2_ties.log 2>&1 || { tail -20 $(LOG)/3_2_ties.log; exit 1; }
 	$(PYTHON) flow/stitch.py > $(LOG)/3_2_stitched.log 2>&1 || { tail -20 $(LOG)/3_2_stitched.log; exit 1; }
 
 $(RESIZED): $(STITCHED) $(ROOT)/flow/resize.tcl $(CONSTRAINTS)

@@ -46,12 +46,19 @@ export MAX_ROUTING_LAYER = Metal5
 export SUPPLY_PIN_LAYER = TopMetal1
 export TX_STAGE_REACH = 100
 
+# ties: loads of one kind within this distance (um) of the first of their
+# group share a tie cell, up to the kit's default fanout
+export TIE_REACH = 60
+export TIE_FANOUT = 8
+
 # scan
 export SCAN_REPLACE = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
 export SCAN_CHAINS = clk_eq:0-7 clk_tx:8 clk_ring:9
 
-# placement
+# placement; timing-driven placement keeps the buffers of its own design
+# repair below this overflow
 export PLACE_DENSITY = 0.60
+export PLACE_KEEP_RESIZE = 1
 
 # repair
 export DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2

@@ -5,11 +5,11 @@ source $::env(RC_SETTINGS)
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# one tie cell a load, placed beside it
+# one tie cell a load, placed beside it, until flow/ties.py shares them
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
 
-global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE)
 
 estimate_parasitics -placement
 report_worst_slack -max

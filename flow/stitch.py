@@ -7,7 +7,7 @@ out = os.environ["OUT"]
 tech = Tech()
 design = Design(tech)
 design.evalTclString("source flow/load.tcl")
-design.readDb(f"{out}/3_1_global.odb")
+design.readDb(f"{out}/3_2_ties.odb")
 block = design.getBlock()
 
 def driver(net):
