@@ -22,14 +22,17 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the register tree: $detached"
 
-# Liberty allows 8 loads a net, clock nets included
+# Liberty allows 8 loads a net, clock nets included. Dummy loads are left
+# out: the branches and hold repair that follow balance the trees without
+# them, and they cost over 600 cells.
 clock_tree_synthesis \
     -root_buf $::env(CTS_ROOT_BUFFER) \
     -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
-    -apply_ndr none
+    -apply_ndr none \
+    -dont_use_dummy_load
 
 detailed_placement
 check_placement -verbose
