@@ -227,10 +227,32 @@ The search slides a window of seven lags along the burst. Lag *k* = *d* + *j*
 enters with its full correlation six offsets before *d* = -4 at the
 earliest, and at each later offset it gains the sample that enters the
 window and loses the one that leaves. The estimator therefore reads samples
-63 to 92 in 15 passes of 16, one lag a pass. The taps are estimated in
-pairs of taps (0 and 1, 2 and 3, 4 and 5, then 6 alone), and each sample
-read serves both taps of a pair. The noise pass reads the 16 observations
-once more.
+63 to 92 in 15 passes of 16, one lag a pass. Pass *p* (0 to 14) reads
+samples 63 + *p* to 78 + *p*, the highest first and the lowest last, and
+sums the correlation of lag *p* - 4 over them. Each part of each branch
+keeps its lags in a chain of seven 21-bit registers in tap order. In every
+pass after the first, each chain turns its leaving lag to the tail, slides
+the six lags that stay by the highest sample of the pass and the lowest
+sample of the previous pass, and at the last read drops the leaving lag for
+the new one. From pass 6 on, the chains then hold the correlations of
+offset *p* - 10.
+
+One 16 x 16 multiplier with a 36-bit accumulator carries every product: the
+28 squares of each offset's energy, the 448 products of the taps (one
+coefficient by one part of one sample a cycle, the 16 observations of a tap,
+part and branch in a row) and the 4 squares of each observation's
+residuals. A slide takes one part a cycle and its lag two squares, so every
+pass after the first reads at most every other cycle. Each tap product
+reads its sample and its inverse word again. The noise pass reads the 16
+observations once more.
+
+The words are sized for any samples and any table contents. A least-squares
+sum has 16 products of at most 2^30 in magnitude, so it lies within ±2^34
+and fits the 36-bit accumulator. The 32 squares of the noise sum reach at
+most 2^35, which the accumulator holds unsigned, and any sum of 2^29 or
+more saturates the noise. A residual before clipping is at most
+2^15 + 7 · 2^15 = 2^18 in magnitude, within the 21-bit running sums that
+also hold the correlations.
 
 .. list-table::
    :header-rows: 1
@@ -244,15 +266,15 @@ once more.
      - 0
      - 2
    * - search
-     - 263
+     - 474
      - 240
      - 0
    * - least-squares taps
-     - 231
-     - 64
-     - 112
+     - 455
+     - 448
+     - 448
    * - noise power
-     - 137
+     - 138
      - 16
      - 0
    * - estimate held, taken at once
@@ -260,16 +282,21 @@ once more.
      - 0
      - 0
    * - burst
-     - 637
-     - 320
-     - 114
+     - 1,073
+     - 704
+     - 450
 
 The cycles hold when both memories grant every request and the estimate is
-taken as soon as it is valid. estimate_valid then rises 636 cycles after the
-descriptor is taken. A beat that needs both memories waits until both grant
-it in one cycle, so a lost grant on one memory costs a repeated read on the
-other. Each burst-buffer read by the estimator can cost the prefilter a
-cycle when both work in the same bank.
+taken as soon as it is valid. estimate_valid then rises 1,072 cycles after
+the descriptor is taken. A beat that needs both memories waits until both
+grant it in one cycle, so a lost grant on one memory costs a repeated read
+on the other. The estimator loses every conflict (Burst equalizer
+interface, memory access outcomes), and each lost grant costs it one cycle.
+Over a burst the intake writes 156 samples and the prefilter reads at most
+136, and a ring command takes a frame of 8 clk_ring cycles, so at most 13
+table commands fall within the 450 cycles that read the table. A burst
+therefore takes at most 1,073 + 156 + 136 + 13 = 1,378 cycles in the
+estimator, within the stage limit of 1,800.
 
 Prefilter design
 ~~~~~~~~~~~~~~~~

@@ -61,12 +61,11 @@ module channel_estimator (
   localparam logic [8:0] MAP_FIRST_WORD = 9'd456;
   localparam logic [5:0] TRAINING_ROW = 6'b111000;
   localparam logic [3:0] LAST_PASS = 4'd14;
-  localparam logic [3:0] FINAL_PASS = 4'd15;
-  localparam logic [3:0] FIRST_ENERGY_PASS = 4'd7;
+  localparam logic [3:0] FIRST_ENERGY_PASS = 4'd6;
 
-  // the lane totals and the offset comparison are written out as ripple-carry
-  // chains: the flow maps "+" onto prefix adders of more than twice the
-  // cells, and these chains have the slack
+  // every wide sum is written out as a ripple-carry chain: the flow maps "+"
+  // onto prefix adders of more than twice the cells, and these chains have
+  // the slack
   function automatic logic [36:0] ripple(input logic [35:0] a, input logic [35:0] b, input logic carry_in);
     logic [36:0] carry;
     logic [35:0] sum;
@@ -76,14 +75,6 @@ module channel_estimator (
       carry[i + 1] = (a[i] & b[i]) | (carry[i] & (a[i] ^ b[i]));
     end
     return {carry[36], sum};
-  endfunction
-
-  // the running sums and chain steps are too long for a ripple chain, so
-  // they take one adder, with the carry in through an extra low bit
-  function automatic logic [36:0] add(input logic [35:0] a, input logic [35:0] b, input logic carry_in);
-    logic [37:0] sum;
-    sum = {1'b0, a, 1'b1} + {1'b0, b, carry_in};
-    return sum[37:1];
   endfunction
 
   // three rows to two, the carry row shifted up with a free bit 0
@@ -106,30 +97,15 @@ module channel_estimator (
     return value[20] ? 16'h8000 : 16'h7fff;
   endfunction
 
-  // sample order within a pass: the lowest and highest samples come last,
-  // because they become the window edges of the following steps
+  // sample order within a pass: the highest sample comes first and the
+  // lowest last, because they are the window edges of this pass's steps
+  // and of the next pass's
   function automatic logic [3:0] pass_observation(input logic [3:0] window);
     case (window)
-      4'd14: return 4'd0;
-      4'd15: return 4'd15;
-      default: return window + 4'd1;
+      4'd0: return 4'd15;
+      4'd15: return 4'd0;
+      default: return window;
     endcase
-  endfunction
-
-  // tap index of chain slot s at offset pass - 11: (s - offset) mod 7
-  function automatic logic [2:0] slot_tap(input logic [2:0] slot, input logic [3:0] pass);
-    logic [4:0] value;
-    value = {2'd0, slot} + 5'd18 - {1'b0, pass};
-    if (value >= 5'd21) begin
-      return 3'(value - 5'd21);
-    end
-    if (value >= 5'd14) begin
-      return 3'(value - 5'd14);
-    end
-    if (value >= 5'd7) begin
-      return 3'(value - 5'd7);
-    end
-    return value[2:0];
   endfunction
 
   state_t      state;
@@ -139,10 +115,11 @@ module channel_estimator (
 
   logic [3:0]  pass;
   logic [3:0]  window;
-  logic [1:0]  group;
-  logic        second;
-  logic [3:0]  observation;
+  logic        rest;
+  logic [2:0]  tap;
   logic        branch;
+  logic        part;
+  logic [3:0]  observation;
   logic [4:0]  noise_reads;
   logic        noise_outstanding;
 
@@ -150,13 +127,11 @@ module channel_estimator (
   logic        go;
   logic        search_last_read;
   logic        tap_last_beat;
-  logic        group_single;
-  logic        observation_done;
+  logic        tap_done;
   logic [3:0]  next_window;
   logic [3:0]  next_pass;
-  logic [1:0]  next_group;
-  logic        next_second;
   logic [3:0]  next_observation;
+  logic        next_part;
   logic        next_branch;
   logic [2:0]  next_tap;
   logic [8:0]  address_base;
@@ -172,7 +147,7 @@ module channel_estimator (
   logic [3:0]  stage1_index;
   logic [3:0]  stage1_pass;
   logic        stage1_branch;
-  logic        stage1_single;
+  logic        stage1_part;
   logic        stage1_last;
 
   logic        stage2_valid;
@@ -182,7 +157,7 @@ module channel_estimator (
   logic [3:0]  stage2_index;
   logic [3:0]  stage2_pass;
   logic        stage2_branch;
-  logic        stage2_single;
+  logic        stage2_part;
   logic        stage2_last;
 
   logic        stage3_valid;
@@ -190,7 +165,7 @@ module channel_estimator (
   logic [3:0]  stage3_index;
   logic [3:0]  stage3_pass;
   logic        stage3_branch;
-  logic        stage3_single;
+  logic        stage3_part;
   logic        stage3_last;
 
   logic        map_return;
@@ -202,35 +177,25 @@ module channel_estimator (
   logic [63:0] sample;
   logic        coefficient_load;
   logic        coefficient_clk;
-  logic [31:0] coefficient;
+  logic [15:0] coefficient;
   logic        sample_ready;
 
   // search
   logic        arrival;
   logic [3:0]  arrival_observation;
   logic        arrival_sign;
-  logic        arrival_shift;
-  logic        final_active;
-  logic [3:0]  final_count;
-  logic        final_start;
-  logic        search_shift;
-  logic [3:0]  shift_index;
-  logic [3:0]  shift_pass;
-  logic        shift_branch;
-  logic        upcoming_final;
-  logic [3:0]  upcoming_index;
-  logic [3:0]  upcoming_pass;
+  logic        search_rotate;
+  logic        search_update;
+  logic        search_insert;
+  logic        energy_pass;
   logic [2:0]  upcoming_tap;
-  logic [2:0]  shift_tap;
+  logic        shift_branch;
   logic        new_sign;
   logic        old_sign;
   logic        edge_high_clk;
   logic        edge_low_clk;
   logic [63:0] edge_high;
   logic [63:0] edge_low;
-  logic [63:0] edge_previous;
-  logic        snapshot_clk;
-  logic [1:0][1:0][20:0] snapshot;
 
   // running sums: the new lag of a pass, then the residuals
   logic        residual_active;
@@ -246,82 +211,93 @@ module channel_estimator (
   logic        running_clk;
   logic [1:0][1:0][20:0] running;
   logic [1:0][1:0][20:0] running_next;
+  logic        hold_load;
   logic        hold_clk;
-  logic [1:0][15:0] residual_hold;
-  logic        residual_second;
+  logic [2:0][15:0] residual_hold;
+  logic [1:0]  squares_left;
+  logic        residual_square;
 
   // correlations, then taps: part c, branch b, slot j, slot 0 at the head
-  logic [1:0]  chain_shift;
-  logic [1:0]  chain_clk;
+  logic [1:0][1:0] chain_shift;
+  logic [1:0][1:0] chain_clk;
   logic [1:0][1:0][6:0][20:0] chain;
   logic [1:0][1:0][20:0] chain_tail;
-  logic [1:0][20:0] chain_head;
+  logic        update_second;
+  logic [20:0] step_head;
+  logic [15:0] new_edge;
+  logic [15:0] old_edge;
+  logic [71:0] step_rows;
+  logic [36:0] step_sum;
+  logic [20:0] stepped;
+  logic [1:0][1:0] step_shift;
   logic        noise_rotate;
-  logic        energy_branch;
-  logic        operand_branch;
-  logic        partial_branch;
-  logic        operand_single;
-  logic        partial_single;
-  logic        total_branch;
 
-  // multiplier lanes
+  // multiplier lane
+  logic [2:0]  energy_left;
+  logic        energy_square;
+  logic        energy_part;
+  logic        energy_branch;
+  logic        energy_first;
+  logic        energy_last;
+  logic [3:0]  energy_offset;
+  logic        tap_beat;
   logic        lane_load;
   lane_kind_t  lane_kind;
   logic        lane_first;
   logic        lane_last;
-  logic [1:0][15:0] lane_digit_source;
-  logic [1:0][15:0] lane_multiplicand_source;
+  logic [20:0] correlation;
+  logic [20:0] rounded;
+  logic [15:0] square;
+  logic [15:0] digit_source;
+  logic [15:0] multiplicand_source;
   logic        operand_clk;
-  logic [1:0][15:0] digit_operand;
-  logic [1:0][15:0] multiplicand;
+  logic [15:0] digit_operand;
+  logic [15:0] multiplicand;
+
   logic        operand_valid;
   lane_kind_t  operand_kind;
   logic        operand_first;
   logic        operand_last;
+  logic        operand_final;
+  logic        operand_branch;
+  logic        operand_part;
   logic [3:0]  operand_offset;
   logic        partial_clk;
   logic        partial_valid;
   lane_kind_t  partial_kind;
   logic        partial_first;
   logic        partial_last;
+  logic        partial_final;
+  logic        partial_branch;
+  logic        partial_part;
   logic [3:0]  partial_offset;
-  logic        combine;
-  logic [3:0]  combine_offset;
-  logic        combine_noise;
-  logic [1:0][35:0] total;
-  logic        total_valid;
-  lane_kind_t  total_kind;
-  logic        total_last;
+  logic        tap_result;
+  logic        result_final;
+  logic        result_branch;
+  logic        result_part;
   logic        compare;
   logic [3:0]  compare_offset;
   logic        noise_result;
 
-  logic        energy_pending;
-  logic        energy_first;
-  logic        energy_last;
-  logic [3:0]  energy_offset;
-  logic        tap_beat;
-  logic        lane_final;
-  logic        operand_final;
-  logic        partial_final;
-  logic        total_final;
-  logic [36:0] best_difference;
-  logic [3:0]  done_observation;
-  logic        tap_result;
-  logic [1:0][15:0] tap_value;
+  logic [35:0] partial_sum;
+  logic [35:0] partial_carry;
+  logic        total_clk;
+  logic [35:0] total;
+  logic [15:0] tap_value;
 
+  logic [36:0] best_difference;
   logic        best_load;
   logic        best_clk;
   logic [32:0] best_energy;
   logic [3:0]  best_index;
   logic        search_done;
-  logic        noise_clk;
   logic        least_squares_done;
+  logic        noise_clk;
 
   // requests
-  assign issuing = (state == MAP) | (state == TRAINING) | (state == SEARCH) | (state == LEAST_SQUARES) | ((state == NOISE) & ~noise_outstanding & (noise_reads != 5'd16));
-  assign buffer_read = (state == SEARCH) | ((state == LEAST_SQUARES) & ~branch & ~second) | ((state == NOISE) & ~noise_outstanding & (noise_reads != 5'd16));
-  assign inverse_read = (state == MAP) | (state == TRAINING) | ((state == LEAST_SQUARES) & ~branch);
+  assign issuing = (state == MAP) | (state == TRAINING) | ((state == SEARCH) & ~rest) | (state == LEAST_SQUARES) | ((state == NOISE) & ~noise_outstanding & (noise_reads != 5'd16));
+  assign buffer_read = ((state == SEARCH) & ~rest) | (state == LEAST_SQUARES) | ((state == NOISE) & ~noise_outstanding & (noise_reads != 5'd16));
+  assign inverse_read = (state == MAP) | (state == TRAINING) | (state == LEAST_SQUARES);
 
   // a beat goes only when every read it needs is granted in the same cycle;
   // a read granted alone is simply asked again, since reads have no side effect
@@ -335,16 +311,13 @@ module channel_estimator (
   assign next_pass = (window == 4'd15) ? pass + 4'd1 : pass;
   assign search_last_read = (pass == LAST_PASS) & (window == 4'd15);
 
-  // tap pairs 0 and 1, 2 and 3, 4 and 5, then tap 6 alone; both taps of a
-  // pair use each sample read, and the beats go tap, then branch
-  assign group_single = (group == 2'd3);
-  assign observation_done = branch & (second | group_single);
-  assign next_branch = ~branch;
-  assign next_second = branch ? ~second & ~group_single : second;
-  assign next_observation = observation_done ? observation + 4'd1 : observation;
-  assign next_group = (observation_done & (observation == 4'd15)) ? group + 2'd1 : group;
-  assign next_tap = {next_group, next_second};
-  assign tap_last_beat = observation_done & (observation == 4'd15) & group_single;
+  // one product a beat: observation, then part, then branch, then tap
+  assign tap_done = (observation == 4'd15) & part & branch;
+  assign next_observation = observation + 4'd1;
+  assign next_part = (observation == 4'd15) ? ~part : part;
+  assign next_branch = ((observation == 4'd15) & part) ? ~branch : branch;
+  assign next_tap = tap_done ? tap + 3'd1 : tap;
+  assign tap_last_beat = tap_done & (tap == 3'd6);
 
   always_comb begin
     case (state)
@@ -383,10 +356,11 @@ module channel_estimator (
       state <= IDLE;
       pass <= '0;
       window <= '0;
-      group <= '0;
-      second <= 1'b0;
-      observation <= '0;
+      rest <= 1'b0;
+      tap <= '0;
       branch <= 1'b0;
+      part <= 1'b0;
+      observation <= '0;
       noise_reads <= '0;
       buffer_read_addr <= '0;
       inverse_read_addr <= '0;
@@ -397,6 +371,11 @@ module channel_estimator (
       estimate_carrier <= '0;
       estimate_timeslot <= '0;
     end else begin
+      // a search step slides one part a cycle and its lag takes two squares
+      // on the one lane, so after the first pass a read goes at most every
+      // other cycle
+      rest <= go & (state == SEARCH) & (pass != 4'd0);
+
       case (state)
         IDLE: begin
           if (burst_valid) begin
@@ -430,7 +409,7 @@ module channel_estimator (
             state <= SEARCH;
             pass <= '0;
             window <= '0;
-            buffer_read_addr <= window_base + 9'd1;
+            buffer_read_addr <= window_base + {5'd0, pass_observation(4'd0)};
           end
         end
         SEARCH: begin
@@ -446,10 +425,10 @@ module channel_estimator (
         SEARCH_WAIT: begin
           if (search_done) begin
             state <= LEAST_SQUARES;
-            group <= '0;
-            second <= 1'b0;
-            observation <= '0;
+            tap <= '0;
             branch <= 1'b0;
+            part <= 1'b0;
+            observation <= '0;
             // sample 73 + offset, offset = best_index - 4
             observation_base <= window_base + 9'd6 + {5'd0, best_index};
             buffer_read_addr <= window_base + 9'd6 + {5'd0, best_index};
@@ -458,10 +437,10 @@ module channel_estimator (
         end
         LEAST_SQUARES: begin
           if (go) begin
+            tap <= next_tap;
             branch <= next_branch;
-            second <= next_second;
+            part <= next_part;
             observation <= next_observation;
-            group <= next_group;
             buffer_read_addr <= next_buffer_addr;
             inverse_read_addr <= {code_row + {3'd0, next_tap}, next_observation[3:1]};
             if (tap_last_beat) begin
@@ -504,7 +483,7 @@ module channel_estimator (
       stage1_index <= '0;
       stage1_pass <= '0;
       stage1_branch <= 1'b0;
-      stage1_single <= 1'b0;
+      stage1_part <= 1'b0;
       stage1_last <= 1'b0;
       stage2_valid <= 1'b0;
       stage2_kind <= KIND_MAP;
@@ -513,14 +492,14 @@ module channel_estimator (
       stage2_index <= '0;
       stage2_pass <= '0;
       stage2_branch <= 1'b0;
-      stage2_single <= 1'b0;
+      stage2_part <= 1'b0;
       stage2_last <= 1'b0;
       stage3_valid <= 1'b0;
       stage3_kind <= KIND_MAP;
       stage3_index <= '0;
       stage3_pass <= '0;
       stage3_branch <= 1'b0;
-      stage3_single <= 1'b0;
+      stage3_part <= 1'b0;
       stage3_last <= 1'b0;
     end else begin
       // noise reads travel as tap beats that fetch only, and stop at the sample register
@@ -531,7 +510,7 @@ module channel_estimator (
       stage1_index <= (state == SEARCH) ? window : observation;
       stage1_pass <= pass;
       stage1_branch <= branch;
-      stage1_single <= group_single;
+      stage1_part <= part;
       stage1_last <= tap_last_beat;
 
       stage2_valid <= stage1_valid;
@@ -541,7 +520,7 @@ module channel_estimator (
       stage2_index <= stage1_index;
       stage2_pass <= stage1_pass;
       stage2_branch <= stage1_branch;
-      stage2_single <= stage1_single;
+      stage2_part <= stage1_part;
       stage2_last <= stage1_last;
 
       stage3_valid <= stage2_valid & ((stage2_kind == KIND_SEARCH) | (stage2_kind == KIND_TAP));
@@ -549,7 +528,7 @@ module channel_estimator (
       stage3_index <= stage2_index;
       stage3_pass <= stage2_pass;
       stage3_branch <= stage2_branch;
-      stage3_single <= stage2_single;
+      stage3_part <= stage2_part;
       stage3_last <= stage2_last;
     end
   end
@@ -595,18 +574,17 @@ module channel_estimator (
   );
 
   always_ff @(posedge coefficient_clk) begin
-    coefficient <= inverse_read_data;
+    coefficient <= stage2_index[0] ? inverse_read_data[31:16] : inverse_read_data[15:0];
   end
 
-  // search pass: the lag that enters at the next step, and the window edges
+  // search pass: the new lag, and the window edges
   assign arrival = stage3_valid & (stage3_kind == KIND_SEARCH);
   assign arrival_observation = pass_observation(stage3_index);
   assign arrival_sign = estimate_training[{1'b0, arrival_observation} + 5'd2];
-  assign arrival_shift = arrival & (stage3_index < 4'd14) & (stage3_pass != 4'd0);
 
   clock_gate u_edge_high_gate (
     .clk         (clk),
-    .enable      (arrival & (stage3_index == 4'd15)),
+    .enable      (arrival & (stage3_index == 4'd0)),
     .test_enable (scan_en),
     .gated_clk   (edge_high_clk)
   );
@@ -617,61 +595,42 @@ module channel_estimator (
 
   clock_gate u_edge_low_gate (
     .clk         (clk),
-    .enable      (arrival & (stage3_index == 4'd14)),
+    .enable      (arrival & (stage3_index == 4'd15)),
     .test_enable (scan_en),
     .gated_clk   (edge_low_clk)
   );
 
   always_ff @(posedge edge_low_clk) begin
-    edge_previous <= edge_low;
     edge_low <= sample;
   end
 
-  clock_gate u_snapshot_gate (
-    .clk         (clk),
-    .enable      (arrival & (stage3_index == 4'd15)),
-    .test_enable (scan_en),
-    .gated_clk   (snapshot_clk)
-  );
+  // a pass steps every chain from the previous window to its own: each
+  // chain turns its leaving lag to the tail, slides the six lags that stay,
+  // and then drops the leaving lag for the new one at the last read; the
+  // first pass only brings in its lag
+  assign search_rotate = arrival & ((stage3_index == 4'd1) | (stage3_index == 4'd2)) & (stage3_pass != 4'd0);
+  assign search_update = arrival & (stage3_index >= 4'd3) & (stage3_index != 4'd15) & (stage3_pass != 4'd0);
+  assign search_insert = arrival & (stage3_index == 4'd15);
+  assign energy_pass = stage3_pass >= FIRST_ENERGY_PASS;
 
-  always_ff @(posedge snapshot_clk) begin
-    snapshot <= running_next;
-  end
+  // the branch and tap of a step, and its training signs, are known a cycle
+  // early and held for the second part
+  assign upcoming_tap = 3'((stage2_index - 4'd3) >> 1);
 
-  // the last step of the search has no pass of its own and runs on a count
-  assign final_start = arrival & (stage3_index == 4'd15) & (stage3_pass == LAST_PASS);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      final_active <= 1'b0;
-      final_count <= '0;
-    end else begin
-      if (final_start) begin
-        final_active <= 1'b1;
-        final_count <= '0;
-      end else if (final_active) begin
-        final_count <= final_count + 4'd1;
-        final_active <= (final_count != 4'd13);
-      end
+  always_ff @(posedge clk) begin
+    if (stage2_valid & (stage2_kind == KIND_SEARCH)) begin
+      shift_branch <= ~stage2_index[0];
+      new_sign <= estimate_training[5'd23 - {2'd0, upcoming_tap}];
+      old_sign <= estimate_training[5'd7 - {2'd0, upcoming_tap}];
     end
   end
 
-  assign search_shift = arrival_shift | final_active;
-  assign shift_index = final_active ? final_count : stage3_index;
-  assign shift_pass = final_active ? FINAL_PASS : stage3_pass;
-
-  // the tap of the next shift, and its training signs, are known a cycle early
-  assign upcoming_final = final_active ? (final_count != 4'd13) : final_start;
-  assign upcoming_index = upcoming_final ? (final_active ? final_count + 4'd1 : 4'd0) : stage2_index;
-  assign upcoming_pass = upcoming_final ? FINAL_PASS : stage2_pass;
-  assign upcoming_tap = slot_tap(upcoming_index[3:1], upcoming_pass);
-
-  // a continuing lag gains the sample that enters the window and loses the one that leaves
-  always_ff @(posedge clk) begin
-    shift_branch <= upcoming_index[0];
-    shift_tap <= upcoming_tap;
-    new_sign <= estimate_training[5'd23 - {2'd0, upcoming_tap}];
-    old_sign <= estimate_training[5'd7 - {2'd0, upcoming_tap}];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_second <= 1'b0;
+    end else begin
+      update_second <= search_update;
+    end
   end
 
   // noise beats: load the observation, then take off each tap's contribution
@@ -686,8 +645,7 @@ module channel_estimator (
       residual_beat <= '0;
       residual_observation <= '0;
       residual_done <= 1'b0;
-      residual_second <= 1'b0;
-      done_observation <= '0;
+      squares_left <= '0;
       sample_ready <= 1'b0;
       noise_outstanding <= 1'b0;
     end else begin
@@ -703,10 +661,11 @@ module channel_estimator (
         end
       end
       residual_done <= residual_tap & (residual_beat == 3'd7);
-      if (residual_tap & (residual_beat == 3'd7)) begin
-        done_observation <= residual_observation;
+      if (residual_done) begin
+        squares_left <= 2'd3;
+      end else if (residual_square) begin
+        squares_left <= squares_left - 2'd1;
       end
-      residual_second <= residual_done;
 
       if (go & (state == NOISE)) begin
         noise_outstanding <= 1'b1;
@@ -741,7 +700,7 @@ module channel_estimator (
         end
       end
       assign base = running_first ? 21'd0 : running[b][c];
-      assign sum = add({{15{base[20]}}, base}, widen(operand) ^ {36{negate}}, negate);
+      assign sum = ripple({{15{base[20]}}, base}, widen(operand) ^ {36{negate}}, negate);
       assign running_next[b][c] = sum[20:0];
     end
   end
@@ -757,77 +716,98 @@ module channel_estimator (
     running <= running_next;
   end
 
+  // the residuals of an observation are squared one a cycle, branch 0 I at
+  // once and the other three from a hold, since the next observation loads
+  // the running sums in the same cycle
+  assign residual_square = squares_left != 2'd0;
+  assign hold_load = residual_done | residual_square;
+
   clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (residual_done),
+    .enable      (hold_load),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 
   always_ff @(posedge hold_clk) begin
-    residual_hold[0] <= clip(running[1][0]);
-    residual_hold[1] <= clip(running[1][1]);
+    if (residual_done) begin
+      residual_hold <= {clip(running[1][1]), clip(running[1][0]), clip(running[0][1])};
+    end else begin
+      residual_hold[1:0] <= residual_hold[2:1];
+    end
   end
 
-  // chains: a search step turns each branch's chain once, a tap result
-  // shifts one tap in, and the noise pass turns both chains a slot a beat
+  // chains: search steps as above, a tap result shifts one tap into one
+  // chain, and the noise pass turns every chain a slot a beat
   assign noise_rotate = residual_tap;
 
-  for (genvar c = 0; c < 2; c++) begin : g_chain_part
-    logic [15:0] new_edge;
-    logic [15:0] old_edge;
-    logic [71:0] rows;
-    logic [36:0] sum;
-    logic [20:0] stepped;
-
-    assign chain_head[c] = shift_branch ? chain[c][1][0] : chain[c][0][0];
-    assign new_edge = shift_branch ? edge_high[32 + 16 * c +: 16] : edge_high[16 * c +: 16];
-    assign old_edge = shift_branch ? edge_previous[32 + 16 * c +: 16] : edge_previous[16 * c +: 16];
-    assign rows = compress({{15{chain_head[c][20]}}, chain_head[c]}, widen(new_edge) ^ {36{~new_sign}}, widen(old_edge) ^ {36{old_sign}}, ~new_sign);
-    assign sum = add(rows[35:0], rows[71:36], old_sign);
-
-    always_comb begin
-      if (shift_tap == 3'd6) begin
-        stepped = shift_branch ? snapshot[1][c] : snapshot[0][c];
-      end else begin
-        stepped = sum[20:0];
+  // one slide a cycle, I at the read and Q in the cycle after
+  always_comb begin
+    case ({shift_branch, update_second})
+      2'b00: begin
+        step_head = chain[0][0][0];
+        new_edge = edge_high[15:0];
+        old_edge = edge_low[15:0];
       end
-    end
-
-    for (genvar b = 0; b < 2; b++) begin : g_chain_branch
-      always_comb begin
-        if (noise_rotate) begin
-          chain_tail[c][b] = chain[c][b][0];
-        end else if (search_shift) begin
-          chain_tail[c][b] = stepped;
-        end else begin
-          chain_tail[c][b] = {{5{tap_value[c][15]}}, tap_value[c]};
-        end
+      2'b01: begin
+        step_head = chain[1][0][0];
+        new_edge = edge_high[31:16];
+        old_edge = edge_low[31:16];
       end
+      2'b10: begin
+        step_head = chain[0][1][0];
+        new_edge = edge_high[47:32];
+        old_edge = edge_low[47:32];
+      end
+      default: begin
+        step_head = chain[1][1][0];
+        new_edge = edge_high[63:48];
+        old_edge = edge_low[63:48];
+      end
+    endcase
+  end
+
+  assign step_rows = compress({{15{step_head[20]}}, step_head}, widen(new_edge) ^ {36{~new_sign}}, widen(old_edge) ^ {36{old_sign}}, ~new_sign);
+  assign step_sum = ripple(step_rows[35:0], step_rows[71:36], old_sign);
+  assign stepped = step_sum[20:0];
+
+  for (genvar c = 0; c < 2; c++) begin : g_step_shift
+    for (genvar b = 0; b < 2; b++) begin : g_branch
+      assign step_shift[c][b] = (shift_branch == b[0]) & (search_rotate | (c == 0 ? search_update : update_second));
     end
   end
 
-  assign chain_shift[0] = (search_shift & ~shift_branch) | (tap_result & ~total_branch) | noise_rotate;
-  assign chain_shift[1] = (search_shift & shift_branch) | (tap_result & total_branch) | noise_rotate;
-
   for (genvar b = 0; b < 2; b++) begin : g_chain
-    clock_gate u_chain_gate (
-      .clk         (clk),
-      .enable      (chain_shift[b]),
-      .test_enable (scan_en),
-      .gated_clk   (chain_clk[b])
-    );
+    for (genvar c = 0; c < 2; c++) begin : g_part
+      logic [6:0][20:0] slots;
 
-    logic [6:0][20:0] part0;
-    logic [6:0][20:0] part1;
+      always_comb begin
+        if (noise_rotate | search_rotate) begin
+          chain_tail[c][b] = slots[0];
+        end else if (search_update | update_second) begin
+          chain_tail[c][b] = stepped;
+        end else if (search_insert) begin
+          chain_tail[c][b] = running_next[b][c];
+        end else begin
+          chain_tail[c][b] = {{5{tap_value[15]}}, tap_value};
+        end
+      end
 
-    always_ff @(posedge chain_clk[b]) begin
-      part0 <= {chain_tail[0][b], part0[6:1]};
-      part1 <= {chain_tail[1][b], part1[6:1]};
+      assign chain_shift[c][b] = step_shift[c][b] | search_insert | (tap_result & (result_branch == b[0]) & (result_part == c[0])) | noise_rotate;
+
+      clock_gate u_chain_gate (
+        .clk         (clk),
+        .enable      (chain_shift[c][b]),
+        .test_enable (scan_en),
+        .gated_clk   (chain_clk[c][b])
+      );
+
+      always_ff @(posedge chain_clk[c][b]) begin
+        slots <= {chain_tail[c][b], slots[6:1]};
+      end
+
+      assign chain[c][b] = slots;
     end
-
-    assign chain[0][b] = part0;
-    assign chain[1][b] = part1;
   end
 
   for (genvar j = 0; j < 7; j++) begin : g_channel
@@ -835,66 +815,80 @@ module channel_estimator (
     assign estimate_channel1[32 * j +: 32] = {chain[1][1][j][15:0], chain[0][1][j][15:0]};
   end
 
-  // lane operands: coefficient by sample, or a square
+  // lane beats: coefficient by sample, or a square; a step's slid lag is
+  // squared in two beats, and the new lags of both branches in four
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      energy_pending <= 1'b0;
+      energy_left <= '0;
+      energy_part <= 1'b0;
       energy_branch <= 1'b0;
       energy_first <= 1'b0;
       energy_last <= 1'b0;
       energy_offset <= '0;
     end else begin
-      energy_pending <= search_shift & (shift_pass >= FIRST_ENERGY_PASS);
-      energy_branch <= shift_branch;
-      energy_first <= shift_index == 4'd0;
-      energy_last <= shift_index == 4'd13;
-      energy_offset <= shift_pass - FIRST_ENERGY_PASS;
+      if ((search_update | search_insert) & energy_pass) begin
+        energy_left <= search_insert ? 3'd4 : 3'd2;
+        energy_part <= 1'b0;
+        energy_branch <= ~search_insert & shift_branch;
+        energy_first <= (stage3_index == 4'd3);
+        energy_last <= search_insert;
+        energy_offset <= stage3_pass - FIRST_ENERGY_PASS;
+      end else if (energy_square) begin
+        energy_left <= energy_left - 3'd1;
+        energy_part <= ~energy_part;
+        energy_branch <= energy_branch ^ energy_part;
+        energy_first <= 1'b0;
+      end
     end
   end
 
+  assign energy_square = (energy_left != 3'd0);
+
   assign tap_beat = stage3_valid & (stage3_kind == KIND_TAP);
-  assign lane_load = tap_beat | energy_pending | residual_done | residual_second;
+  assign lane_load = tap_beat | energy_square | residual_done | residual_square;
 
   always_comb begin
     if (tap_beat) begin
       lane_kind = LANE_TAP;
       lane_first = (stage3_index == 4'd0);
       lane_last = (stage3_index == 4'd15);
-    end else if (energy_pending) begin
+    end else if (energy_square) begin
       lane_kind = LANE_ENERGY;
       lane_first = energy_first;
-      lane_last = energy_last;
+      lane_last = energy_last & (energy_left == 3'd1);
     end else begin
       lane_kind = LANE_NOISE;
-      lane_first = residual_done & (done_observation == 4'd0);
-      lane_last = residual_second & (done_observation == 4'd15);
+      lane_first = residual_done & (residual_observation == 4'd1);
+      lane_last = (squares_left == 2'd1) & (residual_observation == 4'd0);
     end
   end
 
-  assign lane_final = tap_beat & stage3_last;
+  // correlations squared as (c + 16) >> 5, which always fits 16 bits
+  always_comb begin
+    case ({energy_branch, energy_part})
+      2'b00: correlation = chain[0][0][6];
+      2'b01: correlation = chain[1][0][6];
+      2'b10: correlation = chain[0][1][6];
+      default: correlation = chain[1][1][6];
+    endcase
+  end
 
-  for (genvar c = 0; c < 2; c++) begin : g_lane_source
-    logic [20:0] rounded;
-    logic [15:0] square;
+  assign rounded = correlation + 21'd16;
 
-    // correlations squared as (c + 16) >> 5, which always fits 16 bits
-    assign rounded = (energy_branch ? chain[c][1][6] : chain[c][0][6]) + 21'd16;
-
-    always_comb begin
-      if (energy_pending) begin
-        square = rounded[20:5];
-      end else if (residual_done) begin
-        square = clip(running[0][c]);
-      end else begin
-        square = residual_hold[c];
-      end
-      if (tap_beat) begin
-        lane_digit_source[c] = stage3_index[0] ? coefficient[31:16] : coefficient[15:0];
-        lane_multiplicand_source[c] = stage3_branch ? sample[32 + 16 * c +: 16] : sample[16 * c +: 16];
-      end else begin
-        lane_digit_source[c] = square;
-        lane_multiplicand_source[c] = square;
-      end
+  always_comb begin
+    if (energy_square) begin
+      square = rounded[20:5];
+    end else if (residual_done) begin
+      square = clip(running[0][0]);
+    end else begin
+      square = residual_hold[0];
+    end
+    if (tap_beat) begin
+      digit_source = coefficient;
+      multiplicand_source = sample[32 * stage3_branch + 16 * stage3_part +: 16];
+    end else begin
+      digit_source = square;
+      multiplicand_source = square;
     end
   end
 
@@ -906,8 +900,8 @@ module channel_estimator (
   );
 
   always_ff @(posedge operand_clk) begin
-    digit_operand <= lane_digit_source;
-    multiplicand <= lane_multiplicand_source;
+    digit_operand <= digit_source;
+    multiplicand <= multiplicand_source;
   end
 
   // lane tags
@@ -919,7 +913,7 @@ module channel_estimator (
       operand_last <= 1'b0;
       operand_final <= 1'b0;
       operand_branch <= 1'b0;
-      operand_single <= 1'b0;
+      operand_part <= 1'b0;
       operand_offset <= '0;
       partial_valid <= 1'b0;
       partial_kind <= LANE_TAP;
@@ -927,16 +921,12 @@ module channel_estimator (
       partial_last <= 1'b0;
       partial_final <= 1'b0;
       partial_branch <= 1'b0;
-      partial_single <= 1'b0;
+      partial_part <= 1'b0;
       partial_offset <= '0;
-      total_valid <= 1'b0;
-      total_kind <= LANE_TAP;
-      total_last <= 1'b0;
-      total_final <= 1'b0;
-      total_branch <= 1'b0;
-      combine <= 1'b0;
-      combine_noise <= 1'b0;
-      combine_offset <= '0;
+      tap_result <= 1'b0;
+      result_final <= 1'b0;
+      result_branch <= 1'b0;
+      result_part <= 1'b0;
       compare <= 1'b0;
       compare_offset <= '0;
       noise_result <= 1'b0;
@@ -945,9 +935,9 @@ module channel_estimator (
       operand_kind <= lane_kind;
       operand_first <= lane_first;
       operand_last <= lane_last;
-      operand_final <= lane_final;
+      operand_final <= tap_beat & stage3_last;
       operand_branch <= stage3_branch;
-      operand_single <= stage3_single;
+      operand_part <= stage3_part;
       operand_offset <= energy_offset;
 
       partial_valid <= operand_valid;
@@ -956,28 +946,21 @@ module channel_estimator (
       partial_last <= operand_last;
       partial_final <= operand_final;
       partial_branch <= operand_branch;
-      partial_single <= operand_single;
+      partial_part <= operand_part;
       partial_offset <= operand_offset;
 
-      total_valid <= partial_valid;
-      total_kind <= partial_kind;
-      total_last <= partial_last;
-      total_final <= partial_final;
-      total_branch <= partial_branch;
-
-      // both lanes' sums of squares meet in lane 0 for the compare or the noise
-      combine <= partial_valid & partial_last & (partial_kind != LANE_TAP);
-      combine_noise <= partial_kind == LANE_NOISE;
-      combine_offset <= partial_offset;
-
-      compare <= combine & ~combine_noise;
-      compare_offset <= combine_offset;
-      noise_result <= combine & combine_noise;
+      // a sum is complete in the total register the cycle after its last beat
+      tap_result <= partial_valid & partial_last & (partial_kind == LANE_TAP);
+      result_final <= partial_final;
+      result_branch <= partial_branch;
+      result_part <= partial_part;
+      compare <= partial_valid & partial_last & (partial_kind == LANE_ENERGY);
+      compare_offset <= partial_offset;
+      noise_result <= partial_valid & partial_last & (partial_kind == LANE_NOISE);
     end
   end
 
-  assign tap_result = total_valid & total_last & (total_kind == LANE_TAP);
-
+  // multiplier lane: radix-4 booth rows, compressed to two rows, then accumulated
   clock_gate u_partial_gate (
     .clk         (clk),
     .enable      (operand_valid),
@@ -985,134 +968,95 @@ module channel_estimator (
     .gated_clk   (partial_clk)
   );
 
-  // multiplier lanes: radix-4 booth rows, compressed to two rows, then accumulated
-  for (genvar c = 0; c < 2; c++) begin : g_lane
-    logic [7:0]  digit_one;
-    logic [7:0]  digit_two;
-    logic [7:0]  digit_negative;
-    logic [16:0] extended;
-    logic [35:0] rows [8];
-    logic [35:0] correction;
-    logic [35:0] level1 [6];
-    logic [35:0] level2 [4];
-    logic [35:0] level3 [3];
-    logic [71:0] reduced;
-    logic [35:0] partial_sum;
-    logic [35:0] partial_carry;
-    logic [35:0] base;
-    logic [35:0] addend;
-    logic [35:0] carry_row;
-    logic [71:0] merged;
-    logic [36:0] sum;
-    logic        lane_clk;
-    logic        lane_enable;
-    logic [35:0] current;
-    logic [35:0] previous [3];
-    logic [20:0] rounding;
+  logic [7:0]  digit_one;
+  logic [7:0]  digit_two;
+  logic [7:0]  digit_negative;
+  logic [16:0] extended;
+  logic [35:0] rows [8];
+  logic [35:0] correction;
+  logic [35:0] level1 [6];
+  logic [35:0] level2 [4];
+  logic [35:0] level3 [3];
+  logic [71:0] reduced;
+  logic [35:0] accumulated;
+  logic [71:0] merged;
+  logic [36:0] total_next;
+  logic [20:0] rounding;
 
-    for (genvar i = 0; i < 8; i++) begin : g_digit
-      logic below;
-      if (i == 0) begin : g_first
-        assign below = 1'b0;
-      end else begin : g_next
-        assign below = digit_operand[c][2 * i - 1];
-      end
-      assign digit_one[i] = digit_operand[c][2 * i] ^ below;
-      assign digit_two[i] = (digit_operand[c][2 * i + 1] & ~digit_operand[c][2 * i] & ~below) | (~digit_operand[c][2 * i + 1] & digit_operand[c][2 * i] & below);
-      assign digit_negative[i] = digit_operand[c][2 * i + 1];
+  for (genvar i = 0; i < 8; i++) begin : g_digit
+    logic below;
+    if (i == 0) begin : g_first
+      assign below = 1'b0;
+    end else begin : g_next
+      assign below = digit_operand[2 * i - 1];
     end
+    assign digit_one[i] = digit_operand[2 * i] ^ below;
+    assign digit_two[i] = (digit_operand[2 * i + 1] & ~digit_operand[2 * i] & ~below) | (~digit_operand[2 * i + 1] & digit_operand[2 * i] & below);
+    assign digit_negative[i] = digit_operand[2 * i + 1];
+  end
 
-    assign extended = {multiplicand[c][15], multiplicand[c]};
+  assign extended = {multiplicand[15], multiplicand};
 
-    // every row carries its sign as an inverted top bit; the constant
-    // -(2^17 + 2^19 + ... + 2^31) this costs sits above the negate bits
-    for (genvar i = 0; i < 8; i++) begin : g_row
-      logic [17:0] multiple;
-      logic [17:0] signed_row;
-      assign multiple = digit_two[i] ? {extended, 1'b0} : (digit_one[i] ? {extended[16], extended} : 18'd0);
-      assign signed_row = multiple ^ {18{digit_negative[i]}};
-      assign rows[i] = 36'({~signed_row[17], signed_row[16:0]}) << (2 * i);
+  // every row carries its sign as an inverted top bit; the constant
+  // -(2^17 + 2^19 + ... + 2^31) this costs sits above the negate bits
+  for (genvar i = 0; i < 8; i++) begin : g_row
+    logic [17:0] multiple;
+    logic [17:0] signed_row;
+    assign multiple = digit_two[i] ? {extended, 1'b0} : (digit_one[i] ? {extended[16], extended} : 18'd0);
+    assign signed_row = multiple ^ {18{digit_negative[i]}};
+    assign rows[i] = 36'({~signed_row[17], signed_row[16:0]}) << (2 * i);
+  end
+
+  always_comb begin
+    correction = 36'hf_5556_0000;
+    for (int i = 0; i < 8; i++) begin
+      correction[2 * i] = digit_negative[i];
     end
+  end
 
-    always_comb begin
-      correction = 36'hf_5556_0000;
-      for (int i = 0; i < 8; i++) begin
-        correction[2 * i] = digit_negative[i];
-      end
-    end
+  assign {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2], 1'b0);
+  assign {level1[3], level1[2]} = compress(rows[3], rows[4], rows[5], 1'b0);
+  assign {level1[5], level1[4]} = compress(rows[6], rows[7], correction, 1'b0);
+  assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2], 1'b0);
+  assign {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5], 1'b0);
+  assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2], 1'b0);
+  assign level3[2] = level2[3];
+  assign reduced = compress(level3[0], level3[1], level3[2], 1'b0);
 
-    assign {level1[1], level1[0]} = compress(rows[0], rows[1], rows[2], 1'b0);
-    assign {level1[3], level1[2]} = compress(rows[3], rows[4], rows[5], 1'b0);
-    assign {level1[5], level1[4]} = compress(rows[6], rows[7], correction, 1'b0);
-    assign {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2], 1'b0);
-    assign {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5], 1'b0);
-    assign {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2], 1'b0);
-    assign level3[2] = level2[3];
-    assign reduced = compress(level3[0], level3[1], level3[2], 1'b0);
+  always_ff @(posedge partial_clk) begin
+    {partial_carry, partial_sum} <= reduced;
+  end
 
-    always_ff @(posedge partial_clk) begin
-      {partial_carry, partial_sum} <= reduced;
-    end
+  // every sum runs over consecutive beats, so it accumulates in place
+  assign accumulated = partial_first ? 36'd0 : total;
+  assign merged = compress(accumulated, partial_sum, partial_carry, 1'b0);
+  assign total_next = ripple(merged[35:0], merged[71:36], 1'b0);
 
-    // tap sums come round every four beats, or two for tap 6 alone;
-    // sums of squares stay in place
-    always_comb begin
-      if (combine) begin
-        base = current;
-      end else if (partial_first) begin
-        base = '0;
-      end else if (partial_kind != LANE_TAP) begin
-        base = current;
-      end else if (partial_single) begin
-        base = previous[0];
-      end else begin
-        base = previous[2];
-      end
-    end
+  clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (partial_valid),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
 
-    if (c == 0) begin : g_combine
-      assign addend = combine ? total[1] : partial_sum;
-      assign lane_enable = partial_valid | combine;
-    end else begin : g_plain
-      assign addend = partial_sum;
-      assign lane_enable = partial_valid;
-    end
+  always_ff @(posedge total_clk) begin
+    total <= total_next[35:0];
+  end
 
-    assign carry_row = combine ? 36'd0 : partial_carry;
-    assign merged = compress(base, addend, carry_row, 1'b0);
-    assign sum = ripple(merged[35:0], merged[71:36], 1'b0);
+  // tap rounding: (sum + 2^16) >> 17 equals ((sum >> 16) + 1) >> 1
+  assign rounding = {total[35], total[35:16]} + 21'd1;
 
-    clock_gate u_total_gate (
-      .clk         (clk),
-      .enable      (lane_enable),
-      .test_enable (scan_en),
-      .gated_clk   (lane_clk)
-    );
-
-    always_ff @(posedge lane_clk) begin
-      previous[2] <= previous[1];
-      previous[1] <= previous[0];
-      previous[0] <= current;
-      current <= sum[35:0];
-    end
-
-    assign total[c] = current;
-
-    // tap rounding: (sum + 2^16) >> 17 equals ((sum >> 16) + 1) >> 1
-    assign rounding = {current[35], current[35:16]} + 21'd1;
-
-    always_comb begin
-      if (rounding[20:16] == {5{rounding[20]}}) begin
-        tap_value[c] = rounding[16:1];
-      end else begin
-        tap_value[c] = rounding[20] ? 16'h8000 : 16'h7fff;
-      end
+  always_comb begin
+    if (rounding[20:16] == {5{rounding[20]}}) begin
+      tap_value = rounding[16:1];
+    end else begin
+      tap_value = rounding[20] ? 16'h8000 : 16'h7fff;
     end
   end
 
   // offset choice: the first offset always loads, later ones only when
   // strictly larger, so the lower offset wins a tie
-  assign best_difference = ripple({3'd0, best_energy}, ~{3'd0, total[0][32:0]}, 1'b1);
+  assign best_difference = ripple({3'd0, best_energy}, ~{3'd0, total[32:0]}, 1'b1);
   assign best_load = compare & ((compare_offset == 4'd0) | ~best_difference[36]);
 
   clock_gate u_best_gate (
@@ -1123,7 +1067,7 @@ module channel_estimator (
   );
 
   always_ff @(posedge best_clk) begin
-    best_energy <= total[0][32:0];
+    best_energy <= total[32:0];
     best_index <= compare_offset;
   end
 
@@ -1133,13 +1077,13 @@ module channel_estimator (
       least_squares_done <= 1'b0;
     end else begin
       search_done <= compare & (compare_offset == 4'd8);
-      least_squares_done <= tap_result & total_final;
+      least_squares_done <= tap_result & result_final;
     end
   end
 
   assign estimate_offset = best_index - 4'd4;
 
-  // noise: lane 1 alone or the sum at 2^29 or more saturates; below that the sum cannot wrap
+  // noise: a sum at 2^29 or more saturates
   clock_gate u_noise_gate (
     .clk         (clk),
     .enable      (noise_result),
@@ -1148,10 +1092,10 @@ module channel_estimator (
   );
 
   always_ff @(posedge noise_clk) begin
-    if ((total[1][35:29] != 7'd0) | (total[0][35:29] != 7'd0)) begin
+    if (total[35:29] != 7'd0) begin
       estimate_noise <= 16'hffff;
     end else begin
-      estimate_noise <= total[0][28:13];
+      estimate_noise <= total[28:13];
     end
   end
 

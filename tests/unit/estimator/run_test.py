@@ -34,6 +34,28 @@ EXTREME_CODE = 5
 # bursts that see a reset at a random point, and are then sent again
 RESET_BURSTS = (4, 7)
 
+# cycles of each phase of the RTL from taking a descriptor to taking the
+# next one, when both memories grant every request and the estimate is
+# taken at once: the first search pass reads a sample a cycle and the other
+# fourteen one every other cycle, and each least-squares beat is one product
+PHASE_CYCLES = {
+    "map and training words": 5,
+    "search": estimator.OBSERVATIONS + 14 * 2 * estimator.OBSERVATIONS - 1 + 11,
+    "least-squares taps": burst.CHANNEL_TAPS * estimator.BRANCHES * 2 * estimator.OBSERVATIONS + 7,
+    "noise power": estimator.OBSERVATIONS * (burst.CHANNEL_TAPS + 1) + 10,
+    "estimate held": 1,
+}
+CYCLES = sum(PHASE_CYCLES.values())
+LATENCY = CYCLES - 1
+
+# a least-squares beat reads one sample and one inverse word
+BUFFER_READS = estimator.SEARCH_READS + burst.CHANNEL_TAPS * estimator.BRANCHES * 2 * estimator.OBSERVATIONS + estimator.NOISE_READS
+TABLE_READS = 2 + burst.CHANNEL_TAPS * estimator.BRANCHES * 2 * estimator.OBSERVATIONS
+
+# every training sequence once at the lowest and once at the highest offset
+EDGE_OFFSETS = (-burst.OFFSET_RANGE, burst.OFFSET_RANGE)
+FULL_SCALE_TAP = 6000
+
 # the correlation search against the largest least-squares tap energy:
 # random channels, the share of them that may choose another offset, and the
 # least share of the best least-squares energy that such an offset must keep
@@ -81,13 +103,13 @@ def channel_words(seed, code, profile, offset, snr):
     return intake.burst_words(generated["samples"])
 
 
-def strong_channel_words(rng, code, offset):
+def strong_channel_words(rng, code, offset, magnitude=1500):
     """Noiseless derotated samples through seven taps of equal power, so one offset holds all the energy."""
     signs = tables.training_signs(code)
     symbols = [cmath.exp(2j * math.pi * rng.randrange(8) / 8) for _ in range(burst.SYMBOLS_PER_BURST)]
     for index, sign in enumerate(signs):
         symbols[burst.TRAINING_FIRST + index] = sign
-    taps = [1500 * cmath.exp(2j * math.pi * rng.random()) for _ in range(burst.CHANNEL_TAPS)]
+    taps = [magnitude * cmath.exp(2j * math.pi * rng.random()) for _ in range(burst.CHANNEL_TAPS)]
     lanes = []
     for k in range(burst.SAMPLES_PER_BURST):
         value = 0
@@ -190,6 +212,14 @@ def cases(rng):
     result.append((full_scale_words(rng), RANDOM_TABLE, *anywhere(), True, False))
     result.append((channel_words(200, rng.randrange(8), "urban", -2, 20), RANDOM_TABLE, *anywhere(), True, False))
     result.append((full_scale_words(rng), RANDOM_TABLE, *anywhere(), True, False))
+
+    # channels that drive the samples to full scale, with every training
+    # sequence at both ends of the offset range
+    for code in range(len(burst.TRAINING_SEQUENCES)):
+        carrier, timeslot = next((c, t) for c in range(tables.CARRIERS) for t in range(tables.TIMESLOTS) if tables.training_code(table, c, t) == code)
+        for offset in EDGE_OFFSETS:
+            words, _ = strong_channel_words(rng, code, offset, FULL_SCALE_TAP)
+            result.append((words, 0, carrier, timeslot, True, False))
 
     # 16 products of -32768 and -32768 make 2^34, the largest sum
     result.append(([channel.pack_sample(-32768, -32768, -32768, -32768)] * burst.SAMPLES_PER_BURST, EXTREME_TABLE, *anywhere(), True, False))
@@ -307,10 +337,10 @@ def run(binary, directory, bursts, seed, extra_reads=0):
         "+vectors=" + directory,
         "+bursts=%d" % bursts,
         "+seed=%d" % seed,
-        "+latency=%d" % estimator.latency(),
-        "+period=%d" % estimator.cycles(),
-        "+buffer_reads=%d" % (estimator.buffer_reads() + extra_reads),
-        "+table_reads=%d" % estimator.table_reads(),
+        "+latency=%d" % LATENCY,
+        "+period=%d" % CYCLES,
+        "+buffer_reads=%d" % (BUFFER_READS + extra_reads),
+        "+table_reads=%d" % TABLE_READS,
     ]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=900)
@@ -354,8 +384,8 @@ def main():
     print("corrupted expectation: %s" % ("caught" if caught else "NOT caught"))
     failed |= not caught
 
-    print("estimator cycles per burst %d, latency %d" % (estimator.cycles(), estimator.latency()))
-    print("reads per burst without stalls: %d buffer, %d table" % (estimator.buffer_reads(), estimator.table_reads()))
+    print("estimator cycles per burst %d, latency %d" % (CYCLES, LATENCY))
+    print("reads per burst without stalls: %d buffer, %d table" % (BUFFER_READS, TABLE_READS))
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
 
