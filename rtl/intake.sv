@@ -341,72 +341,163 @@ module intake (
   end
 
   // stage 3: products
-  // rest +/-1 gives 15137 a + 6270 b and 15137 b - 6270 a, rest 2 gives
-  // 11585 a and 11585 b, rest 0 gives a and b shifted by 14. the constants
-  // are in signed digits, and both cases share one adder tree by sign
-  logic signed [30:0] product [4];
-  logic [16:0]        rounded_high [4];
-  logic               round_half [4];
-  logic               round_sticky [4];
+  // output = own K1 + sigma other K2, with (K1, K2) = (16384, 0) at rest 0,
+  // (15137, 6270) at rest +/-1 and (11585, 0) at rest 2. own is a for the
+  // real part and b for the imaginary part, and sigma is -1 for the
+  // imaginary part
+  //
+  // each signed digit of K1 and K2 is one row of a carry-save tree. a row
+  // holds its component with the sign bit flipped, so that no row needs
+  // sign extension, and a negated row holds the complement. one bias row
+  // pays back the flips and the +1 of every negated row
+  localparam int ROWS = 10;
+
+  // shift of each row at an odd rest (0) and at rest 2 (1)
+  function automatic int row_shift(input int row, input int diagonal);
+    case (row)
+      0:       return 14;
+      1:       return diagonal ? 9 : 10;
+      2:       return 8;
+      3:       return diagonal ? 6 : 5;
+      4:       return 0;
+      5:       return 12;
+      6:       return 13;
+      7:       return 11;
+      8:       return 7;
+      default: return 1;
+    endcase
+  endfunction
+
+  // sign of each row at rest 0 (0), at an odd rest (1) and at rest 2 (2),
+  // 0 where the row is unused. rows 0 to 5 take own, rows 6 to 9 other
+  function automatic int row_sign(input int row, input int kind);
+    case (kind)
+      0: begin
+        return row == 0 ? 1 : 0;
+      end
+      1: begin
+        case (row)
+          0, 3, 4, 6, 8: return 1;
+          5:             return 0;
+          default:       return -1;
+        endcase
+      end
+      default: begin
+        case (row)
+          0, 3, 4: return 1;
+          1, 2, 5: return -1;
+          default: return 0;
+        endcase
+      end
+    endcase
+  endfunction
+
+  function automatic logic [30:0] tree_bias(input int kind, input int imaginary);
+    int          sign;
+    int          shift;
+    logic [30:0] bias;
+
+    bias = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      shift = row_shift(r, kind == 2);
+      sign = row_sign(r, kind);
+      if (r >= 6 && imaginary != 0) begin
+        sign = -sign;
+      end
+      bias = bias - (31'd1 << (17 + shift));
+      if (sign < 0) begin
+        bias = bias + (31'd1 << shift);
+      end
+    end
+    return bias;
+  endfunction
+
+  logic [16:0] rounded_high [4];
+  logic        round_half [4];
+  logic        round_sticky [4];
 
   for (genvar n = 0; n < 4; n++) begin : g_product
-    logic signed [30:0] own;
-    logic signed [30:0] other;
-    logic signed [30:0] own_minus [2];
-    logic signed [30:0] own_plus [3];
-    logic signed [30:0] other_first;
-    logic signed [30:0] other_second;
-    logic signed [30:0] other_third;
-    logic signed [30:0] other_fourth;
+    logic [17:0] own;
+    logic [17:0] other;
 
     // real parts own a, imaginary parts own b
     if (n % 2 == 0) begin : g_real
-      assign own = 31'(quadrant_a[n/2]);
-      assign other = 31'(quadrant_b[n/2]);
+      assign own = quadrant_a[n/2];
+      assign other = quadrant_b[n/2];
     end else begin : g_imaginary
-      assign own = 31'(quadrant_b[n/2]);
-      assign other = 31'(quadrant_a[n/2]);
+      assign own = quadrant_b[n/2];
+      assign other = quadrant_a[n/2];
     end
 
-    always_comb begin
-      own_minus[0] = '0;
-      own_minus[1] = '0;
-      own_plus[0] = '0;
-      own_plus[1] = '0;
-      own_plus[2] = '0;
-      other_first = '0;
-      other_second = '0;
-      other_third = '0;
-      other_fourth = '0;
-      if (quadrant_odd) begin
-        own_minus[0] = own <<< 10;
-        own_minus[1] = own <<< 8;
-        own_plus[0] = own <<< 5;
-        own_plus[1] = own;
-        other_first = other <<< 13;
-        other_second = other <<< 11;
-        other_third = other <<< 7;
-        other_fourth = other <<< 1;
-      end else if (quadrant_diagonal) begin
-        own_minus[0] = own <<< 10;
-        own_minus[1] = own <<< 12;
-        own_plus[0] = own <<< 8;
-        own_plus[1] = own <<< 6;
-        own_plus[2] = own;
+    // carry-save tree, 11 rows in 9 compressors
+    logic [30:0] row [29];
+
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      localparam int TURN_SIGN = row_sign(r, 0);
+      localparam int ODD_SIGN = (r >= 6 && n % 2 == 1) ? -row_sign(r, 1) : row_sign(r, 1);
+      localparam int DIAGONAL_SIGN = row_sign(r, 2);
+      localparam int ODD_SHIFT = row_shift(r, 0);
+      localparam int DIAGONAL_SHIFT = row_shift(r, 1);
+
+      logic [17:0] digit;
+      logic [17:0] flipped;
+
+      always_comb begin
+        digit = '0;
+        if (quadrant_odd && ODD_SIGN != 0) begin
+          digit = ((r < 6) ? own : other) ^ {18{ODD_SIGN < 0}};
+        end else if (quadrant_diagonal && DIAGONAL_SIGN != 0) begin
+          digit = ((r < 6) ? own : other) ^ {18{DIAGONAL_SIGN < 0}};
+        end else if (!quadrant_odd && !quadrant_diagonal && TURN_SIGN != 0) begin
+          digit = ((r < 6) ? own : other) ^ {18{TURN_SIGN < 0}};
+        end
+      end
+
+      assign flipped = {~digit[17], digit[16:0]};
+      assign row[r] = quadrant_diagonal ? 31'(flipped) << DIAGONAL_SHIFT : 31'(flipped) << ODD_SHIFT;
+    end
+
+    assign row[ROWS] = quadrant_odd ? tree_bias(1, n % 2) : (quadrant_diagonal ? tree_bias(2, n % 2) : tree_bias(0, n % 2));
+
+    for (genvar c = 0; c < 9; c++) begin : g_compress
+      logic [30:0] x;
+      logic [30:0] y;
+      logic [30:0] z;
+
+      assign x = row[3*c];
+      assign y = row[3*c+1];
+      assign z = row[3*c+2];
+      assign row[11+2*c] = x ^ y ^ z;
+      assign row[12+2*c] = ((x & y) | (x & z) | (y & z)) << 1;
+    end
+
+    // final add
+    // bits 0 to 12 only give their carry and whether they sum to zero, so
+    // the carry chain covers bits 13 to 30
+    logic [30:0] left;
+    logic [30:0] right;
+    logic [13:0] low_sum;
+    logic [12:0] low_bit;
+    logic [17:0] upper_sum;
+
+    assign left = row[27];
+    assign right = row[28];
+    assign low_sum = {1'b0, left[12:0]} + {1'b0, right[12:0]};
+
+    // a + b is 0 mod 2^13 exactly when every bit of a ^ b equals the
+    // carry a | b from the bit below
+    for (genvar i = 0; i < 13; i++) begin : g_zero
+      if (i == 0) begin : g_first
+        assign low_bit[i] = left[i] ^ right[i];
+      end else begin : g_next
+        assign low_bit[i] = left[i] ^ right[i] ^ (left[i-1] | right[i-1]);
       end
     end
 
-    if (n % 2 == 0) begin : g_real_sum
-      assign product[n] = (own <<< 14) - own_minus[0] - own_minus[1] + own_plus[0] + own_plus[1] + own_plus[2]
-                        + other_first - other_second + other_third - other_fourth;
-    end else begin : g_imaginary_sum
-      assign product[n] = (own <<< 14) - own_minus[0] - own_minus[1] + own_plus[0] + own_plus[1] + own_plus[2]
-                        - other_first + other_second - other_third + other_fourth;
-    end
-
-    assign rounded_high[n] = product[n][30:14];
-    assign round_half[n] = product[n][13];
-    assign round_sticky[n] = product[n][12:0] != 13'd0;
+    assign upper_sum = left[30:13] + right[30:13] + 18'(low_sum[13]);
+    assign rounded_high[n] = upper_sum[17:1];
+    assign round_half[n] = upper_sum[0];
+    assign round_sticky[n] = low_bit != 13'd0;
   end
 
   logic [16:0] product_high [4];

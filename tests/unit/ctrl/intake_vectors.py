@@ -43,6 +43,70 @@ def tie_sample(rng, k):
     raise RuntimeError("no tie found for phase %d" % m)
 
 
+def exact_pair(rng, m, imaginary, numerator):
+    """(i, q) whose real or imaginary product sum at phase m is numerator, or None."""
+    c = cosine(m)
+    s = sine(m)
+    start = rng.randint(-32768, 32767)
+    for step in range(65536):
+        q = (start + step + 32768) % 65536 - 32768
+        if imaginary:
+            rest = q * c - numerator
+            if rest % s == 0 and -32768 <= rest // s <= 32767:
+                return rest // s, q
+        else:
+            rest = numerator - q * s
+            if rest % c == 0 and -32768 <= rest // c <= 32767:
+                return rest // c, q
+    return None
+
+
+def tie_pairs(rng, m):
+    """Pairs (i, q) at phase m whose real or imaginary part is an exact half.
+
+    Halves of both signs are taken, small ones and the ones at the
+    saturation limits (32766.5, 32767.5, -32767.5 and -32768.5). At rest 2
+    only some magnitudes can be halves.
+    """
+    pairs = []
+    if m % 4 == 0:
+        return pairs
+    if m % 4 == 2:
+        # both products are 11585 (i +/- q), a half exactly when i +/- q is
+        # 8192 mod 16384
+        for total in (-57344, -40960, -24576, -8192, 8192, 24576, 40960, 57344):
+            q = rng.randint(max(-32768, total - 32767), min(32767, total + 32768))
+            pairs.append((total - q, q))
+            pairs.append((q - total, q))
+        return pairs
+    for imaginary in (False, True):
+        for half in (0.5, -0.5, 1000.5, -1000.5, 32766.5, 32767.5, -32767.5, -32768.5):
+            pair = exact_pair(rng, m, imaginary, int(half * 16384))
+            if pair is not None:
+                pairs.append(pair)
+    return pairs
+
+
+def full_scale_bursts(rng):
+    """Bursts in which every phase meets every pair of full-scale and tie inputs on both branches."""
+    queues = {}
+    for m in range(16):
+        pairs = [(i, q) for i in EXTREMES for q in EXTREMES] + tie_pairs(rng, m)
+        # each pair on branch 0 and on branch 1
+        queues[m] = pairs + pairs[1:] + pairs[:1]
+    bursts = []
+    while any(queues.values()):
+        words = []
+        for k in range(SAMPLES_PER_BURST):
+            queue = queues[(3 * k) % 16]
+            lanes = []
+            for _ in range(2):
+                lanes.extend(queue.pop(0) if queue else (random_value(rng), random_value(rng)))
+            words.append(sample_word(*lanes))
+        bursts.append(words)
+    return bursts
+
+
 class Stream:
     def __init__(self, rng):
         self.rng = rng
@@ -79,6 +143,8 @@ def build(rng):
     for _ in range(4):
         stream.burst(gaps=True)
     stream.burst(words=[tie_sample(rng, k) for k in range(SAMPLES_PER_BURST)])
+    for words in full_scale_bursts(rng):
+        stream.burst(words=words)
 
     # sample_last before sample 155
     stream.burst(length=40)

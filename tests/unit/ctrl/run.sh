@@ -64,11 +64,26 @@ simulate synchronizers "$build" "$here/synchronizers_tb.sv" "$rtl/synchronizer.s
   "$rtl/reset_synchronizer.sv" "$rtl/clock_gate.sv" $cells
 expect_pass "$build/synchronizers.log"
 
-# intake against the model, then once with a corrupted expectation
-mkdir -p "$build/intake" "$build/intake_bad"
-python3 "$here/intake_vectors.py" "$build/intake"
-simulate intake "$build/intake" "$here/intake_tb.sv" "$rtl/intake.sv" "$rtl/clock_gate.sv" $cells
-expect_pass "$build/intake/intake.log"
+# intake against the model over 20 seeds, four at a time, then once with a
+# corrupted expectation
+seed=1
+while [ $seed -le 20 ]; do
+  for lane in 1 2 3 4; do
+    mkdir -p "$build/intake/$seed"
+    python3 "$here/intake_vectors.py" --seed $seed "$build/intake/$seed" > /dev/null
+    simulate intake "$build/intake/$seed" "$here/intake_tb.sv" "$rtl/intake.sv" "$rtl/clock_gate.sv" $cells &
+    seed=$((seed + 1))
+  done
+  wait
+done
+seed=1
+while [ $seed -le 20 ]; do
+  grep -q "^PASS" "$build/intake/$seed/intake.log" || echo "seed $seed"
+  expect_pass "$build/intake/$seed/intake.log"
+  seed=$((seed + 1))
+done
+
+mkdir -p "$build/intake_bad"
 
 python3 "$here/intake_vectors.py" --corrupt "$build/intake_bad"
 simulate intake "$build/intake_bad" "$here/intake_tb.sv" "$rtl/intake.sv" "$rtl/clock_gate.sv" $cells
