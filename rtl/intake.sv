@@ -276,18 +276,15 @@ module intake (
   end
 
   // stage 2: quarter turns
-  logic b_negate;
-  logic a_carry;
-  logic b_carry;
+  // a negated component is held as its complement, and the +1 that it
+  // owes goes into the bias row of stage 3
+  logic signed [16:0] u_source [2];
+  logic signed [16:0] v_source [2];
+  logic signed [16:0] rotation_a [2];
+  logic signed [16:0] rotation_b [2];
+  logic               b_negate;
 
   assign b_negate = capture_v_negate ^ capture_negative;
-  assign a_carry = capture_diagonal & capture_v_negate;
-  assign b_carry = capture_diagonal & ~capture_u_negate;
-
-  logic signed [17:0] u_source [2];
-  logic signed [17:0] v_source [2];
-  logic signed [17:0] rotation_a [2];
-  logic signed [17:0] rotation_b [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_quadrant
     logic signed [15:0] in_phase;
@@ -295,25 +292,25 @@ module intake (
 
     assign in_phase = capture_data[32*b +: 16];
     assign quadrature = capture_data[32*b+16 +: 16];
-    assign u_source[b] = capture_swap ? 18'(quadrature) : 18'(in_phase);
-    assign v_source[b] = capture_swap ? 18'(in_phase) : 18'(quadrature);
+    assign u_source[b] = capture_swap ? 17'(quadrature) : 17'(in_phase);
+    assign v_source[b] = capture_swap ? 17'(in_phase) : 17'(quadrature);
 
     // a = u + (v on the diagonal), b = (-u on the diagonal) +/- v
-    assign rotation_a[b] = (u_source[b] ^ {18{capture_u_negate}})
-                         + (capture_diagonal ? v_source[b] ^ {18{capture_v_negate}} : 18'd0)
-                         + 18'(capture_u_negate)
-                         + 18'(a_carry);
-    assign rotation_b[b] = (capture_diagonal ? u_source[b] ^ {18{~capture_u_negate}} : 18'd0)
-                         + (v_source[b] ^ {18{b_negate}})
-                         + 18'(b_carry)
-                         + 18'(b_negate);
+    assign rotation_a[b] = (u_source[b] ^ {17{capture_u_negate}})
+                         + (capture_diagonal ? v_source[b] ^ {17{capture_v_negate}} : 17'd0);
+    assign rotation_b[b] = (capture_diagonal ? u_source[b] ^ {17{~capture_u_negate}} : 17'd0)
+                         + (v_source[b] ^ {17{b_negate}});
   end
 
-  logic signed [17:0] quadrant_a [2];
-  logic signed [17:0] quadrant_b [2];
+  logic signed [16:0] quadrant_a [2];
+  logic signed [16:0] quadrant_b [2];
   logic               quadrant_odd;
+  logic               quadrant_even;
   logic               quadrant_diagonal;
+  logic               quadrant_rest;
   logic               quadrant_negative;
+  logic               quadrant_u_negate;
+  logic               quadrant_v_negate;
   logic [8:0]         quadrant_address;
   logic               quadrant_bank;
   logic               quadrant_complete;
@@ -324,8 +321,12 @@ module intake (
       quadrant_b[b] <= rotation_b[b];
     end
     quadrant_odd <= capture_odd;
+    quadrant_even <= ~capture_odd;
     quadrant_diagonal <= capture_diagonal;
+    quadrant_rest <= capture_odd | capture_diagonal;
     quadrant_negative <= capture_negative;
+    quadrant_u_negate <= capture_u_negate;
+    quadrant_v_negate <= capture_v_negate;
     quadrant_address <= capture_address;
     quadrant_bank <= capture_bank;
   end
@@ -349,10 +350,12 @@ module intake (
   // each signed digit of K1 and K2 is one row of a carry-save tree. a row
   // holds its component with the sign bit flipped, so that no row needs
   // sign extension, and a negated row holds the complement. one bias row
-  // pays back the flips and the +1 of every negated row
+  // pays back the flips, the +1 of every negated row and the +1 that a
+  // and b owe from stage 2
   localparam int ROWS = 10;
+  localparam int OWN_ROWS = 6;
 
-  // shift of each row at an odd rest (0) and at rest 2 (1)
+  // shift of each row at an odd rest (0) and at rests 0 and 2 (1)
   function automatic int row_shift(input int row, input int diagonal);
     case (row)
       0:       return 14;
@@ -369,7 +372,8 @@ module intake (
   endfunction
 
   // sign of each row at rest 0 (0), at an odd rest (1) and at rest 2 (2),
-  // 0 where the row is unused. rows 0 to 5 take own, rows 6 to 9 other
+  // 0 where the row is unused. rows 0 to 5 take own, rows 6 to 9 other.
+  // a row keeps one sign in every case that uses it
   function automatic int row_sign(input int row, input int kind);
     case (kind)
       0: begin
@@ -392,21 +396,45 @@ module intake (
     endcase
   endfunction
 
-  function automatic logic [30:0] tree_bias(input int kind, input int imaginary);
+  // other rows serve odd rests alone, where a and b fit in 16 bits
+  function automatic int row_width(input int row);
+    return row < OWN_ROWS ? 17 : 16;
+  endfunction
+
+  // bias row for the flags {odd, diagonal, negative, u_negate, v_negate}
+  function automatic logic [30:0] tree_bias(input int flags, input int imaginary);
+    int          kind;
+    int          diagonal;
+    int          u_negate;
+    int          v_negate;
+    int          b_negate;
+    int          a_carry;
+    int          b_carry;
+    int          carry;
     int          sign;
     int          shift;
     logic [30:0] bias;
 
+    kind = (flags & 16) != 0 ? 1 : ((flags & 8) != 0 ? 2 : 0);
+    diagonal = kind == 2;
+    u_negate = (flags & 2) != 0;
+    v_negate = (flags & 1) != 0;
+    b_negate = v_negate ^ ((flags & 4) != 0);
+    a_carry = u_negate + (diagonal & v_negate);
+    b_carry = b_negate + (diagonal & ~u_negate & 1);
     bias = '0;
     for (int r = 0; r < ROWS; r++) begin
-      shift = row_shift(r, kind == 2);
+      shift = row_shift(r, kind != 1);
       sign = row_sign(r, kind);
-      if (r >= 6 && imaginary != 0) begin
+      if (r >= OWN_ROWS && imaginary != 0) begin
         sign = -sign;
       end
-      bias = bias - (31'd1 << (17 + shift));
+      carry = ((r < OWN_ROWS) == (imaginary == 0)) ? a_carry : b_carry;
+      bias = bias - (31'd1 << (row_width(r) - 1 + shift));
       if (sign < 0) begin
-        bias = bias + (31'd1 << shift);
+        bias = bias + (31'd1 << shift) - 31'(carry << shift);
+      end else if (sign > 0) begin
+        bias = bias + 31'(carry << shift);
       end
     end
     return bias;
@@ -415,10 +443,14 @@ module intake (
   logic [16:0] rounded_high [4];
   logic        round_half [4];
   logic        round_sticky [4];
+  logic [4:0]  bias_flags;
+
+  assign bias_flags = {quadrant_odd, quadrant_diagonal, quadrant_negative, quadrant_u_negate, quadrant_v_negate};
 
   for (genvar n = 0; n < 4; n++) begin : g_product
-    logic [17:0] own;
-    logic [17:0] other;
+    logic [16:0] own;
+    logic [16:0] other;
+    logic [30:0] bias [32];
 
     // real parts own a, imaginary parts own b
     if (n % 2 == 0) begin : g_real
@@ -429,35 +461,47 @@ module intake (
       assign other = quadrant_a[n/2];
     end
 
+    for (genvar f = 0; f < 32; f++) begin : g_bias
+      assign bias[f] = tree_bias(f, n % 2);
+    end
+
     // carry-save tree, 11 rows in 9 compressors
     logic [30:0] row [29];
 
     for (genvar r = 0; r < ROWS; r++) begin : g_row
-      localparam int TURN_SIGN = row_sign(r, 0);
-      localparam int ODD_SIGN = (r >= 6 && n % 2 == 1) ? -row_sign(r, 1) : row_sign(r, 1);
-      localparam int DIAGONAL_SIGN = row_sign(r, 2);
-      localparam int ODD_SHIFT = row_shift(r, 0);
-      localparam int DIAGONAL_SHIFT = row_shift(r, 1);
+      localparam int WIDTH = row_width(r);
+      localparam int ODD_SIGN = (r >= OWN_ROWS && n % 2 == 1) ? -row_sign(r, 1) : row_sign(r, 1);
+      localparam bit USE_TURN = row_sign(r, 0) != 0;
+      localparam bit USE_ODD = ODD_SIGN != 0;
+      localparam bit USE_DIAGONAL = row_sign(r, 2) != 0;
+      localparam bit NEGATE = ODD_SIGN < 0 || row_sign(r, 2) < 0;
 
-      logic [17:0] digit;
-      logic [17:0] flipped;
+      logic [WIDTH-1:0] source;
+      logic             used;
+      logic [WIDTH-1:0] digit;
+      logic [WIDTH-1:0] flipped;
 
-      always_comb begin
-        digit = '0;
-        if (quadrant_odd && ODD_SIGN != 0) begin
-          digit = ((r < 6) ? own : other) ^ {18{ODD_SIGN < 0}};
-        end else if (quadrant_diagonal && DIAGONAL_SIGN != 0) begin
-          digit = ((r < 6) ? own : other) ^ {18{DIAGONAL_SIGN < 0}};
-        end else if (!quadrant_odd && !quadrant_diagonal && TURN_SIGN != 0) begin
-          digit = ((r < 6) ? own : other) ^ {18{TURN_SIGN < 0}};
-        end
+      if (r < OWN_ROWS) begin : g_own
+        assign source = own[WIDTH-1:0];
+      end else begin : g_other
+        assign source = other[WIDTH-1:0];
       end
 
-      assign flipped = {~digit[17], digit[16:0]};
-      assign row[r] = quadrant_diagonal ? 31'(flipped) << DIAGONAL_SHIFT : 31'(flipped) << ODD_SHIFT;
+      if (USE_TURN) begin : g_always
+        assign used = 1'b1;
+      end else if (USE_ODD && USE_DIAGONAL) begin : g_rest
+        assign used = quadrant_rest;
+      end else if (USE_ODD) begin : g_odd
+        assign used = quadrant_odd;
+      end else begin : g_diagonal
+        assign used = quadrant_diagonal;
+      end
+      assign digit = {WIDTH{used}} & (source ^ {WIDTH{NEGATE}});
+      assign flipped = {~digit[WIDTH-1], digit[WIDTH-2:0]};
+      assign row[r] = quadrant_even ? 31'(flipped) << row_shift(r, 1) : 31'(flipped) << row_shift(r, 0);
     end
 
-    assign row[ROWS] = quadrant_odd ? tree_bias(1, n % 2) : (quadrant_diagonal ? tree_bias(2, n % 2) : tree_bias(0, n % 2));
+    assign row[ROWS] = bias[bias_flags];
 
     for (genvar c = 0; c < 9; c++) begin : g_compress
       logic [30:0] x;
