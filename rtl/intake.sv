@@ -40,7 +40,6 @@ module intake (
   logic       in_burst;
   logic       absorbing;
   logic [7:0] sample_count;
-  logic [8:0] next_address;
   logic [2:0] current_slot;
   logic [4:0] current_carrier;
   logic [2:0] current_timeslot;
@@ -138,22 +137,25 @@ module intake (
   assign free_slots_next = (free_slots & ~allocate_mask) | release_mask | drop_mask;
   assign in_burst_next = (in_burst | start_burst) & ~(complete | drop_short | drop_long | single_sample);
 
-  // write address
+  // write slot
+  // a first sample starts at the base of its slot, and every later write
+  // of the burst goes to the next address, so only the slot's position in
+  // its bank travels with a first sample, as 1 to 3, and 0 otherwise
   logic [2:0] write_slot;
-  logic [8:0] slot_base;
-  logic [8:0] write_address;
+  logic [1:0] write_start;
 
   assign write_slot = start_burst ? new_slot : current_slot;
 
   always_comb begin
     case (write_slot)
-      3'd1, 3'd4: slot_base = 9'(SLOT_WORDS);
-      3'd2, 3'd5: slot_base = 9'(2 * SLOT_WORDS);
-      default:    slot_base = 9'd0;
+      3'd0, 3'd3: write_start = 2'd1;
+      3'd1, 3'd4: write_start = 2'd2;
+      default:    write_start = 2'd3;
     endcase
+    if (!sample_first) begin
+      write_start = 2'd0;
+    end
   end
-
-  assign write_address = sample_first ? slot_base : next_address;
 
   // drop count
   // a first-and-last sample inside a burst drops two bursts at once, so
@@ -180,7 +182,6 @@ module intake (
       in_burst <= 1'b0;
       absorbing <= 1'b0;
       sample_count <= '0;
-      next_address <= '0;
       current_slot <= '0;
       current_carrier <= '0;
       current_timeslot <= '0;
@@ -206,10 +207,6 @@ module intake (
 
       if (drop_long | (stray & ~absorbing)) begin
         absorbing <= 1'b1;
-      end
-
-      if (write_sample) begin
-        next_address <= write_address + 9'd1;
       end
 
       if (start_burst) begin
@@ -249,7 +246,7 @@ module intake (
   logic        capture_odd;
   logic        capture_diagonal;
   logic        capture_negative;
-  logic [8:0]  capture_address;
+  logic [1:0]  capture_start;
   logic        capture_bank;
   logic        capture_complete;
 
@@ -261,7 +258,7 @@ module intake (
     capture_odd <= sample_phase[0];
     capture_diagonal <= sample_phase[1:0] == 2'd2;
     capture_negative <= sample_phase[1:0] == 2'd3;
-    capture_address <= write_address;
+    capture_start <= write_start;
     capture_bank <= write_slot > 3'd2;
   end
 
@@ -311,7 +308,7 @@ module intake (
   logic               quadrant_negative;
   logic               quadrant_u_negate;
   logic               quadrant_v_negate;
-  logic [8:0]         quadrant_address;
+  logic [1:0]         quadrant_start;
   logic               quadrant_bank;
   logic               quadrant_complete;
 
@@ -327,7 +324,7 @@ module intake (
     quadrant_negative <= capture_negative;
     quadrant_u_negate <= capture_u_negate;
     quadrant_v_negate <= capture_v_negate;
-    quadrant_address <= capture_address;
+    quadrant_start <= capture_start;
     quadrant_bank <= capture_bank;
   end
 
@@ -548,7 +545,7 @@ module intake (
   logic        product_half [4];
   logic        product_sticky [4];
   logic        product_negate;
-  logic [8:0]  product_address;
+  logic [1:0]  product_start;
   logic        product_bank;
   logic        product_complete;
 
@@ -559,7 +556,7 @@ module intake (
       product_sticky[n] <= round_sticky[n];
     end
     product_negate <= quadrant_negative;
-    product_address <= quadrant_address;
+    product_start <= quadrant_start;
     product_bank <= quadrant_bank;
   end
 
@@ -600,8 +597,15 @@ module intake (
 
   always_ff @(posedge datapath_clk) begin
     buffer_write_data <= {saturated[3], saturated[2], saturated[1], saturated[0]};
-    buffer_write_addr <= product_address;
     buffer_write_bank <= product_bank;
+    if (product_write) begin
+      case (product_start)
+        2'd0:    buffer_write_addr <= buffer_write_addr + 9'd1;
+        2'd1:    buffer_write_addr <= 9'd0;
+        2'd2:    buffer_write_addr <= 9'(SLOT_WORDS);
+        default: buffer_write_addr <= 9'(2 * SLOT_WORDS);
+      endcase
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -615,8 +619,9 @@ module intake (
   end
 
   // descriptor queue
-  // the descriptor is queued only with the last sample write, so the
-  // estimator never reads ahead of it. six entries cover every slot
+  // the descriptor is written with the last sample and counted only with
+  // its buffer write, so the estimator never reads ahead of it. six
+  // entries cover every slot, the one being completed included
   logic [2:0]  completed_slot;
   logic [4:0]  completed_carrier;
   logic [2:0]  completed_timeslot;
