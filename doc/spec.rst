@@ -127,6 +127,73 @@ turns), rounded once to the nearest integer with halves away from zero and
 saturated to 16 bits. The intake derotates in four pipeline stages, so a
 buffer write follows its sample by four cycles.
 
+The phase index is split as 3*k* mod 16 = 4*Q* + *r* with the rest *r*
+from -1 to 2. Stage 1 registers the sample. Stage 2 applies the quarter
+turn *Q* by swapping I and Q and complementing, which gives the components
+(*u*, *v*), and forms a = *u* and b = *v*, or a = *u* + *v* and b = *v* - *u*
+at rest 2, or b = -*v* at rest -1. A negated component is held as its
+complement, and the missing +1 is added back in stage 3. Stage 3 computes
+own·K1 + other·K2 for each output, with own = a and other = b for the real
+part and own = b and other = -a for the imaginary part, and (K1, K2) equal
+to (16384, 0) at rest 0, (15137, 6270) at rest ±1 and (11585, 0) at
+rest 2. Rest -1 is thus computed as rest 1 of (*u*, -*v*), and stage 4
+negates its imaginary part after rounding, which is exact because
+rounding is symmetric. Stage 4 also rounds and saturates.
+
+Stage 3 adds the signed digits of the constants as the rows of one
+carry-save tree per output:
+
+- 15137 = 2^14 - 2^10 - 2^8 + 2^5 + 1
+- 11585 = 2^14 - 2^12 - 2^9 - 2^8 + 2^6 + 1
+- 6270 = 2^13 - 2^11 + 2^7 - 2
+
+A row holds its component with the sign bit inverted, which is the
+component plus 2^(w-1) for a row of width *w*, so that no row needs sign
+extension. One bias row adds back -2^(w-1) for every row, the +1 of every
+negated row and the +1 owed by each complemented component, and depends
+only on the phase. Before rounding, bits 0 to 12 of the tree's two outputs
+only give their carry into bit 13 and whether their sum is zero. The zero
+test needs no carry chain, because two words sum to 0 modulo 2^n exactly
+when in each bit the exclusive or of the two bits equals the or of the two
+bits below.
+
+The word widths follow from the whole input range. Every component held
+by stage 2, complemented or not, lies in [-32768, 32767], so a and b lie in
+[-65536, 65534] and take 17 bits, and at an odd rest they are single
+components of 16 bits. The exact sum is at most 32768 (15137 + 6270) =
+701,464,576 in magnitude at an odd rest, 65536 · 11585 = 759,234,560 at
+rest 2 and 2^29 at rest 0, all below 2^30, so the tree works modulo 2^31
+and its 31-bit result is exact. Bits 14 to 30 of the result hold the
+rounded value before saturation, whose magnitude is at most 46,340.
+
+.. list-table:: Derotation words
+   :header-rows: 1
+
+   * - Word
+     - Stage
+     - Bits
+     - Range
+   * - a, b
+     - 2
+     - 17
+     - [-65536, 65534], or 16 bits at an odd rest
+   * - Rows of own
+     - 3
+     - 17
+     - component plus 2^16
+   * - Rows of other
+     - 3
+     - 16
+     - component plus 2^15, odd rests only
+   * - Tree sum
+     - 3
+     - 31
+     - magnitude below 2^30
+   * - Rounded value
+     - 3 and 4
+     - 17
+     - magnitude at most 46,340 before saturation
+
 A new burst takes the lowest free slot in the bank that the previous burst
 did not use, or else the lowest free slot in the other bank. A
 sample_first inside a burst reuses that burst's slot. Consecutive bursts
