@@ -346,59 +346,52 @@ module intake (
   //
   // each signed digit of K1 and K2 is one row of a carry-save tree. a row
   // holds its component with the sign bit flipped, so that no row needs
-  // sign extension, and a negated row holds the complement. one bias row
-  // pays back the flips, the +1 of every negated row and the +1 that a
-  // and b owe from stage 2
-  localparam int ROWS = 10;
-  localparam int OWN_ROWS = 6;
+  // sign extension, and a negated row holds the complement. a bias pays
+  // back the flips, the +1 of every negated row and the +1 that a and b
+  // owe from stage 2
+  localparam int ROWS = 9;
 
-  // shift of each row at an odd rest (0) and at rests 0 and 2 (1)
-  function automatic int row_shift(input int row, input int diagonal);
+  // row r at rest 0 (kind 0), an odd rest (1) or rest 2 (2): whether it
+  // takes other, its shift and its sign, 0 where unused. a row keeps one
+  // sign in every case that uses it. rest 2 leaves other unused, so row 5
+  // carries the last digit of 11585 there and a digit of 6270 at odd rests
+  function automatic int row_other(input int row, input int kind);
+    return row >= 6 || (row == 5 && kind != 2);
+  endfunction
+
+  function automatic int row_shift(input int row, input int kind, input int imaginary);
     case (row)
       0:       return 14;
-      1:       return diagonal ? 9 : 10;
+      1:       return kind == 1 ? 10 : 9;
       2:       return 8;
-      3:       return diagonal ? 6 : 5;
+      3:       return kind == 1 ? 5 : 6;
       4:       return 0;
-      5:       return 12;
-      6:       return 13;
-      7:       return 11;
-      8:       return 7;
+      5:       return kind == 2 ? 12 : (imaginary ? 13 : 11);
+      6:       return imaginary ? 11 : 13;
+      7:       return 7;
       default: return 1;
     endcase
   endfunction
 
-  // sign of each row at rest 0 (0), at an odd rest (1) and at rest 2 (2),
-  // 0 where the row is unused. rows 0 to 5 take own, rows 6 to 9 other.
-  // a row keeps one sign in every case that uses it
-  function automatic int row_sign(input int row, input int kind);
-    case (kind)
-      0: begin
-        return row == 0 ? 1 : 0;
-      end
-      1: begin
-        case (row)
-          0, 3, 4, 6, 8: return 1;
-          5:             return 0;
-          default:       return -1;
-        endcase
-      end
-      default: begin
-        case (row)
-          0, 3, 4: return 1;
-          1, 2, 5: return -1;
-          default: return 0;
-        endcase
-      end
+  function automatic int row_sign(input int row, input int kind, input int imaginary);
+    if (kind == 0) begin
+      return row == 0 ? 1 : 0;
+    end
+    case (row)
+      0, 3, 4: return 1;
+      1, 2, 5: return -1;
+      6:       return kind == 1 ? 1 : 0;
+      7:       return kind == 1 ? (imaginary ? -1 : 1) : 0;
+      default: return kind == 1 ? (imaginary ? 1 : -1) : 0;
     endcase
   endfunction
 
-  // other rows serve odd rests alone, where a and b fit in 16 bits
+  // rows of other serve odd rests alone, where a and b fit in 16 bits
   function automatic int row_width(input int row);
-    return row < OWN_ROWS ? 17 : 16;
+    return row >= 6 ? 16 : 17;
   endfunction
 
-  // bias row for the flags {odd, diagonal, negative, u_negate, v_negate}
+  // bias for the flags {odd, diagonal, negative, u_negate, v_negate}
   function automatic logic [30:0] tree_bias(input int flags, input int imaginary);
     int          kind;
     int          diagonal;
@@ -421,12 +414,9 @@ module intake (
     b_carry = b_negate + (diagonal & ~u_negate & 1);
     bias = '0;
     for (int r = 0; r < ROWS; r++) begin
-      shift = row_shift(r, kind != 1);
-      sign = row_sign(r, kind);
-      if (r >= OWN_ROWS && imaginary != 0) begin
-        sign = -sign;
-      end
-      carry = ((r < OWN_ROWS) == (imaginary == 0)) ? a_carry : b_carry;
+      shift = row_shift(r, kind, imaginary);
+      sign = row_sign(r, kind, imaginary);
+      carry = ((row_other(r, kind) != 0) == (imaginary != 0)) ? a_carry : b_carry;
       bias = bias - (31'd1 << (row_width(r) - 1 + shift));
       if (sign < 0) begin
         bias = bias + (31'd1 << shift) - 31'(carry << shift);
@@ -447,7 +437,8 @@ module intake (
   for (genvar n = 0; n < 4; n++) begin : g_product
     logic [16:0] own;
     logic [16:0] other;
-    logic [30:0] bias [32];
+    logic [30:0] bias_table [32];
+    logic [30:0] bias;
 
     // real parts own a, imaginary parts own b
     if (n % 2 == 0) begin : g_real
@@ -459,29 +450,39 @@ module intake (
     end
 
     for (genvar f = 0; f < 32; f++) begin : g_bias
-      assign bias[f] = tree_bias(f, n % 2);
+      assign bias_table[f] = tree_bias(f, n % 2);
     end
 
-    // carry-save tree, 11 rows in 9 compressors
-    logic [30:0] row [29];
+    assign bias = bias_table[bias_flags];
+
+    // digit rows
+    logic [30:0] digit_row [ROWS];
 
     for (genvar r = 0; r < ROWS; r++) begin : g_row
       localparam int WIDTH = row_width(r);
-      localparam int ODD_SIGN = (r >= OWN_ROWS && n % 2 == 1) ? -row_sign(r, 1) : row_sign(r, 1);
-      localparam bit USE_TURN = row_sign(r, 0) != 0;
-      localparam bit USE_ODD = ODD_SIGN != 0;
-      localparam bit USE_DIAGONAL = row_sign(r, 2) != 0;
-      localparam bit NEGATE = ODD_SIGN < 0 || row_sign(r, 2) < 0;
+      localparam bit USE_TURN = row_sign(r, 0, n % 2) != 0;
+      localparam bit USE_ODD = row_sign(r, 1, n % 2) != 0;
+      localparam bit USE_DIAGONAL = row_sign(r, 2, n % 2) != 0;
+      localparam bit NEGATE = row_sign(r, 1, n % 2) < 0 || row_sign(r, 2, n % 2) < 0;
+      localparam int ODD_SHIFT = row_shift(r, 1, n % 2);
+      localparam int EVEN_SHIFT = row_shift(r, 2, n % 2);
 
-      logic [WIDTH-1:0] source;
+      logic [WIDTH-1:0] odd_source;
+      logic [WIDTH-1:0] even_source;
       logic             used;
-      logic [WIDTH-1:0] digit;
-      logic [WIDTH-1:0] flipped;
+      logic [WIDTH-1:0] odd_digit;
+      logic [WIDTH-1:0] even_digit;
 
-      if (r < OWN_ROWS) begin : g_own
-        assign source = own[WIDTH-1:0];
-      end else begin : g_other
-        assign source = other[WIDTH-1:0];
+      if (row_other(r, 1)) begin : g_odd_other
+        assign odd_source = other[WIDTH-1:0];
+      end else begin : g_odd_own
+        assign odd_source = own[WIDTH-1:0];
+      end
+
+      if (row_other(r, 2)) begin : g_even_other
+        assign even_source = other[WIDTH-1:0];
+      end else begin : g_even_own
+        assign even_source = own[WIDTH-1:0];
       end
 
       if (USE_TURN) begin : g_always
@@ -493,14 +494,36 @@ module intake (
       end else begin : g_diagonal
         assign used = quadrant_diagonal;
       end
-      assign digit = {WIDTH{used}} & (source ^ {WIDTH{NEGATE}});
-      assign flipped = {~digit[WIDTH-1], digit[WIDTH-2:0]};
-      assign row[r] = quadrant_even ? 31'(flipped) << row_shift(r, 1) : 31'(flipped) << row_shift(r, 0);
+
+      assign odd_digit = {WIDTH{used}} & (odd_source ^ {WIDTH{NEGATE}});
+      assign even_digit = {WIDTH{used}} & (even_source ^ {WIDTH{NEGATE}});
+      if (r == 5) begin : g_diagonal_shift
+        assign digit_row[r] = quadrant_diagonal ? 31'({~even_digit[WIDTH-1], even_digit[WIDTH-2:0]}) << EVEN_SHIFT
+                                                : 31'({~odd_digit[WIDTH-1], odd_digit[WIDTH-2:0]}) << ODD_SHIFT;
+      end else begin : g_even_shift
+        assign digit_row[r] = quadrant_even ? 31'({~even_digit[WIDTH-1], even_digit[WIDTH-2:0]}) << EVEN_SHIFT
+                                            : 31'({~odd_digit[WIDTH-1], odd_digit[WIDTH-2:0]}) << ODD_SHIFT;
+      end
     end
 
-    assign row[ROWS] = bias[bias_flags];
+    // carry-save tree
+    // bits 0 to 13 of the bias sit below row 0, bits 17 to 30 above row 4,
+    // and bits 14 to 16 make a short row of their own
+    logic [30:0] row [26];
 
-    for (genvar c = 0; c < 9; c++) begin : g_compress
+    for (genvar r = 0; r < ROWS; r++) begin : g_place
+      if (r == 0) begin : g_low_bias
+        assign row[r] = digit_row[r] | {17'd0, bias[13:0]};
+      end else if (r == 4) begin : g_high_bias
+        assign row[r] = digit_row[r] | {bias[30:17], 17'd0};
+      end else begin : g_plain
+        assign row[r] = digit_row[r];
+      end
+    end
+
+    assign row[ROWS] = {14'd0, bias[16:14], 14'd0};
+
+    for (genvar c = 0; c < 8; c++) begin : g_compress
       logic [30:0] x;
       logic [30:0] y;
       logic [30:0] z;
@@ -508,8 +531,8 @@ module intake (
       assign x = row[3*c];
       assign y = row[3*c+1];
       assign z = row[3*c+2];
-      assign row[11+2*c] = x ^ y ^ z;
-      assign row[12+2*c] = ((x & y) | (x & z) | (y & z)) << 1;
+      assign row[10+2*c] = x ^ y ^ z;
+      assign row[11+2*c] = ((x & y) | (x & z) | (y & z)) << 1;
     end
 
     // final add
@@ -521,8 +544,8 @@ module intake (
     logic [12:0] low_bit;
     logic [17:0] upper_sum;
 
-    assign left = row[27];
-    assign right = row[28];
+    assign left = row[24];
+    assign right = row[25];
     assign low_sum = {1'b0, left[12:0]} + {1'b0, right[12:0]};
 
     // a + b is 0 mod 2^13 exactly when every bit of a ^ b equals the
