@@ -147,11 +147,15 @@ carry-save tree per output:
 - 11585 = 2^14 - 2^12 - 2^9 - 2^8 + 2^6 + 1
 - 6270 = 2^13 - 2^11 + 2^7 - 2
 
-A row holds its component with the sign bit inverted, which is the
+Rest 2 leaves the other component unused, so the row of -2^12 in 11585
+also carries a digit of 6270 at odd rests, and each tree has nine digit
+rows. A row holds its component with the sign bit inverted, which is the
 component plus 2^(w-1) for a row of width *w*, so that no row needs sign
-extension. One bias row adds back -2^(w-1) for every row, the +1 of every
+extension. A bias adds back -2^(w-1) for every row, the +1 of every
 negated row and the +1 owed by each complemented component, and depends
-only on the phase. Before rounding, bits 0 to 12 of the tree's two outputs
+only on the phase. Its bits 0 to 13 fill the empty bits below the row of
+2^14, its bits 17 to 30 those above the row of 2^0, and its bits 14 to 16
+form a short tenth row. Before rounding, bits 0 to 12 of the tree's two outputs
 only give their carry into bit 13 and whether their sum is zero. The zero
 test needs no carry chain, because two words sum to 0 modulo 2^n exactly
 when in each bit the exclusive or of the two bits equals the or of the two
