@@ -356,7 +356,10 @@ module intake (
   // sign in every case that uses it. rest 2 leaves other unused, so row 5
   // carries the last digit of 11585 there and a digit of 6270 at odd rests
   function automatic int row_other(input int row, input int kind);
-    return row >= 6 || (row == 5 && kind != 2);
+    if (row >= 6) begin
+      return 1;
+    end
+    return (row == 5 && kind != 2) ? 1 : 0;
   endfunction
 
   function automatic int row_shift(input int row, input int kind, input int imaginary);
@@ -401,6 +404,7 @@ module intake (
     int          a_carry;
     int          b_carry;
     int          carry;
+    int          other;
     int          sign;
     int          shift;
     logic [30:0] bias;
@@ -416,7 +420,12 @@ module intake (
     for (int r = 0; r < ROWS; r++) begin
       shift = row_shift(r, kind, imaginary);
       sign = row_sign(r, kind, imaginary);
-      carry = ((row_other(r, kind) != 0) == (imaginary != 0)) ? a_carry : b_carry;
+      other = row_other(r, kind);
+      if ((other != 0) == (imaginary != 0)) begin
+        carry = a_carry;
+      end else begin
+        carry = b_carry;
+      end
       bias = bias - (31'd1 << (row_width(r) - 1 + shift));
       if (sign < 0) begin
         bias = bias + (31'd1 << shift) - 31'(carry << shift);
