@@ -274,7 +274,7 @@ module intake (
 
   // stage 2: quarter turns
   // a negated component is held as its complement, and the +1 that it
-  // owes goes into the bias row of stage 3
+  // owes goes into the bias of stage 3
   logic signed [16:0] u_source [2];
   logic signed [16:0] v_source [2];
   logic signed [16:0] rotation_a [2];
@@ -651,9 +651,8 @@ module intake (
   end
 
   // descriptor queue
-  // the descriptor is written with the last sample and counted only with
-  // its buffer write, so the estimator never reads ahead of it. six
-  // entries cover every slot, the one being completed included
+  // the descriptor is queued only with the last sample write, so the
+  // estimator never reads ahead of it. six entries cover every slot
   logic [2:0]  completed_slot;
   logic [4:0]  completed_carrier;
   logic [2:0]  completed_timeslot;
