@@ -40,7 +40,6 @@ module intake (
   logic       in_burst;
   logic       absorbing;
   logic [7:0] sample_count;
-  logic [8:0] next_address;
   logic [2:0] current_slot;
   logic [4:0] current_carrier;
   logic [2:0] current_timeslot;
@@ -138,22 +137,25 @@ module intake (
   assign free_slots_next = (free_slots & ~allocate_mask) | release_mask | drop_mask;
   assign in_burst_next = (in_burst | start_burst) & ~(complete | drop_short | drop_long | single_sample);
 
-  // write address
+  // write slot
+  // a first sample starts at the base of its slot, and every later write
+  // of the burst goes to the next address, so only the slot's position in
+  // its bank travels with a first sample, as 1 to 3, and 0 otherwise
   logic [2:0] write_slot;
-  logic [8:0] slot_base;
-  logic [8:0] write_address;
+  logic [1:0] write_start;
 
   assign write_slot = start_burst ? new_slot : current_slot;
 
   always_comb begin
     case (write_slot)
-      3'd1, 3'd4: slot_base = 9'(SLOT_WORDS);
-      3'd2, 3'd5: slot_base = 9'(2 * SLOT_WORDS);
-      default:    slot_base = 9'd0;
+      3'd0, 3'd3: write_start = 2'd1;
+      3'd1, 3'd4: write_start = 2'd2;
+      default:    write_start = 2'd3;
     endcase
+    if (!sample_first) begin
+      write_start = 2'd0;
+    end
   end
-
-  assign write_address = sample_first ? slot_base : next_address;
 
   // drop count
   // a first-and-last sample inside a burst drops two bursts at once, so
@@ -180,7 +182,6 @@ module intake (
       in_burst <= 1'b0;
       absorbing <= 1'b0;
       sample_count <= '0;
-      next_address <= '0;
       current_slot <= '0;
       current_carrier <= '0;
       current_timeslot <= '0;
@@ -206,10 +207,6 @@ module intake (
 
       if (drop_long | (stray & ~absorbing)) begin
         absorbing <= 1'b1;
-      end
-
-      if (write_sample) begin
-        next_address <= write_address + 9'd1;
       end
 
       if (start_burst) begin
@@ -249,7 +246,7 @@ module intake (
   logic        capture_odd;
   logic        capture_diagonal;
   logic        capture_negative;
-  logic [8:0]  capture_address;
+  logic [1:0]  capture_start;
   logic        capture_bank;
   logic        capture_complete;
 
@@ -261,7 +258,7 @@ module intake (
     capture_odd <= sample_phase[0];
     capture_diagonal <= sample_phase[1:0] == 2'd2;
     capture_negative <= sample_phase[1:0] == 2'd3;
-    capture_address <= write_address;
+    capture_start <= write_start;
     capture_bank <= write_slot > 3'd2;
   end
 
@@ -276,18 +273,15 @@ module intake (
   end
 
   // stage 2: quarter turns
-  logic b_negate;
-  logic a_carry;
-  logic b_carry;
+  // a negated component is held as its complement, and the +1 that it
+  // owes goes into the bias of stage 3
+  logic signed [16:0] u_source [2];
+  logic signed [16:0] v_source [2];
+  logic signed [16:0] rotation_a [2];
+  logic signed [16:0] rotation_b [2];
+  logic               b_negate;
 
   assign b_negate = capture_v_negate ^ capture_negative;
-  assign a_carry = capture_diagonal & capture_v_negate;
-  assign b_carry = capture_diagonal & ~capture_u_negate;
-
-  logic signed [17:0] u_source [2];
-  logic signed [17:0] v_source [2];
-  logic signed [17:0] rotation_a [2];
-  logic signed [17:0] rotation_b [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_quadrant
     logic signed [15:0] in_phase;
@@ -295,26 +289,26 @@ module intake (
 
     assign in_phase = capture_data[32*b +: 16];
     assign quadrature = capture_data[32*b+16 +: 16];
-    assign u_source[b] = capture_swap ? 18'(quadrature) : 18'(in_phase);
-    assign v_source[b] = capture_swap ? 18'(in_phase) : 18'(quadrature);
+    assign u_source[b] = capture_swap ? 17'(quadrature) : 17'(in_phase);
+    assign v_source[b] = capture_swap ? 17'(in_phase) : 17'(quadrature);
 
     // a = u + (v on the diagonal), b = (-u on the diagonal) +/- v
-    assign rotation_a[b] = (u_source[b] ^ {18{capture_u_negate}})
-                         + (capture_diagonal ? v_source[b] ^ {18{capture_v_negate}} : 18'd0)
-                         + 18'(capture_u_negate)
-                         + 18'(a_carry);
-    assign rotation_b[b] = (capture_diagonal ? u_source[b] ^ {18{~capture_u_negate}} : 18'd0)
-                         + (v_source[b] ^ {18{b_negate}})
-                         + 18'(b_carry)
-                         + 18'(b_negate);
+    assign rotation_a[b] = (u_source[b] ^ {17{capture_u_negate}})
+                         + (capture_diagonal ? v_source[b] ^ {17{capture_v_negate}} : 17'd0);
+    assign rotation_b[b] = (capture_diagonal ? u_source[b] ^ {17{~capture_u_negate}} : 17'd0)
+                         + (v_source[b] ^ {17{b_negate}});
   end
 
-  logic signed [17:0] quadrant_a [2];
-  logic signed [17:0] quadrant_b [2];
+  logic signed [16:0] quadrant_a [2];
+  logic signed [16:0] quadrant_b [2];
   logic               quadrant_odd;
+  logic               quadrant_even;
   logic               quadrant_diagonal;
+  logic               quadrant_rest;
   logic               quadrant_negative;
-  logic [8:0]         quadrant_address;
+  logic               quadrant_u_negate;
+  logic               quadrant_v_negate;
+  logic [1:0]         quadrant_start;
   logic               quadrant_bank;
   logic               quadrant_complete;
 
@@ -324,9 +318,13 @@ module intake (
       quadrant_b[b] <= rotation_b[b];
     end
     quadrant_odd <= capture_odd;
+    quadrant_even <= ~capture_odd;
     quadrant_diagonal <= capture_diagonal;
+    quadrant_rest <= capture_odd | capture_diagonal;
     quadrant_negative <= capture_negative;
-    quadrant_address <= capture_address;
+    quadrant_u_negate <= capture_u_negate;
+    quadrant_v_negate <= capture_v_negate;
+    quadrant_start <= capture_start;
     quadrant_bank <= capture_bank;
   end
 
@@ -341,79 +339,245 @@ module intake (
   end
 
   // stage 3: products
-  // rest +/-1 gives 15137 a + 6270 b and 15137 b - 6270 a, rest 2 gives
-  // 11585 a and 11585 b, rest 0 gives a and b shifted by 14. the constants
-  // are in signed digits, and both cases share one adder tree by sign
-  logic signed [30:0] product [4];
-  logic [16:0]        rounded_high [4];
-  logic               round_half [4];
-  logic               round_sticky [4];
+  // output = own K1 + sigma other K2, with (K1, K2) = (16384, 0) at rest 0,
+  // (15137, 6270) at rest +/-1 and (11585, 0) at rest 2. own is a for the
+  // real part and b for the imaginary part, and sigma is -1 for the
+  // imaginary part
+  //
+  // each signed digit of K1 and K2 is one row of a carry-save tree. a row
+  // holds its component with the sign bit flipped, so that no row needs
+  // sign extension, and a negated row holds the complement. a bias pays
+  // back the flips, the +1 of every negated row and the +1 that a and b
+  // owe from stage 2
+  localparam int ROWS = 9;
+
+  // row r at rest 0 (kind 0), an odd rest (1) or rest 2 (2): whether it
+  // takes other, its shift and its sign, 0 where unused. a row keeps one
+  // sign in every case that uses it. rest 2 leaves other unused, so row 5
+  // carries the last digit of 11585 there and a digit of 6270 at odd rests
+  function automatic int row_other(input int row, input int kind);
+    if (row >= 6) begin
+      return 1;
+    end
+    return (row == 5 && kind != 2) ? 1 : 0;
+  endfunction
+
+  function automatic int row_shift(input int row, input int kind, input int imaginary);
+    case (row)
+      0:       return 14;
+      1:       return kind == 1 ? 10 : 9;
+      2:       return 8;
+      3:       return kind == 1 ? 5 : 6;
+      4:       return 0;
+      5:       return kind == 2 ? 12 : (imaginary ? 13 : 11);
+      6:       return imaginary ? 11 : 13;
+      7:       return 7;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic int row_sign(input int row, input int kind, input int imaginary);
+    if (kind == 0) begin
+      return row == 0 ? 1 : 0;
+    end
+    case (row)
+      0, 3, 4: return 1;
+      1, 2, 5: return -1;
+      6:       return kind == 1 ? 1 : 0;
+      7:       return kind == 1 ? (imaginary ? -1 : 1) : 0;
+      default: return kind == 1 ? (imaginary ? 1 : -1) : 0;
+    endcase
+  endfunction
+
+  // rows of other serve odd rests alone, where a and b fit in 16 bits
+  function automatic int row_width(input int row);
+    return row >= 6 ? 16 : 17;
+  endfunction
+
+  // bias for the flags {odd, diagonal, negative, u_negate, v_negate}
+  function automatic logic [30:0] tree_bias(input int flags, input int imaginary);
+    int          kind;
+    int          diagonal;
+    int          u_negate;
+    int          v_negate;
+    int          b_negate;
+    int          a_carry;
+    int          b_carry;
+    int          carry;
+    int          other;
+    int          sign;
+    int          shift;
+    logic [30:0] bias;
+
+    kind = (flags & 16) != 0 ? 1 : ((flags & 8) != 0 ? 2 : 0);
+    diagonal = kind == 2;
+    u_negate = (flags & 2) != 0;
+    v_negate = (flags & 1) != 0;
+    b_negate = v_negate ^ ((flags & 4) != 0);
+    a_carry = u_negate + (diagonal & v_negate);
+    b_carry = b_negate + (diagonal & ~u_negate & 1);
+    bias = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      shift = row_shift(r, kind, imaginary);
+      sign = row_sign(r, kind, imaginary);
+      other = row_other(r, kind);
+      if ((other != 0) == (imaginary != 0)) begin
+        carry = a_carry;
+      end else begin
+        carry = b_carry;
+      end
+      bias = bias - (31'd1 << (row_width(r) - 1 + shift));
+      if (sign < 0) begin
+        bias = bias + (31'd1 << shift) - 31'(carry << shift);
+      end else if (sign > 0) begin
+        bias = bias + 31'(carry << shift);
+      end
+    end
+    return bias;
+  endfunction
+
+  logic [16:0] rounded_high [4];
+  logic        round_half [4];
+  logic        round_sticky [4];
+  logic [4:0]  bias_flags;
+
+  assign bias_flags = {quadrant_odd, quadrant_diagonal, quadrant_negative, quadrant_u_negate, quadrant_v_negate};
 
   for (genvar n = 0; n < 4; n++) begin : g_product
-    logic signed [30:0] own;
-    logic signed [30:0] other;
-    logic signed [30:0] own_minus [2];
-    logic signed [30:0] own_plus [3];
-    logic signed [30:0] other_first;
-    logic signed [30:0] other_second;
-    logic signed [30:0] other_third;
-    logic signed [30:0] other_fourth;
+    logic [16:0] own;
+    logic [16:0] other;
+    logic [30:0] bias_table [32];
+    logic [30:0] bias;
 
     // real parts own a, imaginary parts own b
     if (n % 2 == 0) begin : g_real
-      assign own = 31'(quadrant_a[n/2]);
-      assign other = 31'(quadrant_b[n/2]);
+      assign own = quadrant_a[n/2];
+      assign other = quadrant_b[n/2];
     end else begin : g_imaginary
-      assign own = 31'(quadrant_b[n/2]);
-      assign other = 31'(quadrant_a[n/2]);
+      assign own = quadrant_b[n/2];
+      assign other = quadrant_a[n/2];
     end
 
-    always_comb begin
-      own_minus[0] = '0;
-      own_minus[1] = '0;
-      own_plus[0] = '0;
-      own_plus[1] = '0;
-      own_plus[2] = '0;
-      other_first = '0;
-      other_second = '0;
-      other_third = '0;
-      other_fourth = '0;
-      if (quadrant_odd) begin
-        own_minus[0] = own <<< 10;
-        own_minus[1] = own <<< 8;
-        own_plus[0] = own <<< 5;
-        own_plus[1] = own;
-        other_first = other <<< 13;
-        other_second = other <<< 11;
-        other_third = other <<< 7;
-        other_fourth = other <<< 1;
-      end else if (quadrant_diagonal) begin
-        own_minus[0] = own <<< 10;
-        own_minus[1] = own <<< 12;
-        own_plus[0] = own <<< 8;
-        own_plus[1] = own <<< 6;
-        own_plus[2] = own;
+    for (genvar f = 0; f < 32; f++) begin : g_bias
+      assign bias_table[f] = tree_bias(f, n % 2);
+    end
+
+    assign bias = bias_table[bias_flags];
+
+    // digit rows
+    logic [30:0] digit_row [ROWS];
+
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      localparam int WIDTH = row_width(r);
+      localparam bit USE_TURN = row_sign(r, 0, n % 2) != 0;
+      localparam bit USE_ODD = row_sign(r, 1, n % 2) != 0;
+      localparam bit USE_DIAGONAL = row_sign(r, 2, n % 2) != 0;
+      localparam bit NEGATE = row_sign(r, 1, n % 2) < 0 || row_sign(r, 2, n % 2) < 0;
+      localparam int ODD_SHIFT = row_shift(r, 1, n % 2);
+      localparam int EVEN_SHIFT = row_shift(r, 2, n % 2);
+
+      logic [WIDTH-1:0] odd_source;
+      logic [WIDTH-1:0] even_source;
+      logic             used;
+      logic [WIDTH-1:0] odd_digit;
+      logic [WIDTH-1:0] even_digit;
+
+      if (row_other(r, 1)) begin : g_odd_other
+        assign odd_source = other[WIDTH-1:0];
+      end else begin : g_odd_own
+        assign odd_source = own[WIDTH-1:0];
+      end
+
+      if (row_other(r, 2)) begin : g_even_other
+        assign even_source = other[WIDTH-1:0];
+      end else begin : g_even_own
+        assign even_source = own[WIDTH-1:0];
+      end
+
+      if (USE_TURN) begin : g_always
+        assign used = 1'b1;
+      end else if (USE_ODD && USE_DIAGONAL) begin : g_rest
+        assign used = quadrant_rest;
+      end else if (USE_ODD) begin : g_odd
+        assign used = quadrant_odd;
+      end else begin : g_diagonal
+        assign used = quadrant_diagonal;
+      end
+
+      assign odd_digit = {WIDTH{used}} & (odd_source ^ {WIDTH{NEGATE}});
+      assign even_digit = {WIDTH{used}} & (even_source ^ {WIDTH{NEGATE}});
+      if (r == 5) begin : g_diagonal_shift
+        assign digit_row[r] = quadrant_diagonal ? 31'({~even_digit[WIDTH-1], even_digit[WIDTH-2:0]}) << EVEN_SHIFT
+                                                : 31'({~odd_digit[WIDTH-1], odd_digit[WIDTH-2:0]}) << ODD_SHIFT;
+      end else begin : g_even_shift
+        assign digit_row[r] = quadrant_even ? 31'({~even_digit[WIDTH-1], even_digit[WIDTH-2:0]}) << EVEN_SHIFT
+                                            : 31'({~odd_digit[WIDTH-1], odd_digit[WIDTH-2:0]}) << ODD_SHIFT;
       end
     end
 
-    if (n % 2 == 0) begin : g_real_sum
-      assign product[n] = (own <<< 14) - own_minus[0] - own_minus[1] + own_plus[0] + own_plus[1] + own_plus[2]
-                        + other_first - other_second + other_third - other_fourth;
-    end else begin : g_imaginary_sum
-      assign product[n] = (own <<< 14) - own_minus[0] - own_minus[1] + own_plus[0] + own_plus[1] + own_plus[2]
-                        - other_first + other_second - other_third + other_fourth;
+    // carry-save tree
+    // bits 0 to 13 of the bias sit below row 0, bits 17 to 30 above row 4,
+    // and bits 14 to 16 make a short row of their own
+    logic [30:0] row [26];
+
+    for (genvar r = 0; r < ROWS; r++) begin : g_place
+      if (r == 0) begin : g_low_bias
+        assign row[r] = digit_row[r] | {17'd0, bias[13:0]};
+      end else if (r == 4) begin : g_high_bias
+        assign row[r] = digit_row[r] | {bias[30:17], 17'd0};
+      end else begin : g_plain
+        assign row[r] = digit_row[r];
+      end
     end
 
-    assign rounded_high[n] = product[n][30:14];
-    assign round_half[n] = product[n][13];
-    assign round_sticky[n] = product[n][12:0] != 13'd0;
+    assign row[ROWS] = {14'd0, bias[16:14], 14'd0};
+
+    for (genvar c = 0; c < 8; c++) begin : g_compress
+      logic [30:0] x;
+      logic [30:0] y;
+      logic [30:0] z;
+
+      assign x = row[3*c];
+      assign y = row[3*c+1];
+      assign z = row[3*c+2];
+      assign row[10+2*c] = x ^ y ^ z;
+      assign row[11+2*c] = ((x & y) | (x & z) | (y & z)) << 1;
+    end
+
+    // final add
+    // bits 0 to 12 only give their carry and whether they sum to zero, so
+    // the carry chain covers bits 13 to 30
+    logic [30:0] left;
+    logic [30:0] right;
+    logic [13:0] low_sum;
+    logic [12:0] low_bit;
+    logic [17:0] upper_sum;
+
+    assign left = row[24];
+    assign right = row[25];
+    assign low_sum = {1'b0, left[12:0]} + {1'b0, right[12:0]};
+
+    // a + b is 0 mod 2^13 exactly when every bit of a ^ b equals the
+    // carry a | b from the bit below
+    for (genvar i = 0; i < 13; i++) begin : g_zero
+      if (i == 0) begin : g_first
+        assign low_bit[i] = left[i] ^ right[i];
+      end else begin : g_next
+        assign low_bit[i] = left[i] ^ right[i] ^ (left[i-1] | right[i-1]);
+      end
+    end
+
+    assign upper_sum = left[30:13] + right[30:13] + 18'(low_sum[13]);
+    assign rounded_high[n] = upper_sum[17:1];
+    assign round_half[n] = upper_sum[0];
+    assign round_sticky[n] = low_bit != 13'd0;
   end
 
   logic [16:0] product_high [4];
   logic        product_half [4];
   logic        product_sticky [4];
   logic        product_negate;
-  logic [8:0]  product_address;
+  logic [1:0]  product_start;
   logic        product_bank;
   logic        product_complete;
 
@@ -424,7 +588,7 @@ module intake (
       product_sticky[n] <= round_sticky[n];
     end
     product_negate <= quadrant_negative;
-    product_address <= quadrant_address;
+    product_start <= quadrant_start;
     product_bank <= quadrant_bank;
   end
 
@@ -465,8 +629,15 @@ module intake (
 
   always_ff @(posedge datapath_clk) begin
     buffer_write_data <= {saturated[3], saturated[2], saturated[1], saturated[0]};
-    buffer_write_addr <= product_address;
     buffer_write_bank <= product_bank;
+    if (product_write) begin
+      case (product_start)
+        2'd0:    buffer_write_addr <= buffer_write_addr + 9'd1;
+        2'd1:    buffer_write_addr <= 9'd0;
+        2'd2:    buffer_write_addr <= 9'(SLOT_WORDS);
+        default: buffer_write_addr <= 9'(2 * SLOT_WORDS);
+      endcase
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
