@@ -192,49 +192,57 @@ module prefilter (
     end
   end
 
-  // sample window: a ring whose head is always the sample in use. It turns
-  // by one place for every sample used, and at the last sample of a window
-  // by two places while the sample for the next window enters at the
-  // tail, which drops the window's first sample
+  // sample window: a shift register that holds the twelve samples of the
+  // window in the order of use, read by tap. It moves by one place as the
+  // first twelve samples arrive and at the last tap of every window, when
+  // the sample fetched for the next window enters at the tail
   logic [63:0] window [FILTER_TAPS];
   logic [63:0] arriving;
   logic [63:0] next_sample;
   logic        next_valid;
+  logic        next_load;
   logic [3:0]  fill_count;
   logic        shift_fill;
   logic        window_step;
-  logic        turn;
+  logic        window_clk;
+  logic        next_clk;
 
   assign arriving = tag2_zero ? 64'd0 : buffer_read_data;
   assign shift_fill = tag2_valid & tag2_fill;
+  assign next_load = tag2_valid & ~tag2_fill;
 
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (shift_fill | window_step),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < FILTER_TAPS; index++) begin
         window[index] <= '0;
       end
+    end else begin
+      for (int index = 0; index < FILTER_TAPS - 1; index++) begin
+        window[index] <= window[index+1];
+      end
+      window[FILTER_TAPS-1] <= shift_fill ? arriving : next_sample;
+    end
+  end
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
+    if (!rst_n) begin
       next_sample <= '0;
     end else begin
-      if (shift_fill) begin
-        for (int index = 0; index < FILTER_TAPS - 1; index++) begin
-          window[index] <= window[index+1];
-        end
-        window[FILTER_TAPS-1] <= arriving;
-      end else if (window_step) begin
-        for (int index = 0; index < FILTER_TAPS - 2; index++) begin
-          window[index] <= window[index+2];
-        end
-        window[FILTER_TAPS-2] <= window[0];
-        window[FILTER_TAPS-1] <= next_sample;
-      end else if (turn) begin
-        for (int index = 0; index < FILTER_TAPS - 1; index++) begin
-          window[index] <= window[index+1];
-        end
-        window[FILTER_TAPS-1] <= window[0];
-      end
-      if (tag2_valid & ~tag2_fill) begin
-        next_sample <= arriving;
-      end
+      next_sample <= arriving;
     end
   end
 
@@ -255,217 +263,351 @@ module prefilter (
     end
     consume = (state == PF_FILTER) & ~half_consumed & window_ready & ((tap != 4'd0) | ((queue_count + windows_open) < 3'(QUEUE_DEPTH)));
     window_step = consume & (tap == 4'(FILTER_TAPS - 1)) & (position != 6'(POSITIONS - 1));
-    turn = consume & ~window_step;
   end
 
-  // coefficient rings, rotated by one for every sample used
-  logic signed [7:0] ring_re [2][FILTER_TAPS];
-  logic signed [7:0] ring_im [2][FILTER_TAPS];
-  logic              ring_load;
+  // coefficients of the half, copied from the record and read by tap
+  logic [15:0] coefficient [2][FILTER_TAPS];
+  logic        ring_load;
+  logic        coefficient_clk;
 
   assign ring_load = take_right | take_left;
 
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
+  clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (ring_load),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int branch = 0; branch < 2; branch++) begin
         for (int index = 0; index < FILTER_TAPS; index++) begin
-          ring_re[branch][index] <= '0;
-          ring_im[branch][index] <= '0;
+          coefficient[branch][index] <= '0;
         end
       end
-    end else if (ring_load) begin
+    end else begin
       for (int branch = 0; branch < 2; branch++) begin
         for (int index = 0; index < FILTER_TAPS; index++) begin
-          ring_re[branch][index] <= record_coefficients[16*(FILTER_TAPS*branch+index) +: 8];
-          ring_im[branch][index] <= record_coefficients[16*(FILTER_TAPS*branch+index)+8 +: 8];
+          coefficient[branch][index] <= record_coefficients[16*(FILTER_TAPS*branch+index) +: 16];
         end
-      end
-    end else if (consume) begin
-      for (int branch = 0; branch < 2; branch++) begin
-        for (int index = 0; index < FILTER_TAPS - 1; index++) begin
-          ring_re[branch][index] <= ring_re[branch][index+1];
-          ring_im[branch][index] <= ring_im[branch][index+1];
-        end
-        ring_re[branch][FILTER_TAPS-1] <= ring_re[branch][0];
-        ring_im[branch][FILTER_TAPS-1] <= ring_im[branch][0];
       end
     end
   end
 
-  // samples and coefficients of one step, with the sums that let each
-  // complex product take three multiplies: re = r_re (c_re + c_im) - c_im
-  // (r_re + r_im) and im = r_re (c_re + c_im) + c_re (r_im - r_re)
-  logic               sample_valid;
-  logic               sample_first;
-  logic               sample_last;
-  logic signed [15:0] r_re [2];
-  logic signed [16:0] r_sum [2];
-  logic signed [16:0] r_difference [2];
-  logic signed [7:0]  c_re [2];
-  logic signed [7:0]  c_im [2];
-  logic signed [8:0]  c_sum [2];
-  logic [63:0]        used;
-  logic signed [15:0] data_re [2];
-  logic signed [15:0] data_im [2];
+  // operands of one step, with each 8-bit coefficient part recoded into
+  // four radix-4 digits (-2 to 2) given as one, two and sign bits
+  logic        sample_valid;
+  logic        sample_first;
+  logic        sample_last;
+  logic [63:0] sample;
+  logic [3:0]  digit_one [2][2];
+  logic [3:0]  digit_two [2][2];
+  logic [3:0]  digit_sign [2][2];
+  logic [2:0]  top_signs [2];
+  logic [15:0] tap_coefficient [2];
+  logic [3:0]  next_one [2][2];
+  logic [3:0]  next_two [2][2];
+  logic [3:0]  next_sign [2][2];
 
-  assign used = window[0];
-  assign data_re[0] = used[15:0];
-  assign data_im[0] = used[31:16];
-  assign data_re[1] = used[47:32];
-  assign data_im[1] = used[63:48];
+  always_comb begin
+    for (int branch = 0; branch < 2; branch++) begin
+      tap_coefficient[branch] = coefficient[branch][tap];
+      for (int factor = 0; factor < 2; factor++) begin
+        for (int digit = 0; digit < 4; digit++) begin
+          logic [2:0] bits;
+          bits = {tap_coefficient[branch][8*factor+2*digit +: 2], (digit == 0) ? 1'b0 : tap_coefficient[branch][8*factor+2*digit-1]};
+          next_one[branch][factor][digit] = bits[1] ^ bits[0];
+          next_two[branch][factor][digit] = (bits[2] ^ bits[1]) & ~(bits[1] ^ bits[0]);
+          next_sign[branch][factor][digit] = bits[2];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
       sample_first <= 1'b0;
       sample_last <= 1'b0;
+      sample <= '0;
       for (int branch = 0; branch < 2; branch++) begin
-        r_re[branch] <= '0;
-        r_sum[branch] <= '0;
-        r_difference[branch] <= '0;
-        c_re[branch] <= '0;
-        c_im[branch] <= '0;
-        c_sum[branch] <= '0;
+        for (int factor = 0; factor < 2; factor++) begin
+          digit_one[branch][factor] <= '0;
+          digit_two[branch][factor] <= '0;
+          digit_sign[branch][factor] <= '0;
+        end
       end
+      top_signs[0] <= '0;
+      top_signs[1] <= '0;
     end else begin
       sample_valid <= consume;
       sample_first <= (tap == 4'd0);
       sample_last <= (tap == 4'(FILTER_TAPS - 1));
+      sample <= window[tap];
       for (int branch = 0; branch < 2; branch++) begin
-        r_re[branch] <= data_re[branch];
-        r_sum[branch] <= 17'(data_re[branch]) + 17'(data_im[branch]);
-        r_difference[branch] <= 17'(data_im[branch]) - 17'(data_re[branch]);
-        c_re[branch] <= ring_re[branch][0];
-        c_im[branch] <= ring_im[branch][0];
-        c_sum[branch] <= 9'(ring_re[branch][0]) + 9'(ring_im[branch][0]);
+        for (int factor = 0; factor < 2; factor++) begin
+          digit_one[branch][factor] <= next_one[branch][factor];
+          digit_two[branch][factor] <= next_two[branch][factor];
+          digit_sign[branch][factor] <= next_sign[branch][factor];
+        end
       end
+      top_signs[0] <= 3'(next_sign[0][0][3]) + 3'(!next_sign[0][1][3]) + 3'(next_sign[1][0][3]) + 3'(!next_sign[1][1][3]);
+      top_signs[1] <= 3'(next_sign[0][0][3] ^ half) + 3'(next_sign[0][1][3] ^ half) + 3'(next_sign[1][0][3] ^ half) + 3'(next_sign[1][1][3] ^ half);
     end
   end
 
-  // products of both branches; data registers load every cycle, and the
-  // valid flags beside them say which values count
-  logic               product_valid;
-  logic               product_first;
-  logic               product_last;
-  logic signed [24:0] common [2];
-  logic signed [24:0] real_part [2];
-  logic signed [24:0] imaginary_part [2];
+  // partial products: each digit selects 0, 1 or 2 times a 16-bit sample
+  // part. A row holds the selected multiple, inverted for a negative
+  // digit, with its sign bit flipped so that every row is a positive
+  // number. The +1 of an inversion enters beside the next row of the
+  // product, and those of the top digits as one count of the part. The
+  // flipped signs leave a fixed offset of 2^16 (1 + 4 + 16 + 64) a
+  // product, removed once a window at the accumulator. In the left half
+  // the imaginary products are negated, which stores conj(y) without a
+  // negation after rounding
+  localparam int PRODUCT_BITS = 26;
+  localparam int ROWS = 17;
+
+  typedef logic [PRODUCT_BITS-1:0] row_t;
+
+  function automatic row_t [3:0] booth_rows(input logic [3:0] one, input logic [3:0] two, input logic [3:0] sign, input logic [15:0] multiplicand, input logic negate);
+    logic [16:0] multiple;
+    logic [16:0] partial;
+    logic        negative;
+    logic        carry;
+    carry = 1'b0;
+    for (int digit = 0; digit < 4; digit++) begin
+      negative = sign[digit] ^ negate;
+      multiple = ({17{one[digit]}} & {multiplicand[15], multiplicand}) | ({17{two[digit]}} & {multiplicand, 1'b0});
+      partial = multiple ^ {17{negative}};
+      booth_rows[digit] = (row_t'({~partial[16], partial[15:0]}) << (2 * digit)) | ((row_t'(carry) << (2 * digit)) >> 2);
+      carry = negative;
+    end
+  endfunction
+
+  // sums of the real (0) and imaginary (1) parts over both branches, left
+  // in carry-save form: rows of three are added bitwise into two until two
+  // remain
+  function automatic int rows_after(input int count, input int levels);
+    for (int level = 0; level < levels; level++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int tree_levels(input int count);
+    int levels;
+    levels = 0;
+    while (count > 2) begin
+      count = count - count / 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = tree_levels(ROWS);
+
+  logic signed [15:0] sample_re [2];
+  logic signed [15:0] sample_im [2];
+  row_t               rows [2][ROWS];
+
+  always_comb begin
+    for (int branch = 0; branch < 2; branch++) begin
+      sample_re[branch] = sample[32*branch +: 16];
+      sample_im[branch] = sample[32*branch+16 +: 16];
+    end
+    for (int branch = 0; branch < 2; branch++) begin
+      row_t [3:0] real_by_real;
+      row_t [3:0] imaginary_by_imaginary;
+      row_t [3:0] real_by_imaginary;
+      row_t [3:0] imaginary_by_real;
+      real_by_real = booth_rows(digit_one[branch][0], digit_two[branch][0], digit_sign[branch][0], sample_re[branch], 1'b0);
+      imaginary_by_imaginary = booth_rows(digit_one[branch][1], digit_two[branch][1], digit_sign[branch][1], sample_im[branch], 1'b1);
+      real_by_imaginary = booth_rows(digit_one[branch][0], digit_two[branch][0], digit_sign[branch][0], sample_im[branch], half);
+      imaginary_by_real = booth_rows(digit_one[branch][1], digit_two[branch][1], digit_sign[branch][1], sample_re[branch], half);
+      for (int digit = 0; digit < 4; digit++) begin
+        rows[0][8*branch+digit] = real_by_real[digit];
+        rows[0][8*branch+4+digit] = imaginary_by_imaginary[digit];
+        rows[1][8*branch+digit] = real_by_imaginary[digit];
+        rows[1][8*branch+4+digit] = imaginary_by_real[digit];
+      end
+    end
+    rows[0][16] = row_t'(top_signs[0]) << 6;
+    rows[1][16] = row_t'(top_signs[1]) << 6;
+  end
+
+  row_t product_sum [2];
+  row_t product_carry [2];
+
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    for (genvar level = 0; level <= LEVELS; level++) begin : g_level
+      localparam int COUNT = rows_after(ROWS, level);
+      row_t vector [COUNT];
+      if (level == 0) begin : g_rows
+        for (genvar index = 0; index < COUNT; index++) begin : g_row
+          assign vector[index] = rows[part][index];
+        end
+      end else begin : g_reduce
+        localparam int BEFORE = rows_after(ROWS, level - 1);
+        localparam int GROUPS = BEFORE / 3;
+        for (genvar group = 0; group < GROUPS; group++) begin : g_group
+          row_t first;
+          row_t second;
+          row_t third;
+          assign first = g_level[level-1].vector[3*group];
+          assign second = g_level[level-1].vector[3*group+1];
+          assign third = g_level[level-1].vector[3*group+2];
+          assign vector[2*group] = first ^ second ^ third;
+          assign vector[2*group+1] = ((first & second) | (first & third) | (second & third)) << 1;
+        end
+        for (genvar index = 3 * GROUPS; index < BEFORE; index++) begin : g_pass
+          assign vector[index-GROUPS] = g_level[level-1].vector[index];
+        end
+      end
+    end
+    assign product_sum[part] = g_level[LEVELS].vector[0];
+    assign product_carry[part] = g_level[LEVELS].vector[1];
+  end
+
+  logic product_valid;
+  logic product_first;
+  logic product_last;
+  row_t partial_sum [2];
+  row_t partial_carry [2];
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_first <= 1'b0;
       product_last <= 1'b0;
-      for (int branch = 0; branch < 2; branch++) begin
-        common[branch] <= '0;
-        real_part[branch] <= '0;
-        imaginary_part[branch] <= '0;
+      for (int part = 0; part < 2; part++) begin
+        partial_sum[part] <= '0;
+        partial_carry[part] <= '0;
       end
     end else begin
       product_valid <= sample_valid;
       product_first <= sample_first;
       product_last <= sample_last;
-      for (int branch = 0; branch < 2; branch++) begin
-        common[branch] <= r_re[branch] * c_sum[branch];
-        real_part[branch] <= c_im[branch] * r_sum[branch];
-        imaginary_part[branch] <= c_re[branch] * r_difference[branch];
+      for (int part = 0; part < 2; part++) begin
+        partial_sum[part] <= product_sum[part];
+        partial_carry[part] <= product_carry[part];
       end
     end
   end
 
-  // sum over the branches
-  logic               sum_valid;
-  logic               sum_first;
-  logic               sum_last;
-  logic signed [25:0] sum_re;
-  logic signed [25:0] sum_im;
+  // accumulation over the window. Each window starts from half of the
+  // output step, so that the output shift rounds without an adder of its
+  // own, and in the left half the imaginary part starts one lower, which
+  // makes the rounding of the negated sum match that of the sum. The
+  // twelve product offsets of a window (255 x 2^20) are removed by adding
+  // 769 x 2^20 at its first product
+  localparam int ACC_BITS = 30;
+  localparam logic [ACC_BITS-1:0] WINDOW_OFFSET = ACC_BITS'(769) << 20;
 
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum_valid <= 1'b0;
-      sum_first <= 1'b0;
-      sum_last <= 1'b0;
-      sum_re <= '0;
-      sum_im <= '0;
-    end else begin
-      sum_valid <= product_valid;
-      sum_first <= product_first;
-      sum_last <= product_last;
-      sum_re <= 26'(common[0]) - 26'(real_part[0]) + 26'(common[1]) - 26'(real_part[1]);
-      sum_im <= 26'(common[0]) + 26'(imaginary_part[0]) + 26'(common[1]) + 26'(imaginary_part[1]);
+  logic signed [5:0]          round_shift;
+  logic [ACC_BITS-1:0]        rounding [2];
+  logic signed [ACC_BITS-1:0] acc [2];
+  logic                       acc_done;
+  logic                       acc_clk;
+
+  always_comb begin
+    round_shift = (out_shift > 6'sd29) ? 6'sd29 : out_shift;
+    for (int part = 0; part < 2; part++) begin
+      rounding[part] = '0;
+      for (int bit_index = 0; bit_index < ACC_BITS - 1; bit_index++) begin
+        if (bit_index == round_shift - 1) begin
+          rounding[part][bit_index] = ~(half & (part == 1));
+        end
+        if (bit_index < round_shift - 1) begin
+          rounding[part][bit_index] = half & (part == 1);
+        end
+      end
     end
   end
 
-  // accumulation over the window; each window starts from half of the
-  // output step (rounding, set with out_shift) rather than zero, so that
-  // the output shift rounds without an adder of its own
-  logic               acc_done;
-  logic signed [30:0] rounding;
-  logic signed [30:0] acc_re;
-  logic signed [30:0] acc_im;
+  clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc[0] <= '0;
+      acc[1] <= '0;
+    end else begin
+      for (int part = 0; part < 2; part++) begin
+        acc[part] <= (product_first ? rounding[part] : acc[part]) + (product_first ? WINDOW_OFFSET : '0) + ACC_BITS'(partial_sum[part]) + ACC_BITS'(partial_carry[part]);
+      end
+    end
+  end
+
+  // output scaling: the 14-bit field of acc 2^14 at bit T + 14, limited.
+  // The result is held for two cycles, to the write slot of the window
+  logic [5:0]  field_shift;
+  logic [43:0] extended [2];
+  logic [13:0] field [2];
+  logic [30:0] above;
+  logic        output_ready;
+  logic        output_valid;
+  logic        output_clk;
+  logic [13:0] y_re;
+  logic [13:0] y_im;
+  logic [13:0] limited [2];
+
+  always_comb begin
+    field_shift = 6'(round_shift + 6'sd14);
+    for (int index = 0; index < 31; index++) begin
+      above[index] = (index >= field_shift);
+    end
+    for (int part = 0; part < 2; part++) begin
+      extended[part] = {acc[part], 14'd0};
+      field[part] = 14'(extended[part] >> field_shift);
+      if (acc[part][ACC_BITS-1]) begin
+        if ((extended[part][43:13] | ~above) != '1 || field[part] == 14'h2000) begin
+          limited[part] = 14'h2001;
+        end else begin
+          limited[part] = field[part];
+        end
+      end else begin
+        if ((extended[part][43:13] & above) != '0) begin
+          limited[part] = 14'h1fff;
+        end else begin
+          limited[part] = field[part];
+        end
+      end
+    end
+  end
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (acc_done),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_re <= '0;
+      y_im <= '0;
+    end else begin
+      y_re <= limited[0];
+      y_im <= limited[1];
+    end
+  end
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_done <= 1'b0;
-      acc_re <= '0;
-      acc_im <= '0;
-    end else begin
-      acc_done <= sum_valid & sum_last;
-      if (sum_valid) begin
-        acc_re <= (sum_first ? rounding : acc_re) + 31'(sum_re);
-        acc_im <= (sum_first ? rounding : acc_im) + 31'(sum_im);
-      end
-    end
-  end
-
-  // output scaling: shift, then limit
-  logic signed [43:0] left_re;
-  logic signed [43:0] left_im;
-  logic signed [30:0] right_re;
-  logic signed [30:0] right_im;
-  logic               output_valid;
-  logic signed [43:0] scaled_re;
-  logic signed [43:0] scaled_im;
-  logic signed [13:0] y_re;
-  logic signed [13:0] y_im;
-
-  function automatic logic signed [13:0] limit(input logic signed [43:0] value);
-    if (value > 44'sd8191) begin
-      return 14'sd8191;
-    end
-    if (value < -44'sd8191) begin
-      return -14'sd8191;
-    end
-    return 14'(value);
-  endfunction
-
-  always_comb begin
-    left_re = 44'(acc_re) <<< (-out_shift);
-    left_im = 44'(acc_im) <<< (-out_shift);
-    right_re = acc_re >>> out_shift[4:0];
-    right_im = acc_im >>> out_shift[4:0];
-  end
-
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      output_ready <= 1'b0;
       output_valid <= 1'b0;
-      scaled_re <= '0;
-      scaled_im <= '0;
     end else begin
-      output_valid <= acc_done;
-      if (out_shift > 6'sd0) begin
-        scaled_re <= 44'(right_re);
-        scaled_im <= 44'(right_im);
-      end else begin
-        scaled_re <= left_re;
-        scaled_im <= left_im;
-      end
+      acc_done <= product_valid & product_last;
+      output_ready <= acc_done;
+      output_valid <= output_ready;
     end
-  end
-
-  always_comb begin
-    y_re = limit(scaled_re);
-    y_im = half ? -limit(scaled_im) : limit(scaled_im);
   end
 
   // queue input
@@ -531,7 +673,6 @@ module prefilter (
       carrier <= '0;
       timeslot <= '0;
       out_shift <= '0;
-      rounding <= '0;
       scale_right <= '0;
       header_index <= '0;
       position <= '0;
@@ -602,7 +743,6 @@ module prefilter (
             carrier <= record_carrier;
             timeslot <= record_timeslot;
             out_shift <= record_shift;
-            rounding <= (signed'(record_shift) > 6'sd0) ? (31'sd1 <<< (record_shift - 6'd1)) : 31'sd0;
             scale_right <= record_scale;
             header_index <= '0;
             half <= 1'b0;
