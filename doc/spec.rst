@@ -334,6 +334,36 @@ sample outside 0 to 155 counts as zero. The sum over both branches is
 y = round(Σ / 2^T) for T > 0 and Σ 2^-T otherwise, limited to ±8191, and
 the left half stores conj(y).
 
+Word widths. Every width below holds for any sample and coefficient that
+the ports can carry, not only for the values that the cases reach. A sample
+part lies in -32,768 to 32,767 and a coefficient part in -127 to 127, so the
+real or imaginary part of one complex product is at most
+2 · 127 · 32,768 = 8,323,072 in magnitude. A window adds 24 products (12
+taps of two branches), so |Σ| ≤ 199,753,728 < 2^28. The accumulator starts
+each window from the rounding term 2^(T-1), at most 2^28 for T up to 29,
+and therefore needs 30 bits in two's complement. Every Σ rounds to 0 at
+both T = 29 and T = 30, so T = 30 is applied as T = 29.
+
+Each coefficient part is recoded into four radix-4 digits (-2 to 2), so one
+real product is four partial products of 17 bits. Each partial product is
+made positive by inverting its sign bit, which adds 2^16 to it, or
+85 · 2^16 to a product. The four products of one part in one cycle then sum
+to their true value plus 340 · 2^16, a positive number below
+4 · 85 · 2^17 < 2^26. They are kept as a carry-save pair of 26-bit words,
+which can drop no carry because neither word can exceed the sum. The
+accumulator adds 769 · 2^20 with the first product of a window, which
+cancels the twelve offsets of the window (12 · 340 · 2^16 = 255 · 2^20)
+modulo 2^30.
+
+y is the 14-bit field at bit T + 14 of the accumulator shifted left by 14
+bits. It is limited to 8191 when a bit above the field is set on a positive
+sum, and to -8191 when a bit above it is clear on a negative sum or the
+field is -8192. In the left half the imaginary products are negated and the
+imaginary accumulator starts from 2^(T-1) - 1 for T > 0, because
+floor((2^(T-1) - 1 - Σ) / 2^T) = -round(Σ / 2^T). The field then holds the
+imaginary part of conj(y) without a negation after rounding, and the
+symmetric limit keeps it exact.
+
 Every sample of a half is read once: the twelve samples of the first
 window, then one more while each window runs. A burst takes about 135
 buffer reads, depending on the offset. The burst-buffer slot is released

@@ -304,6 +304,7 @@ module prefilter (
   logic [3:0]  digit_one [2][2];
   logic [3:0]  digit_two [2][2];
   logic [3:0]  digit_sign [2][2];
+  logic [3:0]  digit_turned [2][2];
   logic [2:0]  top_signs [2];
   logic [15:0] tap_coefficient [2];
   logic [3:0]  next_one [2][2];
@@ -336,6 +337,7 @@ module prefilter (
           digit_one[branch][factor] <= '0;
           digit_two[branch][factor] <= '0;
           digit_sign[branch][factor] <= '0;
+          digit_turned[branch][factor] <= '0;
         end
       end
       top_signs[0] <= '0;
@@ -350,6 +352,7 @@ module prefilter (
           digit_one[branch][factor] <= next_one[branch][factor];
           digit_two[branch][factor] <= next_two[branch][factor];
           digit_sign[branch][factor] <= next_sign[branch][factor];
+          digit_turned[branch][factor] <= next_sign[branch][factor] ^ {4{half}};
         end
       end
       top_signs[0] <= 3'(next_sign[0][0][3]) + 3'(!next_sign[0][1][3]) + 3'(next_sign[1][0][3]) + 3'(!next_sign[1][1][3]);
@@ -371,14 +374,14 @@ module prefilter (
 
   typedef logic [PRODUCT_BITS-1:0] row_t;
 
-  function automatic row_t [3:0] booth_rows(input logic [3:0] one, input logic [3:0] two, input logic [3:0] sign, input logic [15:0] multiplicand, input logic negate);
+  function automatic row_t [3:0] booth_rows(input logic [3:0] one, input logic [3:0] two, input logic [3:0] sign, input logic [15:0] multiplicand);
     logic [16:0] multiple;
     logic [16:0] partial;
     logic        negative;
     logic        carry;
     carry = 1'b0;
     for (int digit = 0; digit < 4; digit++) begin
-      negative = sign[digit] ^ negate;
+      negative = sign[digit];
       multiple = ({17{one[digit]}} & {multiplicand[15], multiplicand}) | ({17{two[digit]}} & {multiplicand, 1'b0});
       partial = multiple ^ {17{negative}};
       booth_rows[digit] = (row_t'({~partial[16], partial[15:0]}) << (2 * digit)) | ((row_t'(carry) << (2 * digit)) >> 2);
@@ -422,10 +425,10 @@ module prefilter (
       row_t [3:0] imaginary_by_imaginary;
       row_t [3:0] real_by_imaginary;
       row_t [3:0] imaginary_by_real;
-      real_by_real = booth_rows(digit_one[branch][0], digit_two[branch][0], digit_sign[branch][0], sample_re[branch], 1'b0);
-      imaginary_by_imaginary = booth_rows(digit_one[branch][1], digit_two[branch][1], digit_sign[branch][1], sample_im[branch], 1'b1);
-      real_by_imaginary = booth_rows(digit_one[branch][0], digit_two[branch][0], digit_sign[branch][0], sample_im[branch], half);
-      imaginary_by_real = booth_rows(digit_one[branch][1], digit_two[branch][1], digit_sign[branch][1], sample_re[branch], half);
+      real_by_real = booth_rows(digit_one[branch][0], digit_two[branch][0], digit_sign[branch][0], sample_re[branch]);
+      imaginary_by_imaginary = booth_rows(digit_one[branch][1], digit_two[branch][1], ~digit_sign[branch][1], sample_im[branch]);
+      real_by_imaginary = booth_rows(digit_one[branch][0], digit_two[branch][0], digit_turned[branch][0], sample_im[branch]);
+      imaginary_by_real = booth_rows(digit_one[branch][1], digit_two[branch][1], digit_turned[branch][1], sample_re[branch]);
       for (int digit = 0; digit < 4; digit++) begin
         rows[0][8*branch+digit] = real_by_real[digit];
         rows[0][8*branch+4+digit] = imaginary_by_imaginary[digit];
@@ -505,21 +508,19 @@ module prefilter (
   localparam int ACC_BITS = 30;
   localparam logic [ACC_BITS-1:0] WINDOW_OFFSET = ACC_BITS'(769) << 20;
 
-  logic signed [5:0]          round_shift;
   logic [ACC_BITS-1:0]        rounding [2];
   logic signed [ACC_BITS-1:0] acc [2];
   logic                       acc_done;
   logic                       acc_clk;
 
   always_comb begin
-    round_shift = (out_shift > 6'sd29) ? 6'sd29 : out_shift;
     for (int part = 0; part < 2; part++) begin
       rounding[part] = '0;
       for (int bit_index = 0; bit_index < ACC_BITS - 1; bit_index++) begin
-        if (bit_index == round_shift - 1) begin
+        if (out_shift == bit_index + 1) begin
           rounding[part][bit_index] = ~(half & (part == 1));
         end
-        if (bit_index < round_shift - 1) begin
+        if (out_shift > bit_index + 1) begin
           rounding[part][bit_index] = half & (part == 1);
         end
       end
@@ -547,7 +548,7 @@ module prefilter (
   // output scaling: the 14-bit field of acc 2^14 at bit T + 14, limited.
   // The result is held for two cycles, to the write slot of the window
   logic [5:0]  field_shift;
-  logic [43:0] extended [2];
+  logic signed [43:0] extended [2];
   logic [13:0] field [2];
   logic [30:0] above;
   logic        output_ready;
@@ -558,13 +559,13 @@ module prefilter (
   logic [13:0] limited [2];
 
   always_comb begin
-    field_shift = 6'(round_shift + 6'sd14);
+    field_shift = 6'(out_shift + 6'sd14);
     for (int index = 0; index < 31; index++) begin
       above[index] = (index >= field_shift);
     end
     for (int part = 0; part < 2; part++) begin
       extended[part] = {acc[part], 14'd0};
-      field[part] = 14'(extended[part] >> field_shift);
+      field[part] = 14'(extended[part] >>> field_shift);
       if (acc[part][ACC_BITS-1]) begin
         if ((extended[part][43:13] | ~above) != '1 || field[part] == 14'h2000) begin
           limited[part] = 14'h2001;
@@ -742,7 +743,7 @@ module prefilter (
             offset <= record_offset;
             carrier <= record_carrier;
             timeslot <= record_timeslot;
-            out_shift <= record_shift;
+            out_shift <= (signed'(record_shift) > 6'sd29) ? 6'sd29 : record_shift;
             scale_right <= record_scale;
             header_index <= '0;
             half <= 1'b0;
