@@ -104,20 +104,35 @@ module prefilter (
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
-      for (int index = 0; index < QUEUE_DEPTH; index++) begin
-        queue_addr[index] <= '0;
-        queue_data[index] <= '0;
-      end
     end else begin
       if (queue_push) begin
-        queue_addr[queue_tail] <= push_addr;
-        queue_data[queue_tail] <= push_data;
         queue_tail <= queue_tail + 2'd1;
       end
       if (queue_pop) begin
         queue_head <= queue_head + 2'd1;
       end
       queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+    end
+  end
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (queue_push & (queue_tail == 2'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_addr[entry] <= '0;
+        queue_data[entry] <= '0;
+      end else begin
+        queue_addr[entry] <= push_addr;
+        queue_data[entry] <= push_data;
+      end
     end
   end
 
@@ -546,56 +561,72 @@ module prefilter (
   end
 
   // output scaling: the 14-bit field of acc 2^14 at bit T + 14, limited.
-  // The result is held for two cycles, to the write slot of the window
-  logic [5:0]  field_shift;
-  logic signed [43:0] extended [2];
-  logic [13:0] field [2];
-  logic [30:0] above;
-  logic        output_ready;
-  logic        output_valid;
-  logic        output_clk;
-  logic [13:0] y_re;
-  logic [13:0] y_im;
-  logic [13:0] limited [2];
+  // One shifter serves both parts, the real part in the cycle after the
+  // last product and the imaginary part, held from then, in the next
+  logic [ACC_BITS-1:0] held_im;
+  logic signed [43:0]  extended;
+  logic [5:0]          field_shift;
+  logic [13:0]         field;
+  logic [30:0]         above;
+  logic [13:0]         limited;
+  logic                output_ready;
+  logic                output_valid;
+  logic                real_clk;
+  logic                imaginary_clk;
+  logic [13:0]         y_re;
+  logic [13:0]         y_im;
 
   always_comb begin
     field_shift = 6'(out_shift + 6'sd14);
     for (int index = 0; index < 31; index++) begin
       above[index] = (index >= field_shift);
     end
-    for (int part = 0; part < 2; part++) begin
-      extended[part] = {acc[part], 14'd0};
-      field[part] = 14'(extended[part] >>> field_shift);
-      if (acc[part][ACC_BITS-1]) begin
-        if ((extended[part][43:13] | ~above) != '1 || field[part] == 14'h2000) begin
-          limited[part] = 14'h2001;
-        end else begin
-          limited[part] = field[part];
-        end
+    extended = {output_ready ? held_im : acc[0], 14'd0};
+    field = 14'(extended >>> field_shift);
+    if (extended[43]) begin
+      if ((extended[43:13] | ~above) != '1 || field == 14'h2000) begin
+        limited = 14'h2001;
       end else begin
-        if ((extended[part][43:13] & above) != '0) begin
-          limited[part] = 14'h1fff;
-        end else begin
-          limited[part] = field[part];
-        end
+        limited = field;
+      end
+    end else begin
+      if ((extended[43:13] & above) != '0) begin
+        limited = 14'h1fff;
+      end else begin
+        limited = field;
       end
     end
   end
 
-  clock_gate u_output_gate (
+  clock_gate u_real_gate (
     .clk         (clk),
     .enable      (acc_done),
     .test_enable (scan_en),
-    .gated_clk   (output_clk)
+    .gated_clk   (real_clk)
   );
 
-  always_ff @(posedge output_clk or negedge rst_n) begin
+  clock_gate u_imaginary_gate (
+    .clk         (clk),
+    .enable      (output_ready),
+    .test_enable (scan_en),
+    .gated_clk   (imaginary_clk)
+  );
+
+  always_ff @(posedge real_clk or negedge rst_n) begin
     if (!rst_n) begin
       y_re <= '0;
+      held_im <= '0;
+    end else begin
+      y_re <= limited;
+      held_im <= acc[1];
+    end
+  end
+
+  always_ff @(posedge imaginary_clk or negedge rst_n) begin
+    if (!rst_n) begin
       y_im <= '0;
     end else begin
-      y_re <= limited[0];
-      y_im <= limited[1];
+      y_im <= limited;
     end
   end
 
