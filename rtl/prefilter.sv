@@ -207,9 +207,8 @@ module prefilter (
     end
   end
 
-  // sample window: a shift register that holds the twelve samples of the
-  // window in the order of use, read by tap. It moves by one place as the
-  // first twelve samples arrive and at the last tap of every window, when
+  // sample window, read by tap. It shifts by one place as each of the
+  // first twelve samples arrives and at the last tap of every window, when
   // the sample fetched for the next window enters at the tail
   logic [63:0] window [FILTER_TAPS];
   logic [63:0] arriving;
@@ -282,14 +281,14 @@ module prefilter (
 
   // coefficients of the half, copied from the record and read by tap
   logic [15:0] coefficient [2][FILTER_TAPS];
-  logic        ring_load;
+  logic        coefficient_load;
   logic        coefficient_clk;
 
-  assign ring_load = take_right | take_left;
+  assign coefficient_load = take_right | take_left;
 
   clock_gate u_coefficient_gate (
     .clk         (clk),
-    .enable      (ring_load),
+    .enable      (coefficient_load),
     .test_enable (scan_en),
     .gated_clk   (coefficient_clk)
   );
@@ -310,8 +309,7 @@ module prefilter (
     end
   end
 
-  // operands of one step, with each 8-bit coefficient part recoded into
-  // four radix-4 digits (-2 to 2) given as one, two and sign bits
+  // operands and radix-4 digits of one step
   logic        sample_valid;
   logic        sample_first;
   logic        sample_last;
@@ -319,8 +317,8 @@ module prefilter (
   logic [3:0]  digit_one [2][2];
   logic [3:0]  digit_two [2][2];
   logic [3:0]  digit_sign [2][2];
-  logic [3:0]  digit_turned [2][2];
-  logic [2:0]  top_signs [2];
+  logic [3:0]  imaginary_sign [2][2];
+  logic [2:0]  top_carries [2];
   logic [15:0] tap_coefficient [2];
   logic [3:0]  next_one [2][2];
   logic [3:0]  next_two [2][2];
@@ -352,11 +350,11 @@ module prefilter (
           digit_one[branch][factor] <= '0;
           digit_two[branch][factor] <= '0;
           digit_sign[branch][factor] <= '0;
-          digit_turned[branch][factor] <= '0;
+          imaginary_sign[branch][factor] <= '0;
         end
       end
-      top_signs[0] <= '0;
-      top_signs[1] <= '0;
+      top_carries[0] <= '0;
+      top_carries[1] <= '0;
     end else begin
       sample_valid <= consume;
       sample_first <= (tap == 4'd0);
@@ -367,23 +365,19 @@ module prefilter (
           digit_one[branch][factor] <= next_one[branch][factor];
           digit_two[branch][factor] <= next_two[branch][factor];
           digit_sign[branch][factor] <= next_sign[branch][factor];
-          digit_turned[branch][factor] <= next_sign[branch][factor] ^ {4{half}};
+          imaginary_sign[branch][factor] <= next_sign[branch][factor] ^ {4{half}};
         end
       end
-      top_signs[0] <= 3'(next_sign[0][0][3]) + 3'(!next_sign[0][1][3]) + 3'(next_sign[1][0][3]) + 3'(!next_sign[1][1][3]);
-      top_signs[1] <= 3'(next_sign[0][0][3] ^ half) + 3'(next_sign[0][1][3] ^ half) + 3'(next_sign[1][0][3] ^ half) + 3'(next_sign[1][1][3] ^ half);
+      top_carries[0] <= 3'(next_sign[0][0][3]) + 3'(!next_sign[0][1][3]) + 3'(next_sign[1][0][3]) + 3'(!next_sign[1][1][3]);
+      top_carries[1] <= 3'(next_sign[0][0][3] ^ half) + 3'(next_sign[0][1][3] ^ half) + 3'(next_sign[1][0][3] ^ half) + 3'(next_sign[1][1][3] ^ half);
     end
   end
 
-  // partial products: each digit selects 0, 1 or 2 times a 16-bit sample
-  // part. A row holds the selected multiple, inverted for a negative
-  // digit, with its sign bit flipped so that every row is a positive
-  // number. The +1 of an inversion enters beside the next row of the
-  // product, and those of the top digits as one count of the part. The
-  // flipped signs leave a fixed offset of 2^16 (1 + 4 + 16 + 64) a
-  // product, removed once a window at the accumulator. In the left half
-  // the imaginary products are negated, which stores conj(y) without a
-  // negation after rounding
+  // partial products. Each row has its sign bit inverted, so that every
+  // row is positive, and the accumulator removes the 2^16 that this adds
+  // to a row. The +1 of a negative digit enters beside the next row, and
+  // those of the top digits as one count. The imaginary products of the
+  // left half are negated, so that conj(y) needs no negation after rounding
   localparam int PRODUCT_BITS = 26;
   localparam int ROWS = 17;
 
@@ -404,9 +398,7 @@ module prefilter (
     end
   endfunction
 
-  // sums of the real (0) and imaginary (1) parts over both branches, left
-  // in carry-save form: rows of three are added bitwise into two until two
-  // remain
+  // carry-save sums of the real (0) and imaginary (1) parts
   function automatic int rows_after(input int count, input int levels);
     for (int level = 0; level < levels; level++) begin
       count = count - count / 3;
@@ -442,8 +434,8 @@ module prefilter (
       row_t [3:0] imaginary_by_real;
       real_by_real = booth_rows(digit_one[branch][0], digit_two[branch][0], digit_sign[branch][0], sample_re[branch]);
       imaginary_by_imaginary = booth_rows(digit_one[branch][1], digit_two[branch][1], ~digit_sign[branch][1], sample_im[branch]);
-      real_by_imaginary = booth_rows(digit_one[branch][0], digit_two[branch][0], digit_turned[branch][0], sample_im[branch]);
-      imaginary_by_real = booth_rows(digit_one[branch][1], digit_two[branch][1], digit_turned[branch][1], sample_re[branch]);
+      real_by_imaginary = booth_rows(digit_one[branch][0], digit_two[branch][0], imaginary_sign[branch][0], sample_im[branch]);
+      imaginary_by_real = booth_rows(digit_one[branch][1], digit_two[branch][1], imaginary_sign[branch][1], sample_re[branch]);
       for (int digit = 0; digit < 4; digit++) begin
         rows[0][8*branch+digit] = real_by_real[digit];
         rows[0][8*branch+4+digit] = imaginary_by_imaginary[digit];
@@ -451,8 +443,8 @@ module prefilter (
         rows[1][8*branch+4+digit] = imaginary_by_real[digit];
       end
     end
-    rows[0][16] = row_t'(top_signs[0]) << 6;
-    rows[1][16] = row_t'(top_signs[1]) << 6;
+    rows[0][16] = row_t'(top_carries[0]) << 6;
+    rows[1][16] = row_t'(top_carries[1]) << 6;
   end
 
   row_t product_sum [2];
@@ -514,12 +506,10 @@ module prefilter (
     end
   end
 
-  // accumulation over the window. Each window starts from half of the
-  // output step, so that the output shift rounds without an adder of its
-  // own, and in the left half the imaginary part starts one lower, which
-  // makes the rounding of the negated sum match that of the sum. The
-  // twelve product offsets of a window (255 x 2^20) are removed by adding
-  // 769 x 2^20 at its first product
+  // accumulation over the window. A window starts from half of the output
+  // step, and the negated imaginary part of the left half from one less,
+  // so that both round as the sum itself. Adding 769 x 2^20 with the first
+  // product cancels the row offsets of the window modulo 2^30
   localparam int ACC_BITS = 30;
   localparam logic [ACC_BITS-1:0] WINDOW_OFFSET = ACC_BITS'(769) << 20;
 
@@ -560,9 +550,8 @@ module prefilter (
     end
   end
 
-  // output scaling: the 14-bit field of acc 2^14 at bit T + 14, limited.
-  // One shifter serves both parts, the real part in the cycle after the
-  // last product and the imaginary part, held from then, in the next
+  // output field at bit T + 14 of acc 2^14, limited. The imaginary part is
+  // held for a cycle, so that one shifter serves both parts
   logic [ACC_BITS-1:0] held_im;
   logic signed [43:0]  extended;
   logic [5:0]          field_shift;
