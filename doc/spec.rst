@@ -348,15 +348,15 @@ Each coefficient part is recoded into four radix-4 digits (-2 to 2), so one
 real product is four partial products of 17 bits. Each partial product is
 made positive by inverting its sign bit, which adds 2^16 to it, or
 85 · 2^16 to a product. The four products of one part in one cycle then sum
-to their true value plus 340 · 2^16, a positive number below
+to their true value plus 340 · 2^16, a positive number of at most
 4 · 85 · 2^17 < 2^26. They are kept as a carry-save pair of 26-bit words,
 which can drop no carry because neither word can exceed the sum. The
 accumulator adds 769 · 2^20 with the first product of a window, which
 cancels the twelve offsets of the window (12 · 340 · 2^16 = 255 · 2^20)
 modulo 2^30.
 
-y is the 14-bit field at bit T + 14 of the accumulator shifted left by 14
-bits. It is limited to 8191 when a bit above the field is set on a positive
+y is the 14-bit field from bit T + 14 up of the accumulator shifted left
+by 14 bits, with its sign extended. It is limited to 8191 when a bit above the field is set on a positive
 sum, and to -8191 when a bit above it is clear on a negative sum or the
 field is -8192. In the left half the imaginary products are negated and the
 imaginary accumulator starts from 2^(T-1) - 1 for T > 0, because
