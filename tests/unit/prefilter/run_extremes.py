@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""usage: python3 tests/unit/prefilter/run_extremes.py [--out DIR] [--seed N] [--corrupt]
-
-Drives the prefilter alone with half-records at the edges of their ranges:
-every output shift from -14 to 30, coefficients at +-127, full-scale
-samples, and sums that land on the limits of y.
-"""
+"""usage: python3 tests/unit/prefilter/run_extremes.py [--out DIR] [--seed N] [--corrupt]"""
 
 import argparse
 import os
@@ -15,12 +10,13 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from run import CELLS, ROOT, pack_taps, to_field  # noqa: E402
+from run import CELLS, ROOT, to_field  # noqa: E402
 from model import burst, prefilter  # noqa: E402
 
 SOURCES = ["rtl/prefilter.sv", "rtl/clock_gate.sv"]
 WRITES_PER_BURST = 15 + 2 * prefilter.POSITIONS + 1
 LIMIT = (1 << (prefilter.COEFFICIENT_BITS - 1)) - 1
+SUM_BOUND = 2 * prefilter.FILTER_TAPS * 2 * LIMIT * 32768
 
 # name, read grant, write grant, frame grant, release delay, one burst at a time
 RUNS = (
@@ -230,6 +226,25 @@ def check(lines, chosen, expected, name):
     return misses
 
 
+def largest_sum(record, words, offset):
+    """Largest part of a window sum before rounding, over both halves."""
+    largest = 0
+    for half in range(2):
+        taps = record["halves"][half]["coefficients"]
+        for position in range(prefilter.FIRST_POSITION, prefilter.LAST_POSITION + 1):
+            total = (0, 0)
+            for index, sample in enumerate(prefilter.window(half, position, offset)):
+                samples = prefilter.buffer_sample(words, sample)
+                for branch in range(2):
+                    total = prefilter.add(total, prefilter.multiply(taps[branch][index], samples[branch]))
+            largest = max(largest, abs(total[0]), abs(total[1]))
+    return largest
+
+
+def to_signed(value):
+    return value - 0x10000 if value & 0x8000 else value
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "unit", "prefilter_extremes"))
@@ -249,9 +264,12 @@ def main():
     compile_bench(arguments.out)
 
     limited = sum(1 for writes in expected for address, data in writes[16:] if address >= prefilter.RIGHT_FIRST_WORD and 8191 in (abs(to_signed(data & 0xFFFF)), abs(to_signed(data >> 16))))
-    print("%d bursts, output shifts %d to %d, %d outputs at the limit" % (
-        len(chosen), min(r["halves"][0]["shift"] for _, r, _ in chosen), max(r["halves"][0]["shift"] for _, r, _ in chosen), limited))
-    failed = False
+    largest = max(largest_sum(record, words, estimate["offset"]) for estimate, record, words in chosen)
+    print("%d bursts, output shifts %d to %d, %d outputs at the limit, largest |sum| %d of %d" % (
+        len(chosen), min(r["halves"][0]["shift"] for _, r, _ in chosen), max(r["halves"][0]["shift"] for _, r, _ in chosen), limited, largest, SUM_BOUND))
+    failed = limited == 0 or largest != SUM_BOUND
+    if failed:
+        print("MISS the cases do not reach the limits")
     for name, *settings in RUNS:
         lines = simulate(arguments.out, name, settings, len(chosen), arguments.seed)
         misses = check(lines, chosen, expected, name)
@@ -263,10 +281,6 @@ def main():
 
     print("FAIL" if failed else "PASS")
     return 1 if failed else 0
-
-
-def to_signed(value):
-    return value - 0x10000 if value & 0x8000 else value
 
 
 if __name__ == "__main__":
