@@ -24,8 +24,9 @@ model:
 units:
 	bash tests/unit/ctrl/run.sh
 	bash tests/unit/ring/run.sh 2
-	python3 tests/unit/estimator/run_test.py --seeds 2
+	python3 tests/unit/estimator/run_test.py --seeds 4
 	python3 tests/unit/prefilter/run.py
+	python3 tests/unit/prefilter/run_extremes.py
 	python3 tests/unit/trellis/run_test.py
 
 bench:

@@ -477,7 +477,7 @@ Records between prefilter_design and prefilter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 prefilter_design holds one half-record at a time. The prefilter copies its
-coefficients into its own rings when it starts that half, and then
+coefficients into its own registers when it starts that half, and then
 releases it, so the design computes the next half (or the next burst's
 common part and right half) while the prefilter filters the current one.
 The design accepts a new estimate once its left record is staged, so it

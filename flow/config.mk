@@ -26,9 +26,10 @@ export ABC_LOAD_FF = 6.0
 # Registers that synthesis would otherwise fold into constants or merge with
 # equal registers (the RTL comparison of sign-off found no partner for them:
 # soft_decision quad_low[12] to [23] and mask_low[0] to [3], trellis
-# issue_hypothesis bits, estimator partial sums [32] to [35]); whole registers
+# issue_hypothesis bits, estimator partial_sum [33] to [35] and partial_carry
+# bits 0, 2, 4, 33 and 34); whole registers
 # are named, and each is kept as flip-flops by flow/synth.tcl
-export SYNTH_KEEP_REGISTERS = u_trellis.u_soft_decision.quad_low u_trellis.u_soft_decision.mask_low u_trellis.issue_hypothesis u_estimator.g_lane[0].partial_sum u_estimator.g_lane[1].partial_sum
+export SYNTH_KEEP_REGISTERS = u_trellis.u_soft_decision.quad_low u_trellis.u_soft_decision.mask_low u_trellis.issue_hypothesis u_estimator.partial_sum u_estimator.partial_carry
 
 # floorplan
 export CORE_UTILIZATION = 52
