@@ -272,3 +272,65 @@ Release 1.1 plan review
      - The integration notes state which layers the next stepping
        changes.
      - ``doc/integration.rst``, Revisions and files
+
+Release 2.0 plan review
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - The flow removes every buffer before the floorplan, so a synthesis
+       count that keeps ABC's buffers overstates what a mapping saves.
+       Without buffers, area mapping saves far less than a fifth, and
+       the cells must come from the RTL and from what the flow adds.
+     - high
+     - Cells are counted without buffers at synthesis and by the step
+       that made them as placed. Area mapping saved 259 of 79,223 cells
+       and is not used; the flow's tie cells and dummy loads and the
+       RTL of four units carry the savings.
+     - ``runs/area-1.rst`` and the placed count of each run
+   * - 28
+     - Equivalence and the RTL comparison hold the new netlist to the new
+       RTL, not to release 1.1, and the 48 cased bursts do not reach the
+       input extremes, so a word narrowed to what the cases reach passes
+       every check and wraps on a stronger channel.
+     - medium
+     - Every narrowed word is sized from a worst-case bound over the
+       whole input range, given in the specification, and each
+       rewritten unit is held to the unchanged model at the extremes.
+     - the bounds in ``doc/spec.rst`` and the unit testbenches' runs at
+       the input extremes
+   * - 29
+     - Five of the six survivors named in the pending rows sit in units
+       that this change rewrites, and a new survivor that changes an
+       output would hide under the same keys.
+     - medium
+     - The mutant check runs again on the new RTL, and the pending rows
+       are written again from the new draw, each survivor with its
+       reason; a survivor that changes an output gets a row of its own.
+     - the mutant check of the release run and the rewritten rows
+   * - 30
+     - The ECO repairs hold before its route, on the base's parasitics,
+       so the same stage on a new base would likely miss the flow's
+       0.05 ns margin again.
+     - low
+     - A second ECO stage repairs hold on the extraction of the ECO's
+       route, with only hold buffers added, legalized clear of the
+       clock wires and routed with every clock net held
+       (``flow/eco_hold.tcl``).
+     - the ECO's hold-endpoint report after its route
+   * - 31
+     - Flip-flops keep about half the cell area, so a quarter fewer
+       cells shrinks the core by about a tenth, not a quarter.
+     - low
+     - The outline is derived from the measured cell area after scan
+       replacement, so it shrinks only as far as the area does.
+     - the floorplan's utilization report and the release run's die
+       area

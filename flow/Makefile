@@ -208,8 +208,16 @@ $(ECO_BASE): $(FINAL)
 	cp $(DIR)/6_final.def $(ECO)/0_base.def
 	cp $(FINAL) $@
 
-$(ECO_FINAL): $(ECO_BASE) $(ECO_SCRIPTS)
+# the main stage, then hold once more on the extraction of its route
+$(ECO)/5_eco.odb: $(ECO_BASE) $(ECO_SCRIPTS)
 	cd $(ROOT) && ECO_OUT=$(ECO) openroad -no_init -threads $(THREADS) -exit flow/eco.tcl > $(ECO)/logs/eco.log 2>&1 || { tail -20 $(ECO)/logs/eco.log; exit 1; }
+
+$(ECO_FINAL): $(ECO)/5_eco.odb $(ROOT)/flow/eco_hold.tcl $(ECO_SCRIPTS)
+	cd $(ROOT) && EXTRACT_DB=$(ECO)/5_eco.odb EXTRACT_SPEF=$(ECO)/5_eco.spef openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
+		> $(ECO)/logs/eco_hold_extract_input.log 2>&1 || { tail -20 $(ECO)/logs/eco_hold_extract_input.log; exit 1; }
+	cd $(ROOT) && python3 flow/scale_spef.py $(ECO)/5_eco.spef 1.12 $(ECO)/5_eco_max.spef
+	cd $(ROOT) && python3 flow/scale_spef.py $(ECO)/5_eco.spef 0.88 $(ECO)/5_eco_min.spef
+	cd $(ROOT) && ECO_OUT=$(ECO) openroad -no_init -threads $(THREADS) -exit flow/eco_hold.tcl > $(ECO)/logs/eco_hold.log 2>&1 || { tail -20 $(ECO)/logs/eco_hold.log; exit 1; }
 	cd $(ROOT) && EXTRACT_DB=$@ EXTRACT_SPEF=$(ECO)/6_final.spef openroad -no_init -threads $(THREADS) -exit flow/extract.tcl \
 		> $(ECO)/logs/eco_extract.log 2>&1 || { tail -20 $(ECO)/logs/eco_extract.log; exit 1; }
 	cd $(ROOT) && python3 flow/scale_spef.py $(ECO)/6_final.spef 1.12 $(ECO)/6_final_max.spef

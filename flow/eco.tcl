@@ -23,43 +23,8 @@ foreach corner {slow fast} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# frozen cells: flops, latches, clock gates, every driver of a clock net,
-# the SRAMs, and the clock nets themselves
 set block [ord::get_db_block]
-set frozen {}
-set clock_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-        lappend clock_nets [$net getName]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                dict set frozen [[$iterm getInst] getName] 1
-            }
-        }
-    }
-}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock]} {
-        dict set frozen [$inst getName] 1
-    }
-}
-# Flops and clock gates are kept at their size by barring every other
-# sequential master; marking them dont_touch would also bar buffers at
-# their inputs. A change to any frozen cell stops the stage below.
-set sequential {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master isSequential]} {
-            lappend sequential [$master getName]
-        }
-    }
-}
-set_dont_use $sequential
-foreach name $clock_nets {
-    [$block findNet $name] setDoNotTouch 1
-}
-puts "frozen: [dict size $frozen] cells, [llength $clock_nets] clock nets"
+lassign [eco_freeze] frozen clock_nets
 
 remove_fillers
 set before {}
@@ -151,9 +116,7 @@ if {[eco_diagnose]} {
 eco_route eco_main $touched
 eco_antenna_rounds
 
-foreach name $clock_nets {
-    [$block findNet $name] setDoNotTouch 0
-}
+eco_thaw $clock_nets
 
 # fillers back in the gaps, once the clock keepouts are gone
 foreach keepout $keepouts {
@@ -162,5 +125,4 @@ foreach keepout $keepouts {
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-write_db $::env(ECO_OUT)/6_final.odb
-write_def $::env(ECO_OUT)/6_final.def
+write_db $::env(ECO_OUT)/5_eco.odb

@@ -429,7 +429,7 @@ proc eco_nets_of_new_cells {before} {
 # the selected form: diodes on every net within the ratio margin of a rule,
 # and the nets that got a diode routed again. Returns the nets still over a
 # rule by check_antennas.
-proc eco_antenna_rounds {} {
+proc eco_antenna_rounds {{tag eco}} {
     set block [ord::get_db_block]
     set rounds 0
     set diodes 0
@@ -447,9 +447,57 @@ proc eco_antenna_rounds {} {
         puts "antenna round $round: $added diodes on [dict size $routed] nets: [dict keys $routed]"
         incr diodes $added
         incr rounds
-        eco_route eco_antenna_$round $routed
+        eco_route ${tag}_antenna_$round $routed
     }
-    set left [check_antennas -report_file $::env(ECO_OUT)/reports/eco_antenna.rpt]
+    set left [check_antennas -report_file $::env(ECO_OUT)/reports/${tag}_antenna.rpt]
     puts "antenna after $rounds rounds of repair ($diodes diodes, ratio margin $::env(ANTENNA_MARGIN)%): $left nets over a rule"
     return $left
+}
+
+# Frozen cells: flops, latches, clock gates, every driver of a clock net and
+# the SRAMs; the clock nets are marked dont_touch. Flops and clock gates are
+# kept at their size by barring every other sequential master, because
+# marking them dont_touch would also bar buffers at their inputs. Returns the
+# frozen cells (a dict of names) and the clock nets.
+proc eco_freeze {} {
+    set block [ord::get_db_block]
+    set frozen {}
+    set clock_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend clock_nets [$net getName]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set frozen [[$iterm getInst] getName] 1
+                }
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+            dict set frozen [$inst getName] 1
+        }
+    }
+    set sequential {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master isSequential]} {
+                lappend sequential [$master getName]
+            }
+        }
+    }
+    set_dont_use $sequential
+    foreach name $clock_nets {
+        [$block findNet $name] setDoNotTouch 1
+    }
+    puts "frozen: [dict size $frozen] cells, [llength $clock_nets] clock nets"
+    return [list $frozen $clock_nets]
+}
+
+proc eco_thaw {clock_nets} {
+    set block [ord::get_db_block]
+    foreach name $clock_nets {
+        [$block findNet $name] setDoNotTouch 0
+    }
 }
