@@ -11,7 +11,7 @@ and only their nets are routed, with every clock net held as in the main
 stage. The frozen set and the clock nets' dont_touch marks are made by one
 procedure for both stages (``eco_freeze`` in ``flow/eco_route.tcl``).
 
-The run took the ECO of commit ba61364 on release 1.1's routed base
+The run took the ECO of commit 23e2d7e on release 1.1's routed base
 (route-10's flow, rebuilt at commit 284da2a) with 4 threads, from 00:26 to
 01:15. The main stage repeats eco-10 exactly (186 added, 64 resized, 42
 moved). The hold stage then reads::

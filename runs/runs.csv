@@ -29,4 +29,4 @@ eco-10,f4640ac,4,ECO GDS on route-10 in the release run of 1.1; 0 of 2456 clock 
 mutants-3,372ceba,4,mutant check only tried again with signoff 1.6d; 25 of 30 as before,not run,not run,not run,not run,not run,not run,not run,not run
 views-1,3fb9a11,4,hand-off views of route-10 and eco-10 written again with antenna areas in the abstract; layouts not rerun,not run,not run,not run,not run,not run,not run,not run,not run
 place-5,e553434,4,placed and trees repaired on release 1.1's netlist: ties shared and no dummy loads (95243 cells after the tree repair),0.049,0.00,0.050,not routed,not routed,1314749,2450.88 x 1530.90,52.04%
-eco-11,ba61364,4,ECO with the new hold stage on release 1.1's routed base; 0 of 2456 clock nets changed; sign-off not run,0.156,0.00,0.051,not reported,0,1314749,2450.88 x 1530.90,52.04%
+eco-11,23e2d7e,4,ECO with the new hold stage on release 1.1's routed base; 0 of 2456 clock nets changed; sign-off not run,0.156,0.00,0.051,not reported,0,1314749,2450.88 x 1530.90,52.04%
