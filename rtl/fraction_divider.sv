@@ -18,11 +18,11 @@ module fraction_divider #(
   // any other subtracts it, with the operand inverted and a carry in for the
   // subtraction. The carry enters through a bit below the lower half, and
   // the upper half is formed for both carries out of the lower one, which
-  // keeps the carry chain at half length.
+  // keeps the carry chain at half length. The denominator is not copied, so
+  // it must stay unchanged from start to done.
   localparam int SPLIT = (WIDTH + 1) / 2;
 
   logic signed [WIDTH:0] partial;
-  logic [WIDTH-1:0]      divisor;
   logic [4:0]            count;
   logic                  running;
   logic                  subtract;
@@ -33,7 +33,7 @@ module fraction_divider #(
   logic signed [WIDTH:0] step;
 
   assign subtract = ~partial[WIDTH];
-  assign operand = {1'b0, divisor} ^ {(WIDTH + 1){subtract}};
+  assign operand = {1'b0, denominator} ^ {(WIDTH + 1){subtract}};
   assign low = {1'b0, partial[SPLIT-1:0], 1'b1} + {1'b0, operand[SPLIT-1:0], subtract};
   assign high = partial[WIDTH:SPLIT] + operand[WIDTH:SPLIT];
   assign high_carry = partial[WIDTH:SPLIT] + operand[WIDTH:SPLIT] + 1'b1;
@@ -42,7 +42,6 @@ module fraction_divider #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial <= '0;
-      divisor <= '0;
       quotient <= '0;
       count <= '0;
       running <= 1'b0;
@@ -51,7 +50,6 @@ module fraction_divider #(
       done <= 1'b0;
       if (start) begin
         partial <= signed'({1'b0, numerator});
-        divisor <= denominator;
         quotient <= '0;
         count <= 5'd16;
         running <= 1'b1;

@@ -202,54 +202,31 @@ module prefilter_design (
 
   logic               valid2;
   kind_t              kind2;
-  logic               negate1;
-  logic               negate2;
   logic               keep2;
   logic               first2;
   logic               last2;
   dest_t              dest2;
   logic [3:0]         index2;
-  logic signed [27:0] low1;
-  logic signed [26:0] high1;
-  logic signed [27:0] low2;
-  logic signed [26:0] high2;
 
   logic               valid3;
-  kind_t              kind3;
-  logic               first3;
-  logic               last3;
   dest_t              dest3;
   logic [3:0]         index3;
-  logic signed [39:0] term_a;
-  logic signed [39:0] term_b;
+  logic signed [39:0] acc_re;
+  logic signed [39:0] acc_im;
 
   logic               valid4;
   dest_t              dest4;
   logic [3:0]         index4;
-  logic signed [39:0] acc_re;
-  logic signed [39:0] acc_im;
-
-  logic               valid5;
-  dest_t              dest5;
-  logic [3:0]         index5;
-  logic               round5;
-  logic signed [39:0] shifted_re;
-  logic signed [39:0] shifted_im;
-
-  logic               valid6;
-  dest_t              dest6;
-  logic [3:0]         index6;
   logic signed [39:0] post_re;
   logic signed [39:0] post_im;
 
-  logic               valid7;
+  logic               square_valid;
   logic        [13:0] square_re;
   logic        [13:0] square_im;
 
   logic pipeline_empty;
-  logic        [39:0] loaded_raw;
 
-  assign pipeline_empty = ~(valid1 | valid2 | valid3 | valid4 | valid5 | valid6 | valid7);
+  assign pipeline_empty = ~(valid1 | valid2 | valid3 | valid4 | square_valid);
 
   // term bounds of the current state
   logic [3:0] order;
@@ -601,44 +578,26 @@ module prefilter_design (
     endcase
   end
 
-  // dividers, shared by the reflection coefficients and the soft-bit scale
-  // numerators at or above the error limit saturate the reflection
-  // coefficient anyway, so they are cut to the divider's width
-  localparam logic [33:0] NUMERATOR_LIMIT = 34'h1_FFFF_FFFF;
+  // divider, shared by both parts of each reflection coefficient and the
+  // soft-bit scale; a numerator at or above the error limit saturates the
+  // reflection coefficient anyway, so it is cut to the divider's width
+  logic               divide_start;
+  logic        [33:0] divide_numerator;
+  logic        [33:0] divide_denominator;
+  logic               divide_done;
+  logic        [16:0] quotient;
+  logic               lane;
+  logic signed [39:0] numerator;
+  logic        [39:0] magnitude;
 
-  logic        divide_start;
-  logic [33:0] divide_numerator_re;
-  logic [33:0] divide_numerator_im;
-  logic [33:0] divide_denominator;
-  logic        divide_done;
-  logic        divide_done_im;
-  logic [16:0] quotient_re;
-  logic [16:0] quotient_im;
-  logic        negative_re;
-  logic        negative_im;
-  logic [33:0] numerator_re;
-  logic [33:0] numerator_im;
-  logic [39:0] magnitude_re;
-  logic [39:0] magnitude_im;
-
-  fraction_divider #(.WIDTH(34)) u_divider_re (
+  fraction_divider #(.WIDTH(34)) u_divider (
     .clk         (datapath_clk),
     .rst_n       (rst_n),
     .start       (divide_start),
-    .numerator   (divide_numerator_re),
+    .numerator   (divide_numerator),
     .denominator (divide_denominator),
     .done        (divide_done),
-    .quotient    (quotient_re)
-  );
-
-  fraction_divider #(.WIDTH(34)) u_divider_im (
-    .clk         (datapath_clk),
-    .rst_n       (rst_n),
-    .start       (divide_start),
-    .numerator   (divide_numerator_im),
-    .denominator (divide_denominator),
-    .done        (divide_done_im),
-    .quotient    (quotient_im)
+    .quotient    (quotient)
   );
 
   // soft-bit scale
@@ -650,31 +609,29 @@ module prefilter_design (
   logic         scale_zero;
   logic signed [7:0] scale_right;
 
-  assign magnitude_re = acc_re[39] ? 40'(-acc_re) : 40'(acc_re);
-  assign magnitude_im = acc_im[39] ? 40'(-acc_im) : 40'(acc_im);
+  // the accumulators hold the numerator from its last term until the update
+  assign numerator = lane ? acc_im : acc_re;
+  assign magnitude = numerator[39] ? 40'(-numerator) : 40'(numerator);
 
   always_comb begin
     divide_start = (state == ST_DIVIDE_START);
-    divide_numerator_re = numerator_re;
-    divide_numerator_im = numerator_im;
+    divide_numerator = (magnitude[39:34] != 6'd0) ? 34'h3_FFFF_FFFF : magnitude[33:0];
     divide_denominator = error[33:0];
     if (scale_state == SCALE_START) begin
       divide_start = 1'b1;
-      divide_numerator_re = 34'h1_0000_0000;
+      divide_numerator = 34'h1_0000_0000;
+    end
+    if (scale_state == SCALE_START || scale_state == SCALE_DIVIDE) begin
       divide_denominator = 34'(scale_value);
     end
   end
 
   // reflection coefficient, saturated inside the unit circle
-  logic signed [17:0] reflection_re;
-  logic signed [17:0] reflection_im;
-  logic [15:0]        size_re;
-  logic [15:0]        size_im;
+  logic signed [17:0] reflection;
+  logic [15:0]        size;
 
-  assign size_re = quotient_re[16] ? 16'd32767 : quotient_re[16:1];
-  assign size_im = quotient_im[16] ? 16'd32767 : quotient_im[16:1];
-  assign reflection_re = negative_re ? 18'(size_re) : -18'(size_re);
-  assign reflection_im = negative_im ? 18'(size_im) : -18'(size_im);
+  assign size = quotient[16] ? 16'd32767 : quotient[16:1];
+  assign reflection = numerator[39] ? 18'(size) : -18'(size);
 
   // issue control
   logic       term_done;
@@ -694,10 +651,7 @@ module prefilter_design (
       half <= 1'b0;
       record_valid <= 1'b0;
       record_half <= 1'b0;
-      negative_re <= 1'b0;
-      negative_im <= 1'b0;
-      numerator_re <= '0;
-      numerator_im <= '0;
+      lane <= 1'b0;
     end else begin
       if (record_taken) begin
         record_valid <= 1'b0;
@@ -779,12 +733,9 @@ module prefilter_design (
         end
 
         ST_NUM_WAIT: begin
-          if (valid4 && dest4 == DEST_NUM) begin
+          if (valid3 && dest3 == DEST_NUM) begin
             state <= ST_DIVIDE_START;
-            negative_re <= acc_re[39];
-            negative_im <= acc_im[39];
-            numerator_re <= (magnitude_re > 40'(NUMERATOR_LIMIT)) ? NUMERATOR_LIMIT : magnitude_re[33:0];
-            numerator_im <= (magnitude_im > 40'(NUMERATOR_LIMIT)) ? NUMERATOR_LIMIT : magnitude_im[33:0];
+            lane <= 1'b0;
           end
         end
 
@@ -793,7 +744,11 @@ module prefilter_design (
         end
 
         ST_DIVIDE: begin
-          if (divide_done) begin
+          if (divide_done & ~lane) begin
+            state <= ST_DIVIDE_START;
+            lane <= 1'b1;
+          end
+          if (divide_done & lane) begin
             term <= '0;
             if (order == 4'd1) begin
               state <= ST_ERROR_WAIT;
@@ -1021,277 +976,214 @@ module prefilter_design (
     end
   end
 
-  // stage 2: partial products against the low and high halves of b
-  logic signed [9:0] low_b1;
-  logic signed [9:0] low_b2;
-  logic signed [8:0] high_b1;
-  logic signed [8:0] high_b2;
+  // stage 2: products, radix-4 Booth; a negated product flips the sign
+  // of every digit of b, and each row carries the usual sign-extension
+  // constant so that it is only 21 bits wide
+  function automatic logic signed [35:0] booth_product(input logic signed [17:0] x, input logic signed [17:0] y, input logic negate);
+    logic [18:0] digits;
+    logic [35:0] total;
+    logic [2:0]  code;
+    logic        minus;
+    logic        one;
+    logic        two;
+    logic [18:0] selected;
+    digits = {y, 1'b0};
+    total = '0;
+    for (int group = 0; group < 9; group++) begin
+      code = digits[2*group +: 3];
+      one = code[0] ^ code[1];
+      two = (code == 3'b011) | (code == 3'b100);
+      minus = (code[2] & ~(code[1] & code[0])) ^ (negate & (one | two));
+      selected = (one ? {x[17], x} : (two ? {x, 1'b0} : 19'd0)) ^ {19{minus}};
+      if (group == 0) begin
+        total = total + 36'({~selected[18], selected[18], selected[18], selected});
+      end else begin
+        total = total + (36'({1'b1, ~selected[18], selected}) << (2 * group));
+      end
+      total = total + (36'(minus) << (2 * group));
+    end
+    return signed'(total);
+  endfunction
 
-  assign low_b1 = signed'({1'b0, m1b[8:0]});
-  assign low_b2 = signed'({1'b0, m2b[8:0]});
-  assign high_b1 = m1b[17:9];
-  assign high_b2 = m2b[17:9];
+  logic signed [35:0] product1;
+  logic signed [35:0] product2;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid2 <= 1'b0;
       kind2 <= KIND_A;
-      negate1 <= 1'b0;
-      negate2 <= 1'b0;
       keep2 <= 1'b0;
       first2 <= 1'b0;
       last2 <= 1'b0;
       dest2 <= DEST_NONE;
       index2 <= '0;
-      low1 <= '0;
-      high1 <= '0;
-      low2 <= '0;
-      high2 <= '0;
+      product1 <= '0;
+      product2 <= '0;
     end else begin
       valid2 <= valid1;
       kind2 <= kind1;
-      negate1 <= (kind1 == KIND_B) & (form1 == FORM_XCY);
-      negate2 <= ((kind1 == KIND_A) & (form1 == FORM_XY)) | ((kind1 == KIND_B) & (form1 == FORM_CXY));
       keep2 <= (kind1 != KIND_S);
       first2 <= first1;
       last2 <= last1;
       dest2 <= dest1;
       index2 <= index1;
-      low1 <= m1a * low_b1;
-      high1 <= m1a * high_b1;
-      low2 <= m2a * low_b2;
-      high2 <= m2a * high_b2;
+      product1 <= booth_product(m1a, m1b, (kind1 == KIND_B) & (form1 == FORM_XCY));
+      product2 <= booth_product(m2a, m2b, ((kind1 == KIND_A) & (form1 == FORM_XY)) | ((kind1 == KIND_B) & (form1 == FORM_CXY)));
     end
   end
 
-  // stage 3: products combined into the terms of the sum; each product is
-  // negated by inverting its two parts and adding two, so that the whole
-  // term is a single carry-save sum
-  logic signed [39:0] mask1;
-  logic signed [39:0] mask2;
-  logic signed [39:0] low1_term;
-  logic signed [39:0] high1_term;
-  logic signed [39:0] low2_term;
-  logic signed [39:0] high2_term;
-  logic signed [39:0] combined;
-  logic signed [39:0] p2;
-
-  always_comb begin
-    mask1 = {40{negate1}};
-    mask2 = {40{negate2}};
-    low1_term = 40'(low1) ^ mask1;
-    high1_term = (40'(high1) <<< 9) ^ mask1;
-    low2_term = (40'(low2) ^ mask2) & {40{keep2}};
-    high2_term = ((40'(high2) <<< 9) ^ mask2) & {40{keep2}};
-    combined = low1_term + high1_term + low2_term + high2_term + 40'({negate1, 1'b0}) + 40'({negate2, 1'b0});
-  end
-
-  assign p2 = 40'(low2) + (40'(high2) <<< 9);
-
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid3 <= 1'b0;
-      kind3 <= KIND_A;
-      first3 <= 1'b0;
-      last3 <= 1'b0;
-      dest3 <= DEST_NONE;
-      index3 <= '0;
-      term_a <= '0;
-      term_b <= '0;
-    end else begin
-      valid3 <= valid2;
-      kind3 <= kind2;
-      first3 <= first2;
-      last3 <= last2;
-      dest3 <= dest2;
-      index3 <= index2;
-      term_a <= combined;
-      term_b <= p2;
-    end
-  end
-
-  // stage 4: accumulators; the sum is split into halves with the upper half
-  // formed for both carries, which keeps the carry chain at half length
-  function automatic logic signed [39:0] carry_select(input logic signed [39:0] left, input logic signed [39:0] right);
-    logic [20:0] low;
-    logic [19:0] high;
-    logic [19:0] high_carry;
-    low = 21'(left[19:0]) + 21'(right[19:0]);
-    high = left[39:20] + right[39:20];
-    high_carry = left[39:20] + right[39:20] + 20'd1;
-    return {low[20] ? high_carry : high, low[19:0]};
-  endfunction
-
+  // stage 3: accumulators; the first term of a sum starts from the
+  // rounding constant of its destination, so that the shift below rounds
   logic signed [39:0] base_re;
   logic signed [39:0] base_im;
-  logic signed [39:0] term_im;
+  logic signed [39:0] rounding;
+  logic [4:0]         round_shift;
+  logic               round_enable;
 
-  assign base_re = first3 ? 40'sd0 : acc_re;
-  assign base_im = first3 ? 40'sd0 : acc_im;
-  assign term_im = (kind3 == KIND_S) ? term_b : term_a;
+  always_comb begin
+    round_enable = 1'b1;
+    case (dest2)
+      DEST_A, DEST_GA: begin
+        round_shift = 5'd14;
+      end
+      DEST_G: begin
+        round_shift = 5'(5'sd14 + channel_shift);
+      end
+      DEST_COEFFICIENT: begin
+        round_shift = 5'(exponent - 5'd1);
+        round_enable = (exponent != 5'd0);
+      end
+      default: begin
+        round_shift = '0;
+        round_enable = 1'b0;
+      end
+    endcase
+    rounding = round_enable ? (40'sd1 <<< round_shift) : 40'sd0;
+    base_re = first2 ? rounding : acc_re;
+    base_im = first2 ? rounding : acc_im;
+  end
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_re <= '0;
       acc_im <= '0;
-      valid4 <= 1'b0;
-      dest4 <= DEST_NONE;
-      index4 <= '0;
+      valid3 <= 1'b0;
+      dest3 <= DEST_NONE;
+      index3 <= '0;
     end else begin
-      valid4 <= valid3 & last3;
-      dest4 <= dest3;
-      index4 <= index3;
-      if (valid3 & (kind3 != KIND_B)) begin
-        acc_re <= carry_select(base_re, term_a);
+      valid3 <= valid2 & last2;
+      dest3 <= dest2;
+      index3 <= index2;
+      if (valid2 & (kind2 != KIND_B)) begin
+        acc_re <= base_re + 40'(product1) + (keep2 ? 40'(product2) : 40'sd0);
       end
-      if (valid3 & (kind3 != KIND_A)) begin
-        acc_im <= carry_select(base_im, term_im);
+      if (valid2 & (kind2 != KIND_A)) begin
+        acc_im <= base_im + 40'(product2) + (keep2 ? 40'(product1) : 40'sd0);
       end
     end
   end
 
-  // stage 5: shift, less one place where the result is rounded
+  // stage 4: shift and limit
   logic               norm_inject;
   dest_t              shift_dest;
   logic signed [39:0] shift_in_re;
   logic signed [39:0] shift_in_im;
   logic [4:0]         shift_amount;
-  logic               shift_round;
-  logic [4:0]         shift_first;
+  logic signed [39:0] shifted_re;
+  logic signed [39:0] shifted_im;
+  logic signed [39:0] limited_re;
+  logic signed [39:0] limited_im;
 
   assign norm_inject = (state == ST_NORM);
+
+  function automatic logic signed [39:0] saturate18(input logic signed [39:0] value);
+    if (value[39:17] != {23{value[39]}}) begin
+      return value[39] ? -40'sd131072 : 40'sd131071;
+    end
+    return value;
+  endfunction
+
+  // symmetric limit at 2^bits - 1
+  function automatic logic signed [39:0] limit_symmetric(input logic signed [39:0] value, input int bits);
+    logic signed [39:0] top;
+    top = (40'sd1 <<< bits) - 40'sd1;
+    if (!value[39] && (value >>> bits) != 40'sd0) begin
+      return top;
+    end
+    if (value[39] && (((value >>> bits) != -40'sd1) || ((value & top) == 40'sd0))) begin
+      return -top;
+    end
+    return value;
+  endfunction
 
   always_comb begin
     if (norm_inject) begin
       shift_dest = DEST_NORM;
     end else begin
-      shift_dest = dest4;
+      shift_dest = dest3;
     end
     shift_in_re = norm_inject ? 40'(energy) : acc_re;
-    shift_in_im = norm_inject ? loaded_raw : acc_im;
+    shift_in_im = norm_inject ? 40'(error) : acc_im;
     case (shift_dest)
       DEST_NORM, DEST_PHI: begin
         shift_amount = phi_shift;
-        shift_round = 1'b0;
       end
       DEST_A, DEST_GA: begin
         shift_amount = 5'd15;
-        shift_round = 1'b1;
       end
       DEST_G: begin
         shift_amount = 5'(5'sd15 + channel_shift);
-        shift_round = 1'b1;
       end
       DEST_COEFFICIENT: begin
         shift_amount = exponent;
-        shift_round = (exponent != 5'd0);
       end
       default: begin
         shift_amount = '0;
-        shift_round = 1'b0;
       end
     endcase
-    shift_first = shift_round ? 5'(shift_amount - 1) : shift_amount;
-  end
-
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid5 <= 1'b0;
-      dest5 <= DEST_NONE;
-      index5 <= '0;
-      round5 <= 1'b0;
-      shifted_re <= '0;
-      shifted_im <= '0;
-    end else begin
-      valid5 <= valid4 | norm_inject;
-      dest5 <= shift_dest;
-      index5 <= index4;
-      round5 <= shift_round;
-      shifted_re <= shift_in_re >>> shift_first;
-      shifted_im <= shift_in_im >>> shift_first;
-    end
-  end
-
-  // stage 6: round and limit; the limits are compared with the value
-  // before rounding, against thresholds moved to match, so that the
-  // compare does not wait for the rounding carry
-  logic signed [39:0] rounded_re;
-  logic signed [39:0] rounded_im;
-  logic signed [39:0] limited_re;
-  logic signed [39:0] limited_im;
-  logic signed [39:0] low;
-  logic signed [39:0] high;
-  logic signed [39:0] below;
-  logic signed [39:0] above;
-  logic               limited;
-  logic               limited_imaginary;
-
-  always_comb begin
-    limited = 1'b1;
-    limited_imaginary = 1'b1;
-    case (dest5)
+    shifted_re = shift_in_re >>> shift_amount;
+    shifted_im = shift_in_im >>> shift_amount;
+    case (shift_dest)
       DEST_A, DEST_GA: begin
-        low = -40'sd131072;
-        high = 40'sd131071;
+        limited_re = saturate18(shifted_re);
+        limited_im = saturate18(shifted_im);
       end
       DEST_G: begin
-        low = -40'sd8191;
-        high = 40'sd8191;
+        limited_re = limit_symmetric(shifted_re, 13);
+        limited_im = limit_symmetric(shifted_im, 13);
       end
       DEST_COEFFICIENT: begin
-        low = -40'sd127;
-        high = 40'sd127;
+        limited_re = limit_symmetric(shifted_re, 7);
+        limited_im = limit_symmetric(shifted_im, 7);
       end
       DEST_ERROR: begin
-        low = 40'sd1;
-        high = 40'sd8589934591;
-        limited_imaginary = 1'b0;
+        limited_im = shifted_im;
+        if (shifted_re[39] || shifted_re == 40'sd0) begin
+          limited_re = 40'sd1;
+        end else if (shifted_re[39:33] != 7'd0) begin
+          limited_re = 40'sd8589934591;
+        end else begin
+          limited_re = shifted_re;
+        end
       end
       default: begin
-        low = '0;
-        high = '0;
-        limited = 1'b0;
-        limited_imaginary = 1'b0;
+        limited_re = shifted_re;
+        limited_im = shifted_im;
       end
     endcase
-    if (round5) begin
-      below = (low <<< 1) - 40'sd1;
-      above = high <<< 1;
-    end else begin
-      below = low;
-      above = high;
-    end
-    rounded_re = round5 ? ((shifted_re + 40'sd1) >>> 1) : shifted_re;
-    rounded_im = round5 ? ((shifted_im + 40'sd1) >>> 1) : shifted_im;
-    limited_re = rounded_re;
-    limited_im = rounded_im;
-    if (limited) begin
-      if (shifted_re > above) begin
-        limited_re = high;
-      end else if (shifted_re < below) begin
-        limited_re = low;
-      end
-    end
-    if (limited_imaginary) begin
-      if (shifted_im > above) begin
-        limited_im = high;
-      end else if (shifted_im < below) begin
-        limited_im = low;
-      end
-    end
   end
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid6 <= 1'b0;
-      dest6 <= DEST_NONE;
-      index6 <= '0;
+      valid4 <= 1'b0;
+      dest4 <= DEST_NONE;
+      index4 <= '0;
       post_re <= '0;
       post_im <= '0;
     end else begin
-      valid6 <= valid5;
-      dest6 <= dest5;
-      index6 <= index5;
+      valid4 <= valid3 | norm_inject;
+      dest4 <= shift_dest;
+      index4 <= index3;
       post_re <= limited_re;
       post_im <= limited_im;
     end
@@ -1306,7 +1198,7 @@ module prefilter_design (
   assign coefficient_re = post_re[7:0];
   assign coefficient_im = half ? post_im[7:0] : -post_im[7:0];
   assign coefficient_square_im = post_im[7:0];
-  assign coefficient_write = valid6 & (dest6 == DEST_COEFFICIENT);
+  assign coefficient_write = valid4 & (dest4 == DEST_COEFFICIENT);
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1327,19 +1219,26 @@ module prefilter_design (
       energy <= '0;
       coefficient_energy <= '0;
       scale_value <= '0;
-      valid7 <= 1'b0;
+      square_valid <= 1'b0;
       square_re <= '0;
       square_im <= '0;
     end else begin
-      valid7 <= coefficient_write;
+      square_valid <= coefficient_write;
       square_re <= 14'(coefficient_re * coefficient_re);
       square_im <= 14'(coefficient_square_im * coefficient_square_im);
-      if (valid7) begin
+      if (square_valid) begin
         coefficient_energy <= coefficient_energy + 20'(square_re) + 20'(square_im);
       end
       if (state == ST_DIVIDE && divide_done) begin
-        a_re[order] <= reflection_re;
-        a_im[order] <= reflection_im;
+        if (lane) begin
+          a_im[order] <= reflection;
+        end else begin
+          a_re[order] <= reflection;
+        end
+      end
+      // the loaded power waits in the error register until the recursion starts
+      if (state == ST_NORM_WAIT) begin
+        error <= energy + (40'(noise) << 8);
       end
       if (state == ST_ERROR_WAIT && outer == 4'd0 && pipeline_empty) begin
         if (loaded == 18'sd0) begin
@@ -1360,8 +1259,8 @@ module prefilter_design (
         end
         channel_stage[TAPS-1] <= channel_stage[0];
       end
-      if (valid6) begin
-        case (dest6)
+      if (valid4) begin
+        case (dest4)
           DEST_RAW: begin
             energy <= post_re;
           end
@@ -1371,12 +1270,12 @@ module prefilter_design (
             loaded <= post_im[17:0];
           end
           DEST_PHI: begin
-            phi_re[index6[2:0]] <= post_re[17:0];
-            phi_im[index6[2:0]] <= post_im[17:0];
+            phi_re[index4[2:0]] <= post_re[17:0];
+            phi_im[index4[2:0]] <= post_im[17:0];
           end
           DEST_A: begin
-            a_re[index6] <= post_re[17:0];
-            a_im[index6] <= post_im[17:0];
+            a_re[index4] <= post_re[17:0];
+            a_im[index4] <= post_im[17:0];
           end
           DEST_ERROR: begin
             error <= post_re;
@@ -1425,7 +1324,7 @@ module prefilter_design (
 
   assign energy_length = bit_length(energy);
   assign error_length = bit_length(error);
-  assign loaded_length = bit_length(loaded_raw);
+  assign loaded_length = bit_length(error);
   assign channel_length = signed'({1'b0, energy_length}) - 7'sd21;
   assign exponent_bound = (7'd15 + 7'(phi_shift) + 7'(error_length) + 7'd1) >> 1;
   assign shift_sum = 8'sd15 - signed'({3'b000, exponent}) + signed'({3'b000, phi_shift}) + 8'(channel_shift);
@@ -1433,16 +1332,12 @@ module prefilter_design (
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       phi_shift <= '0;
-      loaded_raw <= '0;
       channel_shift <= '0;
       exponent <= '0;
       out_shift <= '0;
       record_shift <= '0;
       record_scale <= '0;
     end else begin
-      if (state == ST_NORM_WAIT) begin
-        loaded_raw <= energy + (40'(noise) << 8);
-      end
       if (state == ST_NORM_SHIFT) begin
         phi_shift <= (loaded_length > 6'd17) ? 5'(loaded_length - 17) : 5'd0;
       end
@@ -1486,7 +1381,7 @@ module prefilter_design (
     end else begin
       case (scale_state)
         SCALE_IDLE: begin
-          if (valid6 && dest6 == DEST_M) begin
+          if (valid4 && dest4 == DEST_M) begin
             scale_zeros <= '0;
             scale_count <= '0;
             scale_zero <= (post_re[32:0] == 33'd0);
@@ -1512,10 +1407,10 @@ module prefilter_design (
               scale <= 16'hFFFF;
             end else if (scale_right > 8'sd17) begin
               scale <= '0;
-            end else if ((quotient_re >> scale_right) > 17'd65535) begin
+            end else if ((quotient >> scale_right) > 17'd65535) begin
               scale <= 16'hFFFF;
             end else begin
-              scale <= 16'(quotient_re >> scale_right);
+              scale <= 16'(quotient >> scale_right);
             end
           end
         end
