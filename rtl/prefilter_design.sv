@@ -66,8 +66,7 @@ module prefilter_design (
 
   typedef enum logic [1:0] {
     KIND_A,
-    KIND_B,
-    KIND_S
+    KIND_B
   } kind_t;
 
   typedef enum logic [1:0] {
@@ -202,7 +201,6 @@ module prefilter_design (
 
   logic               valid2;
   kind_t              kind2;
-  logic               keep2;
   logic               first2;
   logic               last2;
   dest_t              dest2;
@@ -235,7 +233,6 @@ module prefilter_design (
   logic [3:0] update_index;
   logic [3:0] half_tap;
   logic [3:0] last_outer;
-  logic       single;
 
   assign order = outer;
 
@@ -311,7 +308,6 @@ module prefilter_design (
   logic [3:0]         x_a_index;
   logic [3:0]         y_a_index;
   logic [2:0]         y_phi_index;
-  logic signed [17:0] unit_im;
   logic [2:0]         tap_index;
   logic signed [17:0] x_re;
   logic signed [17:0] x_im;
@@ -334,9 +330,7 @@ module prefilter_design (
     x_a_index = term;
     y_a_index = '0;
     y_phi_index = '0;
-    unit_im = UNIT;
     tap_index = '0;
-    single = 1'b0;
 
     case (state)
       ST_PHI0: begin
@@ -371,40 +365,36 @@ module prefilter_design (
 
       ST_NUM: begin
         issue = 1'b1;
-        single = (term == 4'd0);
-        if (single) begin
-          issue_kind = KIND_S;
-        end else begin
+        if (term != 4'd0) begin
           x_source = X_A;
-          if (step[0]) begin
-            issue_kind = KIND_B;
-          end
+        end
+        if (step[0]) begin
+          issue_kind = KIND_B;
         end
         y_source = Y_PHI;
         y_phi_index = 3'(order - term);
         issue_first = (term == term_low);
-        term_last = single | step[0];
+        term_last = step[0];
         issue_last = (term == term_high) & term_last;
         issue_dest = DEST_NUM;
       end
 
       ST_UPDATE: begin
         issue = 1'b1;
-        issue_form = FORM_XCY;
         y_source = Y_A;
-        if (step == 2'd0) begin
-          issue_kind = KIND_S;
+        if (step[0]) begin
+          issue_kind = KIND_B;
+        end
+        if (!step[1]) begin
           y_a_index = update_index;
         end else begin
-          if (step == 2'd2) begin
-            issue_kind = KIND_B;
-          end
+          issue_form = FORM_XCY;
           x_source = X_A;
           x_a_index = order;
           y_a_index = 4'(order - update_index);
         end
-        issue_first = (step == 2'd0);
-        term_last = (step == 2'd2);
+        issue_first = ~step[1];
+        term_last = (step == 2'd3);
         issue_last = term_last;
         issue_dest = DEST_A;
         issue_index = update_index;
@@ -414,7 +404,6 @@ module prefilter_design (
         issue = 1'b1;
         issue_form = FORM_XCY;
         if (term == 4'd0) begin
-          unit_im = '0;
           y_source = Y_LOADED;
         end else begin
           x_source = X_A;
@@ -430,19 +419,16 @@ module prefilter_design (
       ST_GA, ST_G: begin
         issue = 1'b1;
         issue_form = FORM_CXY;
-        single = (term == 4'd0);
-        if (single) begin
-          issue_kind = KIND_S;
-        end else begin
+        if (term != 4'd0) begin
           x_source = X_A;
-          if (step[0]) begin
-            issue_kind = KIND_B;
-          end
+        end
+        if (step[0]) begin
+          issue_kind = KIND_B;
         end
         y_source = Y_PHI;
         y_phi_index = 3'(outer + term);
         issue_first = (term == 4'd0);
-        term_last = single | step[0];
+        term_last = step[0];
         issue_last = (term == term_high) & term_last;
         if (state == ST_GA) begin
           issue_dest = DEST_GA;
@@ -470,22 +456,16 @@ module prefilter_design (
         end else begin
           tap_index = 3'(half_tap - term);
         end
-        single = (term == 4'd0);
-        if (single) begin
-          issue_kind = KIND_S;
-          if (half) begin
-            unit_im = -UNIT;
-          end
-        end else begin
+        if (term != 4'd0) begin
           x_source = X_A;
-          if (step[0]) begin
-            issue_kind = KIND_B;
-          end
+        end
+        if (step[0]) begin
+          issue_kind = KIND_B;
         end
         y_source = Y_H;
         y_h_index = branch ? 4'(TAPS + tap_index) : 4'(tap_index);
         issue_first = (term == term_low);
-        term_last = single | step[0];
+        term_last = step[0];
         issue_last = (term == term_high) & term_last;
         issue_dest = DEST_COEFFICIENT;
       end
@@ -547,7 +527,7 @@ module prefilter_design (
       end
       default: begin
         x_re = UNIT;
-        x_im = unit_im;
+        x_im = '0;
       end
     endcase
     case (y_source)
@@ -1012,7 +992,6 @@ module prefilter_design (
     if (!rst_n) begin
       valid2 <= 1'b0;
       kind2 <= KIND_A;
-      keep2 <= 1'b0;
       first2 <= 1'b0;
       last2 <= 1'b0;
       dest2 <= DEST_NONE;
@@ -1022,7 +1001,6 @@ module prefilter_design (
     end else begin
       valid2 <= valid1;
       kind2 <= kind1;
-      keep2 <= (kind1 != KIND_S);
       first2 <= first1;
       last2 <= last1;
       dest2 <= dest1;
@@ -1034,8 +1012,8 @@ module prefilter_design (
 
   // stage 3: accumulators; the first term of a sum starts from the
   // rounding constant of its destination, so that the shift below rounds
-  logic signed [39:0] base_re;
-  logic signed [39:0] base_im;
+  logic signed [39:0] base;
+  logic signed [39:0] sum;
   logic signed [39:0] rounding;
   logic [4:0]         round_shift;
   logic               round_enable;
@@ -1059,8 +1037,14 @@ module prefilter_design (
       end
     endcase
     rounding = round_enable ? (40'sd1 <<< round_shift) : 40'sd0;
-    base_re = first2 ? rounding : acc_re;
-    base_im = first2 ? rounding : acc_im;
+    if (first2) begin
+      base = rounding;
+    end else if (kind2 == KIND_B) begin
+      base = acc_im;
+    end else begin
+      base = acc_re;
+    end
+    sum = base + 40'(product1) + 40'(product2);
   end
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
@@ -1074,11 +1058,11 @@ module prefilter_design (
       valid3 <= valid2 & last2;
       dest3 <= dest2;
       index3 <= index2;
-      if (valid2 & (kind2 != KIND_B)) begin
-        acc_re <= base_re + 40'(product1) + (keep2 ? 40'(product2) : 40'sd0);
+      if (valid2 & (kind2 == KIND_A)) begin
+        acc_re <= sum;
       end
-      if (valid2 & (kind2 != KIND_A)) begin
-        acc_im <= base_im + 40'(product2) + (keep2 ? 40'(product1) : 40'sd0);
+      if (valid2 & (kind2 == KIND_B)) begin
+        acc_im <= sum;
       end
     end
   end
