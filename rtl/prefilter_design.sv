@@ -132,8 +132,16 @@ module prefilter_design (
   logic signed [15:0] h_re [14];
   logic signed [15:0] h_im [14];
   logic        [15:0] noise;
+  logic               estimate_clk;
 
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
+  clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 14; index++) begin
         h_re[index] <= '0;
@@ -145,7 +153,7 @@ module prefilter_design (
       record_carrier <= '0;
       record_timeslot <= '0;
       record_offset <= '0;
-    end else if (accept) begin
+    end else begin
       for (int tap = 0; tap < TAPS; tap++) begin
         h_re[tap] <= estimate_channel0[32*tap +: 16];
         h_im[tap] <= estimate_channel0[32*tap+16 +: 16];
@@ -163,7 +171,7 @@ module prefilter_design (
 
   // working registers
   logic signed [17:0] phi_re [TAPS];
-  logic signed [17:0] phi_im [TAPS];
+  logic signed [17:0] phi_im [1:TAPS-1];
   logic signed [17:0] loaded;
   logic signed [17:0] a_re [1:ORDER];
   logic signed [17:0] a_im [1:ORDER];
@@ -505,7 +513,7 @@ module prefilter_design (
   assign y_a_re = a_re[y_a_index];
   assign y_a_im = a_im[y_a_index];
   assign y_phi_re = phi_re[y_phi_index];
-  assign y_phi_im = phi_im[y_phi_index];
+  assign y_phi_im = (y_phi_index == 3'd0) ? 18'sd0 : phi_im[y_phi_index];
 
   always_comb begin
     case (x_source)
@@ -1184,25 +1192,227 @@ module prefilter_design (
   assign coefficient_square_im = post_im[7:0];
   assign coefficient_write = valid4 & (dest4 == DEST_COEFFICIENT);
 
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < TAPS; index++) begin
-        phi_re[index] <= '0;
-        phi_im[index] <= '0;
-        channel_stage[index] <= '0;
-      end
-      for (int index = 1; index <= ORDER; index++) begin
+  // register groups load on their own gated clocks, so that no flop
+  // needs a hold multiplexer
+  logic       coefficient_clk;
+  logic       channel_clk;
+  logic       channel_load;
+  logic       energy_clk;
+  logic       error_clk;
+  logic       error_load;
+  logic       sum_clk;
+  logic       scale_clk;
+  logic       scale_load;
+  logic       phi_clk [TAPS];
+  logic       a_re_clk [1:ORDER];
+  logic       a_im_clk [1:ORDER];
+  logic       reflection_write;
+  logic signed [17:0] a_re_in;
+  logic signed [17:0] a_im_in;
+
+  assign channel_load = (state == ST_SQUARE) | (valid4 & ((dest4 == DEST_GA) | (dest4 == DEST_G)));
+  assign error_load = (state == ST_NORM_WAIT) | ((state == ST_ERROR_WAIT) & (outer == 4'd0) & pipeline_empty) | (valid4 & (dest4 == DEST_ERROR));
+  assign scale_load = ((scale_state == SCALE_NORMALIZE) & ~scale_value[32]) | (valid4 & (dest4 == DEST_M));
+  assign reflection_write = (state == ST_DIVIDE) & divide_done;
+  assign a_re_in = reflection_write ? reflection : post_re[17:0];
+  assign a_im_in = reflection_write ? reflection : post_im[17:0];
+
+  clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (coefficient_write),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_clk)
+  );
+
+  clock_gate u_channel_gate (
+    .clk         (clk),
+    .enable      (channel_load),
+    .test_enable (scan_en),
+    .gated_clk   (channel_clk)
+  );
+
+  clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (valid4 & ((dest4 == DEST_RAW) | (dest4 == DEST_ENERGY))),
+    .test_enable (scan_en),
+    .gated_clk   (energy_clk)
+  );
+
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (error_load),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      ((state == ST_HALF_WAIT) | square_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (scale_load),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  // phi[0] and the loaded power come from the normalization, the other
+  // lags from their own sums
+  for (genvar lag = 0; lag < TAPS; lag++) begin : g_phi
+    logic load;
+
+    if (lag == 0) begin : g_first
+      assign load = valid4 & (dest4 == DEST_NORM);
+    end else begin : g_other
+      assign load = valid4 & (dest4 == DEST_PHI) & (index4 == 4'(lag));
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (phi_clk[lag])
+    );
+  end
+
+  // both parts of a reflection coefficient come from one divider in turn
+  for (genvar index = 1; index <= ORDER; index++) begin : g_a
+    logic load_re;
+    logic load_im;
+
+    assign load_re = (reflection_write & ~lane & (order == 4'(index))) | (valid4 & (dest4 == DEST_A) & (index4 == 4'(index)));
+    assign load_im = (reflection_write & lane & (order == 4'(index))) | (valid4 & (dest4 == DEST_A) & (index4 == 4'(index)));
+
+    clock_gate u_re_gate (
+      .clk         (clk),
+      .enable      (load_re),
+      .test_enable (scan_en),
+      .gated_clk   (a_re_clk[index])
+    );
+
+    clock_gate u_im_gate (
+      .clk         (clk),
+      .enable      (load_im),
+      .test_enable (scan_en),
+      .gated_clk   (a_im_clk[index])
+    );
+
+    always_ff @(posedge a_re_clk[index] or negedge rst_n) begin
+      if (!rst_n) begin
         a_re[index] <= '0;
-        a_im[index] <= '0;
+      end else begin
+        a_re[index] <= a_re_in;
       end
+    end
+
+    always_ff @(posedge a_im_clk[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        a_im[index] <= '0;
+      end else begin
+        a_im[index] <= a_im_in;
+      end
+    end
+  end
+
+  always_ff @(posedge phi_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      phi_re[0] <= '0;
+      loaded <= '0;
+    end else begin
+      phi_re[0] <= post_re[17:0];
+      loaded <= post_im[17:0];
+    end
+  end
+
+  for (genvar lag = 1; lag < TAPS; lag++) begin : g_phi_value
+    always_ff @(posedge phi_clk[lag] or negedge rst_n) begin
+      if (!rst_n) begin
+        phi_re[lag] <= '0;
+        phi_im[lag] <= '0;
+      end else begin
+        phi_re[lag] <= post_re[17:0];
+        phi_im[lag] <= post_im[17:0];
+      end
+    end
+  end
+
+  always_ff @(posedge coefficient_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int index = 0; index < COEFFICIENTS; index++) begin
         coefficient_stage[index] <= '0;
       end
-      loaded <= '0;
-      error <= '0;
+    end else begin
+      for (int index = 0; index < COEFFICIENTS - 1; index++) begin
+        coefficient_stage[index] <= coefficient_stage[index+1];
+      end
+      coefficient_stage[COEFFICIENTS-1] <= {coefficient_im, coefficient_re};
+    end
+  end
+
+  // the squares pass rotates the staged taps once round
+  always_ff @(posedge channel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < TAPS; index++) begin
+        channel_stage[index] <= '0;
+      end
+    end else begin
+      for (int index = 0; index < TAPS - 1; index++) begin
+        channel_stage[index] <= channel_stage[index+1];
+      end
+      if (state == ST_SQUARE) begin
+        channel_stage[TAPS-1] <= channel_stage[0];
+      end else begin
+        channel_stage[TAPS-1] <= {post_im[17:0], post_re[17:0]};
+      end
+    end
+  end
+
+  always_ff @(posedge energy_clk or negedge rst_n) begin
+    if (!rst_n) begin
       energy <= '0;
+    end else begin
+      energy <= post_re;
+    end
+  end
+
+  // the loaded power waits in the error register until the recursion starts
+  always_ff @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error <= '0;
+    end else if (state == ST_NORM_WAIT) begin
+      error <= energy + (40'(noise) << 8);
+    end else if (state == ST_ERROR_WAIT) begin
+      error <= (loaded == 18'sd0) ? 40'd1 : (40'(loaded) << 15);
+    end else begin
+      error <= post_re;
+    end
+  end
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
       coefficient_energy <= '0;
+    end else if (state == ST_HALF_WAIT) begin
+      coefficient_energy <= '0;
+    end else begin
+      coefficient_energy <= coefficient_energy + 20'(square_re) + 20'(square_im);
+    end
+  end
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
       scale_value <= '0;
+    end else if (valid4 & (dest4 == DEST_M)) begin
+      scale_value <= post_re[32:0];
+    end else begin
+      scale_value <= {scale_value[31:0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
       square_valid <= 1'b0;
       square_re <= '0;
       square_im <= '0;
@@ -1210,82 +1420,6 @@ module prefilter_design (
       square_valid <= coefficient_write;
       square_re <= 14'(coefficient_re * coefficient_re);
       square_im <= 14'(coefficient_square_im * coefficient_square_im);
-      if (square_valid) begin
-        coefficient_energy <= coefficient_energy + 20'(square_re) + 20'(square_im);
-      end
-      if (state == ST_DIVIDE && divide_done) begin
-        if (lane) begin
-          a_im[order] <= reflection;
-        end else begin
-          a_re[order] <= reflection;
-        end
-      end
-      // the loaded power waits in the error register until the recursion starts
-      if (state == ST_NORM_WAIT) begin
-        error <= energy + (40'(noise) << 8);
-      end
-      if (state == ST_ERROR_WAIT && outer == 4'd0 && pipeline_empty) begin
-        if (loaded == 18'sd0) begin
-          error <= 40'd1;
-        end else begin
-          error <= 40'(loaded) << 15;
-        end
-      end
-      if (state == ST_HALF_WAIT) begin
-        coefficient_energy <= '0;
-      end
-      if (scale_state == SCALE_NORMALIZE && !scale_value[32]) begin
-        scale_value <= {scale_value[31:0], 1'b0};
-      end
-      if (state == ST_SQUARE) begin
-        for (int index = 0; index < TAPS - 1; index++) begin
-          channel_stage[index] <= channel_stage[index+1];
-        end
-        channel_stage[TAPS-1] <= channel_stage[0];
-      end
-      if (valid4) begin
-        case (dest4)
-          DEST_RAW: begin
-            energy <= post_re;
-          end
-          DEST_NORM: begin
-            phi_re[0] <= post_re[17:0];
-            phi_im[0] <= '0;
-            loaded <= post_im[17:0];
-          end
-          DEST_PHI: begin
-            phi_re[index4[2:0]] <= post_re[17:0];
-            phi_im[index4[2:0]] <= post_im[17:0];
-          end
-          DEST_A: begin
-            a_re[index4] <= post_re[17:0];
-            a_im[index4] <= post_im[17:0];
-          end
-          DEST_ERROR: begin
-            error <= post_re;
-          end
-          DEST_ENERGY: begin
-            energy <= post_re;
-          end
-          DEST_GA, DEST_G: begin
-            for (int index = 0; index < TAPS - 1; index++) begin
-              channel_stage[index] <= channel_stage[index+1];
-            end
-            channel_stage[TAPS-1] <= {post_im[17:0], post_re[17:0]};
-          end
-          DEST_COEFFICIENT: begin
-            for (int index = 0; index < COEFFICIENTS - 1; index++) begin
-              coefficient_stage[index] <= coefficient_stage[index+1];
-            end
-            coefficient_stage[COEFFICIENTS-1] <= {coefficient_im, coefficient_re};
-          end
-          DEST_M: begin
-            scale_value <= post_re[32:0];
-          end
-          default: begin
-          end
-        endcase
-      end
     end
   end
 
