@@ -220,19 +220,11 @@ module prefilter_design (
   logic signed [39:0] acc_re;
   logic signed [39:0] acc_im;
 
-  logic               valid4;
-  dest_t              dest4;
-  logic [3:0]         index4;
-  logic signed [39:0] post_re;
-  logic signed [39:0] post_im;
-
   logic               square_valid;
-  logic        [13:0] square_re;
-  logic        [13:0] square_im;
 
   logic pipeline_empty;
 
-  assign pipeline_empty = ~(valid1 | valid2 | valid3 | valid4 | square_valid);
+  assign pipeline_empty = ~(valid1 | valid2 | valid3 | square_valid);
 
   // term bounds of the current state
   logic [3:0] order;
@@ -393,7 +385,10 @@ module prefilter_design (
         if (step[0]) begin
           issue_kind = KIND_B;
         end
-        if (!step[1]) begin
+        // updates run in pairs (i, order - i), and the product terms come
+        // first, so that the second of a pair reads a[i] before the first
+        // writes it back
+        if (step[1]) begin
           y_a_index = update_index;
         end else begin
           issue_form = FORM_XCY;
@@ -1055,10 +1050,41 @@ module prefilter_design (
     sum = base + 40'(product1) + 40'(product2);
   end
 
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
+  logic acc_re_clk;
+  logic acc_im_clk;
+
+  clock_gate u_acc_re_gate (
+    .clk         (clk),
+    .enable      (valid2 & (kind2 == KIND_A)),
+    .test_enable (scan_en),
+    .gated_clk   (acc_re_clk)
+  );
+
+  clock_gate u_acc_im_gate (
+    .clk         (clk),
+    .enable      (valid2 & (kind2 == KIND_B)),
+    .test_enable (scan_en),
+    .gated_clk   (acc_im_clk)
+  );
+
+  always_ff @(posedge acc_re_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_re <= '0;
+    end else begin
+      acc_re <= sum;
+    end
+  end
+
+  always_ff @(posedge acc_im_clk or negedge rst_n) begin
+    if (!rst_n) begin
       acc_im <= '0;
+    end else begin
+      acc_im <= sum;
+    end
+  end
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
       valid3 <= 1'b0;
       dest3 <= DEST_NONE;
       index3 <= '0;
@@ -1066,12 +1092,6 @@ module prefilter_design (
       valid3 <= valid2 & last2;
       dest3 <= dest2;
       index3 <= index2;
-      if (valid2 & (kind2 == KIND_A)) begin
-        acc_re <= sum;
-      end
-      if (valid2 & (kind2 == KIND_B)) begin
-        acc_im <= sum;
-      end
     end
   end
 
@@ -1165,32 +1185,35 @@ module prefilter_design (
     endcase
   end
 
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid4 <= 1'b0;
-      dest4 <= DEST_NONE;
-      index4 <= '0;
-      post_re <= '0;
-      post_im <= '0;
-    end else begin
-      valid4 <= valid3 | norm_inject;
-      dest4 <= shift_dest;
-      index4 <= index3;
-      post_re <= limited_re;
-      post_im <= limited_im;
-    end
-  end
+  // write back straight from the shift and limit
+  logic               write_valid;
+  dest_t              write_dest;
+  logic [3:0]         write_index;
+  logic signed [39:0] write_re;
+  logic signed [39:0] write_im;
+
+  assign write_valid = valid3 | norm_inject;
+  assign write_dest = shift_dest;
+  assign write_index = index3;
+  assign write_re = limited_re;
+  assign write_im = limited_im;
 
   // write back
   logic signed [7:0] coefficient_re;
   logic signed [7:0] coefficient_im;
-  logic signed [7:0] coefficient_square_im;
+  logic signed [7:0] staged_re;
+  logic signed [7:0] staged_im;
+  logic        [13:0] square_re;
+  logic        [13:0] square_im;
   logic              coefficient_write;
 
-  assign coefficient_re = post_re[7:0];
-  assign coefficient_im = half ? post_im[7:0] : -post_im[7:0];
-  assign coefficient_square_im = post_im[7:0];
-  assign coefficient_write = valid4 & (dest4 == DEST_COEFFICIENT);
+  assign coefficient_re = write_re[7:0];
+  assign coefficient_im = half ? write_im[7:0] : -write_im[7:0];
+  assign staged_re = coefficient_stage[COEFFICIENTS-1][7:0];
+  assign staged_im = coefficient_stage[COEFFICIENTS-1][15:8];
+  assign square_re = 14'(staged_re * staged_re);
+  assign square_im = 14'(staged_im * staged_im);
+  assign coefficient_write = write_valid & (write_dest == DEST_COEFFICIENT);
 
   // register groups load on their own gated clocks, so that no flop
   // needs a hold multiplexer
@@ -1210,12 +1233,12 @@ module prefilter_design (
   logic signed [17:0] a_re_in;
   logic signed [17:0] a_im_in;
 
-  assign channel_load = (state == ST_SQUARE) | (valid4 & ((dest4 == DEST_GA) | (dest4 == DEST_G)));
-  assign error_load = (state == ST_NORM_WAIT) | ((state == ST_ERROR_WAIT) & (outer == 4'd0) & pipeline_empty) | (valid4 & (dest4 == DEST_ERROR));
-  assign scale_load = ((scale_state == SCALE_NORMALIZE) & ~scale_value[32]) | (valid4 & (dest4 == DEST_M));
+  assign channel_load = (state == ST_SQUARE) | (write_valid & ((write_dest == DEST_GA) | (write_dest == DEST_G)));
+  assign error_load = (state == ST_NORM_WAIT) | ((state == ST_ERROR_WAIT) & (outer == 4'd0) & pipeline_empty) | (write_valid & (write_dest == DEST_ERROR));
+  assign scale_load = ((scale_state == SCALE_NORMALIZE) & ~scale_value[32]) | (write_valid & (write_dest == DEST_M));
   assign reflection_write = (state == ST_DIVIDE) & divide_done;
-  assign a_re_in = reflection_write ? reflection : post_re[17:0];
-  assign a_im_in = reflection_write ? reflection : post_im[17:0];
+  assign a_re_in = reflection_write ? reflection : write_re[17:0];
+  assign a_im_in = reflection_write ? reflection : write_im[17:0];
 
   clock_gate u_coefficient_gate (
     .clk         (clk),
@@ -1233,7 +1256,7 @@ module prefilter_design (
 
   clock_gate u_energy_gate (
     .clk         (clk),
-    .enable      (valid4 & ((dest4 == DEST_RAW) | (dest4 == DEST_ENERGY))),
+    .enable      (write_valid & ((write_dest == DEST_RAW) | (write_dest == DEST_ENERGY))),
     .test_enable (scan_en),
     .gated_clk   (energy_clk)
   );
@@ -1265,9 +1288,9 @@ module prefilter_design (
     logic load;
 
     if (lag == 0) begin : g_first
-      assign load = valid4 & (dest4 == DEST_NORM);
+      assign load = write_valid & (write_dest == DEST_NORM);
     end else begin : g_other
-      assign load = valid4 & (dest4 == DEST_PHI) & (index4 == 4'(lag));
+      assign load = write_valid & (write_dest == DEST_PHI) & (write_index == 4'(lag));
     end
 
     clock_gate u_gate (
@@ -1283,8 +1306,8 @@ module prefilter_design (
     logic load_re;
     logic load_im;
 
-    assign load_re = (reflection_write & ~lane & (order == 4'(index))) | (valid4 & (dest4 == DEST_A) & (index4 == 4'(index)));
-    assign load_im = (reflection_write & lane & (order == 4'(index))) | (valid4 & (dest4 == DEST_A) & (index4 == 4'(index)));
+    assign load_re = (reflection_write & ~lane & (order == 4'(index))) | (write_valid & (write_dest == DEST_A) & (write_index == 4'(index)));
+    assign load_im = (reflection_write & lane & (order == 4'(index))) | (write_valid & (write_dest == DEST_A) & (write_index == 4'(index)));
 
     clock_gate u_re_gate (
       .clk         (clk),
@@ -1322,8 +1345,8 @@ module prefilter_design (
       phi_re[0] <= '0;
       loaded <= '0;
     end else begin
-      phi_re[0] <= post_re[17:0];
-      loaded <= post_im[17:0];
+      phi_re[0] <= write_re[17:0];
+      loaded <= write_im[17:0];
     end
   end
 
@@ -1333,8 +1356,8 @@ module prefilter_design (
         phi_re[lag] <= '0;
         phi_im[lag] <= '0;
       end else begin
-        phi_re[lag] <= post_re[17:0];
-        phi_im[lag] <= post_im[17:0];
+        phi_re[lag] <= write_re[17:0];
+        phi_im[lag] <= write_im[17:0];
       end
     end
   end
@@ -1365,7 +1388,7 @@ module prefilter_design (
       if (state == ST_SQUARE) begin
         channel_stage[TAPS-1] <= channel_stage[0];
       end else begin
-        channel_stage[TAPS-1] <= {post_im[17:0], post_re[17:0]};
+        channel_stage[TAPS-1] <= {write_im[17:0], write_re[17:0]};
       end
     end
   end
@@ -1374,7 +1397,7 @@ module prefilter_design (
     if (!rst_n) begin
       energy <= '0;
     end else begin
-      energy <= post_re;
+      energy <= write_re;
     end
   end
 
@@ -1387,7 +1410,7 @@ module prefilter_design (
     end else if (state == ST_ERROR_WAIT) begin
       error <= (loaded == 18'sd0) ? 40'd1 : (40'(loaded) << 15);
     end else begin
-      error <= post_re;
+      error <= write_re;
     end
   end
 
@@ -1404,22 +1427,19 @@ module prefilter_design (
   always_ff @(posedge scale_clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_value <= '0;
-    end else if (valid4 & (dest4 == DEST_M)) begin
-      scale_value <= post_re[32:0];
+    end else if (write_valid & (write_dest == DEST_M)) begin
+      scale_value <= write_re[32:0];
     end else begin
       scale_value <= {scale_value[31:0], 1'b0};
     end
   end
 
+  // each square is taken from the coefficient just staged
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_valid <= 1'b0;
-      square_re <= '0;
-      square_im <= '0;
     end else begin
       square_valid <= coefficient_write;
-      square_re <= 14'(coefficient_re * coefficient_re);
-      square_im <= 14'(coefficient_square_im * coefficient_square_im);
     end
   end
 
@@ -1499,10 +1519,10 @@ module prefilter_design (
     end else begin
       case (scale_state)
         SCALE_IDLE: begin
-          if (valid4 && dest4 == DEST_M) begin
+          if (write_valid && write_dest == DEST_M) begin
             scale_zeros <= '0;
             scale_count <= '0;
-            scale_zero <= (post_re[32:0] == 33'd0);
+            scale_zero <= (write_re[32:0] == 33'd0);
             scale_state <= SCALE_NORMALIZE;
           end
         end
