@@ -58,6 +58,8 @@ module prefilter_design (
     ST_SHIFT,
     ST_HALF_WAIT,
     ST_HALF,
+    ST_ENERGY_WAIT,
+    ST_ENERGY,
     ST_PRODUCT_WAIT,
     ST_PRODUCT,
     ST_G,
@@ -181,7 +183,6 @@ module prefilter_design (
   logic signed [4:0]  channel_shift;
   logic        [4:0]  exponent;
   logic signed [5:0]  out_shift;
-  logic        [19:0] coefficient_energy;
   logic               half;
   logic        [15:0] coefficient_stage [COEFFICIENTS];
   logic        [35:0] channel_stage [TAPS];
@@ -220,11 +221,10 @@ module prefilter_design (
   logic signed [39:0] acc_re;
   logic signed [39:0] acc_im;
 
-  logic               square_valid;
 
   logic pipeline_empty;
 
-  assign pipeline_empty = ~(valid1 | valid2 | valid3 | square_valid);
+  assign pipeline_empty = ~(valid1 | valid2 | valid3);
 
   // term bounds of the current state
   logic [3:0] order;
@@ -281,6 +281,7 @@ module prefilter_design (
     X_A,
     X_UNIT,
     X_STAGE,
+    X_COEFFICIENT,
     X_NOISE
   } x_source_t;
 
@@ -290,6 +291,7 @@ module prefilter_design (
     Y_LOADED,
     Y_A,
     Y_STAGE,
+    Y_COEFFICIENT,
     Y_ENERGY
   } y_source_t;
 
@@ -451,6 +453,16 @@ module prefilter_design (
         issue_dest = DEST_ENERGY;
       end
 
+      ST_ENERGY: begin
+        issue = 1'b1;
+        issue_form = FORM_XCY;
+        x_source = X_COEFFICIENT;
+        y_source = Y_COEFFICIENT;
+        issue_first = ~branch & (outer == 4'd0);
+        term_last = 1'b1;
+        issue_last = branch & (outer == 4'(FILTER_TAPS - 1));
+      end
+
       ST_HALF: begin
         issue = 1'b1;
         if (half) begin
@@ -520,6 +532,10 @@ module prefilter_design (
         x_re = x_a_re;
         x_im = x_a_im;
       end
+      X_COEFFICIENT: begin
+        x_re = 18'(signed'(coefficient_stage[0][7:0]));
+        x_im = 18'(signed'(coefficient_stage[0][15:8]));
+      end
       X_STAGE: begin
         x_re = channel_stage[0][17:0];
         x_im = channel_stage[0][35:18];
@@ -550,8 +566,13 @@ module prefilter_design (
         y_re = channel_stage[0][17:0];
         y_im = channel_stage[0][35:18];
       end
+      Y_COEFFICIENT: begin
+        y_re = 18'(signed'(coefficient_stage[0][7:0]));
+        y_im = 18'(signed'(coefficient_stage[0][15:8]));
+      end
+      // the coefficient energy stays in the accumulator until its product
       Y_ENERGY: begin
-        y_re = 18'(coefficient_energy >> 3);
+        y_re = 18'(acc_re >>> 3);
         y_im = '0;
       end
       default: begin
@@ -846,7 +867,7 @@ module prefilter_design (
                 outer <= '0;
                 branch <= ~branch;
                 if (branch) begin
-                  state <= ST_PRODUCT_WAIT;
+                  state <= ST_ENERGY_WAIT;
                 end
                 term <= next_term_low;
               end else begin
@@ -855,6 +876,23 @@ module prefilter_design (
               end
             end else begin
               term <= term + 4'd1;
+            end
+          end
+        end
+
+        ST_ENERGY_WAIT: begin
+          if (pipeline_empty) begin
+            state <= ST_ENERGY;
+          end
+        end
+
+        ST_ENERGY: begin
+          outer <= outer + 4'd1;
+          if (outer == 4'(FILTER_TAPS - 1)) begin
+            outer <= '0;
+            branch <= ~branch;
+            if (branch) begin
+              state <= ST_PRODUCT_WAIT;
             end
           end
         end
@@ -1201,18 +1239,10 @@ module prefilter_design (
   // write back
   logic signed [7:0] coefficient_re;
   logic signed [7:0] coefficient_im;
-  logic signed [7:0] staged_re;
-  logic signed [7:0] staged_im;
-  logic        [13:0] square_re;
-  logic        [13:0] square_im;
   logic              coefficient_write;
 
   assign coefficient_re = write_re[7:0];
   assign coefficient_im = half ? write_im[7:0] : -write_im[7:0];
-  assign staged_re = coefficient_stage[COEFFICIENTS-1][7:0];
-  assign staged_im = coefficient_stage[COEFFICIENTS-1][15:8];
-  assign square_re = 14'(staged_re * staged_re);
-  assign square_im = 14'(staged_im * staged_im);
   assign coefficient_write = write_valid & (write_dest == DEST_COEFFICIENT);
 
   // register groups load on their own gated clocks, so that no flop
@@ -1223,7 +1253,6 @@ module prefilter_design (
   logic       energy_clk;
   logic       error_clk;
   logic       error_load;
-  logic       sum_clk;
   logic       scale_clk;
   logic       scale_load;
   logic       phi_clk [TAPS];
@@ -1242,7 +1271,7 @@ module prefilter_design (
 
   clock_gate u_coefficient_gate (
     .clk         (clk),
-    .enable      (coefficient_write),
+    .enable      (coefficient_write | (state == ST_ENERGY)),
     .test_enable (scan_en),
     .gated_clk   (coefficient_clk)
   );
@@ -1266,13 +1295,6 @@ module prefilter_design (
     .enable      (error_load),
     .test_enable (scan_en),
     .gated_clk   (error_clk)
-  );
-
-  clock_gate u_sum_gate (
-    .clk         (clk),
-    .enable      ((state == ST_HALF_WAIT) | square_valid),
-    .test_enable (scan_en),
-    .gated_clk   (sum_clk)
   );
 
   clock_gate u_scale_gate (
@@ -1371,7 +1393,11 @@ module prefilter_design (
       for (int index = 0; index < COEFFICIENTS - 1; index++) begin
         coefficient_stage[index] <= coefficient_stage[index+1];
       end
-      coefficient_stage[COEFFICIENTS-1] <= {coefficient_im, coefficient_re};
+      if (state == ST_ENERGY) begin
+        coefficient_stage[COEFFICIENTS-1] <= coefficient_stage[0];
+      end else begin
+        coefficient_stage[COEFFICIENTS-1] <= {coefficient_im, coefficient_re};
+      end
     end
   end
 
@@ -1414,16 +1440,6 @@ module prefilter_design (
     end
   end
 
-  always_ff @(posedge sum_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      coefficient_energy <= '0;
-    end else if (state == ST_HALF_WAIT) begin
-      coefficient_energy <= '0;
-    end else begin
-      coefficient_energy <= coefficient_energy + 20'(square_re) + 20'(square_im);
-    end
-  end
-
   always_ff @(posedge scale_clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_value <= '0;
@@ -1434,14 +1450,6 @@ module prefilter_design (
     end
   end
 
-  // each square is taken from the coefficient just staged
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      square_valid <= 1'b0;
-    end else begin
-      square_valid <= coefficient_write;
-    end
-  end
 
   always_comb begin
     for (int index = 0; index < COEFFICIENTS; index++) begin
