@@ -55,7 +55,6 @@ module prefilter_design (
     ST_SQUARE,
     ST_EXPONENT_WAIT,
     ST_EXPONENT,
-    ST_SHIFT,
     ST_HALF_WAIT,
     ST_HALF,
     ST_ENERGY_WAIT,
@@ -182,7 +181,6 @@ module prefilter_design (
   logic        [4:0]  phi_shift;
   logic signed [4:0]  channel_shift;
   logic        [4:0]  exponent;
-  logic signed [5:0]  out_shift;
   logic               half;
   logic        [15:0] coefficient_stage [COEFFICIENTS];
   logic        [35:0] channel_stage [TAPS];
@@ -609,7 +607,6 @@ module prefilter_design (
   logic [32:0]  scale_value;
   logic [5:0]   scale_zeros;
   logic [4:0]   scale_count;
-  logic [15:0]  scale;
   logic         scale_zero;
   logic signed [7:0] scale_right;
 
@@ -843,10 +840,6 @@ module prefilter_design (
         end
 
         ST_EXPONENT: begin
-          state <= ST_SHIFT;
-        end
-
-        ST_SHIFT: begin
           state <= ST_HALF_WAIT;
           half <= 1'b0;
         end
@@ -1480,9 +1473,7 @@ module prefilter_design (
       phi_shift <= '0;
       channel_shift <= '0;
       exponent <= '0;
-      out_shift <= '0;
       record_shift <= '0;
-      record_scale <= '0;
     end else begin
       if (state == ST_NORM_SHIFT) begin
         phi_shift <= (loaded_length > 6'd17) ? 5'(loaded_length - 17) : 5'd0;
@@ -1491,20 +1482,14 @@ module prefilter_design (
         channel_shift <= 5'(channel_length >>> 1);
         exponent <= (exponent_bound > 7'd7) ? 5'(exponent_bound - 7) : 5'd0;
       end
-      if (state == ST_SHIFT) begin
-        if (shift_sum < -8'sd14) begin
-          out_shift <= -6'sd14;
-        end else if (shift_sum > 8'sd30) begin
-          out_shift <= 6'sd30;
-        end else begin
-          out_shift <= 6'(shift_sum);
-        end
-      end
       if (state == ST_HALF_WAIT && !record_valid) begin
-        record_shift <= out_shift;
-      end
-      if (state == ST_FINISH && pipeline_empty && scale_state == SCALE_DONE) begin
-        record_scale <= scale;
+        if (shift_sum < -8'sd14) begin
+          record_shift <= -6'sd14;
+        end else if (shift_sum > 8'sd30) begin
+          record_shift <= 6'sd30;
+        end else begin
+          record_shift <= 6'(shift_sum);
+        end
       end
     end
   end
@@ -1514,7 +1499,7 @@ module prefilter_design (
   logic signed [7:0] scale_double;
 
   assign scale_length = 8'sd33 - signed'({2'b00, scale_zeros});
-  assign scale_double = signed'({out_shift[5], out_shift, 1'b0});
+  assign scale_double = signed'({record_shift[5], record_shift, 1'b0});
   assign scale_right = scale_length - scale_double;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
@@ -1523,7 +1508,7 @@ module prefilter_design (
       scale_zeros <= '0;
       scale_count <= '0;
       scale_zero <= 1'b0;
-      scale <= '0;
+      record_scale <= '0;
     end else begin
       case (scale_state)
         SCALE_IDLE: begin
@@ -1550,13 +1535,13 @@ module prefilter_design (
           if (divide_done) begin
             scale_state <= SCALE_DONE;
             if (scale_zero || scale_right < 8'sd0) begin
-              scale <= 16'hFFFF;
+              record_scale <= 16'hFFFF;
             end else if (scale_right > 8'sd17) begin
-              scale <= '0;
+              record_scale <= '0;
             end else if ((quotient >> scale_right) > 17'd65535) begin
-              scale <= 16'hFFFF;
+              record_scale <= 16'hFFFF;
             end else begin
-              scale <= 16'(quotient >> scale_right);
+              record_scale <= 16'(quotient >> scale_right);
             end
           end
         end
