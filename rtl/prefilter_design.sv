@@ -196,15 +196,14 @@ module prefilter_design (
   // the valid flags beside them say which values count
   logic               valid1;
   kind_t              kind1;
-  form_t              form1;
   logic               first1;
   logic               last1;
   dest_t              dest1;
   logic [3:0]         index1;
   logic signed [17:0] m1a;
-  logic signed [17:0] m1b;
+  logic        [26:0] digits1;
   logic signed [17:0] m2a;
-  logic signed [17:0] m2b;
+  logic        [26:0] digits2;
 
   logic               valid2;
   kind_t              kind2;
@@ -220,9 +219,15 @@ module prefilter_design (
   logic signed [39:0] acc_im;
 
 
+  logic               write_valid;
+  dest_t              write_dest;
+  logic [3:0]         write_index;
+  logic signed [39:0] write_re;
+  logic signed [39:0] write_im;
+
   logic pipeline_empty;
 
-  assign pipeline_empty = ~(valid1 | valid2 | valid3);
+  assign pipeline_empty = ~(valid1 | valid2 | valid3 | write_valid);
 
   // term bounds of the current state
   logic [3:0] order;
@@ -591,6 +596,7 @@ module prefilter_design (
   logic               lane;
   logic signed [39:0] numerator;
   logic        [39:0] magnitude;
+  logic               saturated;
 
   fraction_divider #(.WIDTH(34)) u_divider (
     .clk         (datapath_clk),
@@ -614,9 +620,12 @@ module prefilter_design (
   assign numerator = lane ? acc_im : acc_re;
   assign magnitude = numerator[39] ? 40'(-numerator) : 40'(numerator);
 
+  // |numerator| >= 2^34, found beside the negation rather than after it
+  assign saturated = numerator[39] ? ((numerator[39:34] != 6'b111111) | (numerator[33:0] == 34'd0)) : (numerator[39:34] != 6'd0);
+
   always_comb begin
     divide_start = (state == ST_DIVIDE_START);
-    divide_numerator = (magnitude[39:34] != 6'd0) ? 34'h3_FFFF_FFFF : magnitude[33:0];
+    divide_numerator = saturated ? 34'h3_FFFF_FFFF : magnitude[33:0];
     divide_denominator = error[33:0];
     if (scale_state == SCALE_START) begin
       divide_start = 1'b1;
@@ -956,105 +965,94 @@ module prefilter_design (
     next_term_low = (next_position > 4'd6) ? 4'(next_position - 6) : 4'd0;
   end
 
-  // stage 1: operands
+  // stage 1: operands, with b already in radix-4 Booth digits; a negated
+  // product flips the sign of every digit
+  function automatic logic [26:0] booth_digits(input logic signed [17:0] value, input logic negate);
+    logic [18:0] bits;
+    logic [2:0]  code;
+    logic [8:0]  one;
+    logic [8:0]  two;
+    logic [8:0]  minus;
+    bits = {value, 1'b0};
+    for (int group = 0; group < 9; group++) begin
+      code = bits[2*group +: 3];
+      one[group] = code[0] ^ code[1];
+      two[group] = (code == 3'b011) | (code == 3'b100);
+      minus[group] = (code[2] & ~(code[1] & code[0])) ^ (negate & (one[group] | two[group]));
+    end
+    return {minus, two, one};
+  endfunction
+
+  logic       negate_first;
+  logic       negate_second;
+  logic [17:0] b_first;
+  logic [17:0] b_second;
+
+  always_comb begin
+    negate_first = (issue_kind == KIND_B) & (issue_form == FORM_XCY);
+    negate_second = ((issue_kind == KIND_A) & (issue_form == FORM_XY)) | ((issue_kind == KIND_B) & (issue_form == FORM_CXY));
+    if (issue_kind == KIND_B) begin
+      b_first = y_im;
+      b_second = y_re;
+    end else begin
+      b_first = y_re;
+      b_second = y_im;
+    end
+  end
+
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid1 <= 1'b0;
       kind1 <= KIND_A;
-      form1 <= FORM_XY;
       first1 <= 1'b0;
       last1 <= 1'b0;
       dest1 <= DEST_NONE;
       index1 <= '0;
       m1a <= '0;
-      m1b <= '0;
+      digits1 <= '0;
       m2a <= '0;
-      m2b <= '0;
+      digits2 <= '0;
     end else begin
       valid1 <= issue;
       kind1 <= issue_kind;
-      form1 <= issue_form;
       first1 <= issue_first;
       last1 <= issue_last;
       dest1 <= issue_dest;
       index1 <= issue_index;
       m1a <= x_re;
       m2a <= x_im;
-      if (issue_kind == KIND_B) begin
-        m1b <= y_im;
-        m2b <= y_re;
-      end else begin
-        m1b <= y_re;
-        m2b <= y_im;
-      end
+      digits1 <= booth_digits(b_first, negate_first);
+      digits2 <= booth_digits(b_second, negate_second);
     end
   end
 
-  // stage 2: products, radix-4 Booth; a negated product flips the sign
-  // of every digit of b, and each row carries the usual sign-extension
-  // constant so that it is only 21 bits wide
-  function automatic logic signed [35:0] booth_product(input logic signed [17:0] x, input logic signed [17:0] y, input logic negate);
-    logic [18:0] digits;
+  // stage 2: products; each row carries the usual sign-extension constant
+  // so that it is only 21 bits wide
+  function automatic logic signed [35:0] booth_product(input logic signed [17:0] x, input logic [26:0] digits);
     logic [35:0] total;
-    logic [2:0]  code;
-    logic        minus;
-    logic        one;
-    logic        two;
     logic [18:0] selected;
-    digits = {y, 1'b0};
     total = '0;
     for (int group = 0; group < 9; group++) begin
-      code = digits[2*group +: 3];
-      one = code[0] ^ code[1];
-      two = (code == 3'b011) | (code == 3'b100);
-      minus = (code[2] & ~(code[1] & code[0])) ^ (negate & (one | two));
-      selected = (one ? {x[17], x} : (two ? {x, 1'b0} : 19'd0)) ^ {19{minus}};
+      selected = (digits[group] ? {x[17], x} : (digits[9+group] ? {x, 1'b0} : 19'd0)) ^ {19{digits[18+group]}};
       if (group == 0) begin
         total = total + 36'({~selected[18], selected[18], selected[18], selected});
       end else begin
         total = total + (36'({1'b1, ~selected[18], selected}) << (2 * group));
       end
-      total = total + (36'(minus) << (2 * group));
+      total = total + (36'(digits[18+group]) << (2 * group));
     end
     return signed'(total);
   endfunction
 
-  logic signed [35:0] product1;
-  logic signed [35:0] product2;
-
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid2 <= 1'b0;
-      kind2 <= KIND_A;
-      first2 <= 1'b0;
-      last2 <= 1'b0;
-      dest2 <= DEST_NONE;
-      index2 <= '0;
-      product1 <= '0;
-      product2 <= '0;
-    end else begin
-      valid2 <= valid1;
-      kind2 <= kind1;
-      first2 <= first1;
-      last2 <= last1;
-      dest2 <= dest1;
-      index2 <= index1;
-      product1 <= booth_product(m1a, m1b, (kind1 == KIND_B) & (form1 == FORM_XCY));
-      product2 <= booth_product(m2a, m2b, ((kind1 == KIND_A) & (form1 == FORM_XY)) | ((kind1 == KIND_B) & (form1 == FORM_CXY)));
-    end
-  end
-
-  // stage 3: accumulators; the first term of a sum starts from the
-  // rounding constant of its destination, so that the shift below rounds
-  logic signed [39:0] base;
-  logic signed [39:0] sum;
-  logic signed [39:0] rounding;
-  logic [4:0]         round_shift;
-  logic               round_enable;
+  // rounding position of the destination, registered beside the products
+  logic [4:0] round_shift;
+  logic       round_enable;
+  logic [4:0] round_shift2;
+  logic       round_enable2;
 
   always_comb begin
     round_enable = 1'b1;
-    case (dest2)
+    case (dest1)
       DEST_A, DEST_GA: begin
         round_shift = 5'd14;
       end
@@ -1070,7 +1068,47 @@ module prefilter_design (
         round_enable = 1'b0;
       end
     endcase
-    rounding = round_enable ? (40'sd1 <<< round_shift) : 40'sd0;
+  end
+
+  logic signed [35:0] product1;
+  logic signed [35:0] product2;
+
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid2 <= 1'b0;
+      kind2 <= KIND_A;
+      first2 <= 1'b0;
+      last2 <= 1'b0;
+      dest2 <= DEST_NONE;
+      index2 <= '0;
+      product1 <= '0;
+      product2 <= '0;
+      round_shift2 <= '0;
+      round_enable2 <= 1'b0;
+    end else begin
+      round_shift2 <= round_shift;
+      round_enable2 <= round_enable;
+      valid2 <= valid1;
+      kind2 <= kind1;
+      first2 <= first1;
+      last2 <= last1;
+      dest2 <= dest1;
+      index2 <= index1;
+      product1 <= booth_product(m1a, digits1);
+      product2 <= booth_product(m2a, digits2);
+    end
+  end
+
+  // stage 3: accumulators; the first term of a sum starts from the
+  // rounding constant of its destination, so that the shift below rounds
+  logic signed [39:0] base;
+  logic signed [39:0] sum;
+  logic [4:0]         shift2;
+  logic [4:0]         shift3;
+  logic signed [39:0] rounding;
+
+  always_comb begin
+    rounding = round_enable2 ? (40'sd1 <<< round_shift2) : 40'sd0;
     if (first2) begin
       base = rounding;
     end else if (kind2 == KIND_B) begin
@@ -1114,15 +1152,37 @@ module prefilter_design (
     end
   end
 
+  always_comb begin
+    case (dest2)
+      DEST_PHI: begin
+        shift2 = phi_shift;
+      end
+      DEST_A, DEST_GA: begin
+        shift2 = 5'd15;
+      end
+      DEST_G: begin
+        shift2 = 5'(5'sd15 + channel_shift);
+      end
+      DEST_COEFFICIENT: begin
+        shift2 = exponent;
+      end
+      default: begin
+        shift2 = '0;
+      end
+    endcase
+  end
+
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid3 <= 1'b0;
       dest3 <= DEST_NONE;
       index3 <= '0;
+      shift3 <= '0;
     end else begin
       valid3 <= valid2 & last2;
       dest3 <= dest2;
       index3 <= index2;
+      shift3 <= shift2;
     end
   end
 
@@ -1137,7 +1197,14 @@ module prefilter_design (
   logic signed [39:0] limited_re;
   logic signed [39:0] limited_im;
 
-  assign norm_inject = (state == ST_NORM);
+  // the normalization enters here, in the cycle after ST_NORM_SHIFT
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      norm_inject <= 1'b0;
+    end else begin
+      norm_inject <= (state == ST_NORM_SHIFT);
+    end
+  end
 
   function automatic logic signed [39:0] saturate18(input logic signed [39:0] value);
     if (value[39:17] != {23{value[39]}}) begin
@@ -1167,23 +1234,7 @@ module prefilter_design (
     end
     shift_in_re = norm_inject ? 40'(energy) : acc_re;
     shift_in_im = norm_inject ? 40'(error) : acc_im;
-    case (shift_dest)
-      DEST_NORM, DEST_PHI: begin
-        shift_amount = phi_shift;
-      end
-      DEST_A, DEST_GA: begin
-        shift_amount = 5'd15;
-      end
-      DEST_G: begin
-        shift_amount = 5'(5'sd15 + channel_shift);
-      end
-      DEST_COEFFICIENT: begin
-        shift_amount = exponent;
-      end
-      default: begin
-        shift_amount = '0;
-      end
-    endcase
+    shift_amount = norm_inject ? phi_shift : shift3;
     shifted_re = shift_in_re >>> shift_amount;
     shifted_im = shift_in_im >>> shift_amount;
     case (shift_dest)
@@ -1216,18 +1267,21 @@ module prefilter_design (
     endcase
   end
 
-  // write back straight from the shift and limit
-  logic               write_valid;
-  dest_t              write_dest;
-  logic [3:0]         write_index;
-  logic signed [39:0] write_re;
-  logic signed [39:0] write_im;
-
-  assign write_valid = valid3 | norm_inject;
-  assign write_dest = shift_dest;
-  assign write_index = index3;
-  assign write_re = limited_re;
-  assign write_im = limited_im;
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_dest <= DEST_NONE;
+      write_index <= '0;
+      write_re <= '0;
+      write_im <= '0;
+    end else begin
+      write_valid <= valid3 | norm_inject;
+      write_dest <= shift_dest;
+      write_index <= index3;
+      write_re <= limited_re;
+      write_im <= limited_im;
+    end
+  end
 
   // write back
   logic signed [7:0] coefficient_re;

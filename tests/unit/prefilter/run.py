@@ -13,7 +13,7 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, ROOT)
 
-from model import burst, channel, intake, prefilter  # noqa: E402
+from model import burst, channel, intake, prefilter, schedule, tables  # noqa: E402
 
 CELLS = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
 SOURCES = ["rtl/prefilter_design.sv", "rtl/prefilter.sv", "rtl/fraction_divider.sv", "rtl/clock_gate.sv"]
@@ -29,6 +29,46 @@ RUNS = (
     ("reset_in_header", 100, 100, 100, 0, 0, 0, 913, 2),
     ("reset_in_filter", 80, 70, 50, 0, 200, 0, 2600, 3),
 )
+
+
+# schedule of prefilter_design: operands, products, accumulators, shift and
+# limit, then write back
+DRAIN = 5
+ACCUMULATED = 3
+DIVISION = 2 * (1 + 18)
+SCALE = 56
+
+
+def sum_cycles(first, last):
+    """Issue cycles of the terms first..last of a complex sum, two each, the a[0] term included."""
+    return 2 * (last - first + 1)
+
+
+def design_cycles():
+    """Cycles of prefilter_design from taking an estimate to both records, when no record waits."""
+    taps = burst.CHANNEL_TAPS
+    lags = sum(2 * 2 * (taps - lag) for lag in range(1, taps))
+    common = 1 + 2 * taps + DRAIN + 2 + lags + DRAIN
+
+    recursion = 0
+    for order in range(1, prefilter.ORDER + 1):
+        numerator = sum_cycles(max(0, order - (taps - 1)), order - 1)
+        update = 4 * (order - 1)
+        settle = 1 if order == 1 else DRAIN
+        recursion += numerator + ACCUMULATED + DIVISION + update + settle + min(order, taps - 1) + 1
+
+    channel_pass = sum(sum_cycles(0, taps - 1 - tap) for tap in range(taps))
+    energy = DRAIN + channel_pass + DRAIN + taps
+    shifts = DRAIN + 1
+
+    filters = 0
+    for tap in range(prefilter.FILTER_TAPS):
+        filters += sum_cycles(max(0, tap - (taps - 1)), min(prefilter.ORDER, tap))
+    coefficient_energy = 2 * prefilter.FILTER_TAPS
+    half = 1 + 2 * filters + DRAIN + coefficient_energy + DRAIN + 1
+    right = common + recursion + energy + shifts + half + max(SCALE, channel_pass + DRAIN)
+    left = 1 + half + SCALE
+    return right + left
 
 
 def to_field(value, bits):
@@ -124,6 +164,33 @@ def cases(seed):
     extra([(2048, 0)] + [(0, 0)] * 6, [(0, 0)] * 7, 0, 0, full)
     extra(random_taps(rng, 2000), random_taps(rng, 2000), 0xFFFF, 2, random_words(8000))
     extra(late_taps(rng, 12000), late_taps(rng, 9000), 1, -3, full)
+
+    # input extremes: full-scale taps of every sign pattern, single taps at
+    # the corners, the smallest and largest noise, and every training sequence
+    corners = ((32767, 32767), (-32768, -32768), (32767, -32768), (-32768, 32767))
+    for number, corner in enumerate(corners):
+        extra([corner] * 7, [corners[(number + 1) % 4]] * 7, (0, 0xFFFF)[number % 2], 4 - 2 * number, full)
+    for tap in range(burst.CHANNEL_TAPS):
+        taps0 = [(0, 0)] * burst.CHANNEL_TAPS
+        taps1 = [(0, 0)] * burst.CHANNEL_TAPS
+        taps0[tap] = corners[tap % 4]
+        taps1[burst.CHANNEL_TAPS - 1 - tap] = corners[(tap + 2) % 4]
+        extra(taps0, taps1, (0, 1, 0xFFFF)[tap % 3], tap - 3, full)
+    extra(random_taps(rng, 32767), random_taps(rng, 32767), 0, -1, full)
+    extra(random_taps(rng, 32767), random_taps(rng, 32767), 1, 3, full)
+    extra([(1, 0)] + [(0, 0)] * 6, [(0, 0)] * 7, 0xFFFF, 0, random_words(4))
+    extra([(-1, -1)] * 7, [(1, -1)] * 7, 0, -4, random_words(2))
+    extra(late_taps(rng, 32000), late_taps(rng, 32000), 0, 2, full)
+    extra(late_taps(rng, 32000), late_taps(rng, 32000), 0xFFFF, -2, full)
+    # a coefficient at each limit and a scale of zero
+    extra([(0, 0), (0, 0), (-1656, 32725), (0, 0), (0, 0), (0, 0), (0, 0)], [(1, -5), (-4, -4), (0, -5), (4, -3), (-4, 3), (4, 3), (-3, 4)], 0, 1, full)
+    extra([(-1512, 32732)] + [(0, 0)] * 6, [(0, -100), (0, 100), (100, 0), (-100, 0), (0, -100), (-100, 0), (0, 100)], 0, -1, full)
+    extra([(100, 0), (89, 45), (59, 80), (17, 99), (-29, 96), (-69, 72), (-94, 33)], [(0, 0)] * 7, 0xFFFF, 0, full)
+    first = len(result)
+    for code in range(len(burst.TRAINING_SEQUENCES)):
+        extra(random_taps(rng, 4000), random_taps(rng, 4000), int(rng.integers(0, 1 << 16)), int(rng.integers(-4, 5)), random_words(9000))
+        result[-1][0]["training"] = tables.training_word(code)
+    assert len(result) - first == len(burst.TRAINING_SEQUENCES)
     return result
 
 
@@ -308,13 +375,16 @@ def main():
         for miss in misses[:20]:
             print("MISS %s: %s" % (name, miss))
         if name == "serial":
-            design_cycles = figures.get("design")
+            measured = figures.get("design")
             filter_cycles = figures.get("filter")
-            print("cycles a burst: design %s (model %d), prefilter %s (model %d); %.1f buffer reads a burst" % (
-                design_cycles, prefilter.design_cycles(), filter_cycles, prefilter.filter_cycles(), figures.get("reads", 0)))
-            if design_cycles != [prefilter.design_cycles()] or filter_cycles != [prefilter.filter_cycles()]:
+            print("cycles a burst: design %s (schedule %d, stage limit %d), prefilter %s (model %d); %.1f buffer reads a burst" % (
+                measured, design_cycles(), schedule.STAGE_LIMIT, filter_cycles, prefilter.filter_cycles(), figures.get("reads", 0)))
+            if measured != [design_cycles()] or filter_cycles != [prefilter.filter_cycles()]:
                 misses.append("cycle counts")
                 print("MISS %s: cycle counts" % name)
+            if not measured or max(measured) > schedule.STAGE_LIMIT:
+                misses.append("design over the stage limit")
+                print("MISS %s: design over the stage limit" % name)
         if "period" in figures:
             print("longest interval between frames, back to back: %d cycles" % figures["period"])
         end = [line for line in lines if line.startswith("END")]
