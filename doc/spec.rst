@@ -324,6 +324,82 @@ half and M = noise · floor(F / 8), the soft-bit scale of the half is
 min(65535, floor(2^(15+2T) / M)), and 65535 when M = 0. This is
 2^26 / σ_y², with σ_y² = 2^8 noise F / 4^T the noise power of y.
 
+Datapath. Every sum runs through one pipeline: operands, with the second
+factor already recoded into radix-4 Booth digits, two 18 x 18 products,
+the accumulator of the real or the imaginary part, shift and limit, and
+write back. A complex term takes two cycles, the real part first, and the
+a[0] term is issued as a product with 2^15. The first term of a sum adds
+the rounding constant 2^(s-1) of its destination, so that the shift by s
+rounds as above. One divider forms the real and then the imaginary part of
+each k_m, and later the soft-bit scale of each half. The coefficient energy
+F of a half is summed by a pass of its 24 staged coefficients through the
+multipliers, and floor(F / 8) is read from the accumulator as the factor of
+the scale product. Each register group (estimate, lags, each part of each
+prediction coefficient, error, energy, accumulators, staged record) loads
+through its own clock gate, so its flip-flops need no hold multiplexer.
+
+The updates of an order run in pairs (*i*, *m* - *i*), and each issues its
+product terms before its a[i] term. The second update of a pair therefore
+reads a[i] before the first one writes it back, which the pipeline depth
+allows with two cycles to spare.
+
+Every word is sized for the whole input range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bound
+     - bits
+   * - h parts
+     - estimate port
+     - 16
+   * - φ_n parts and P_n
+     - \|φ_n[k]\| ≤ φ_n[0] ≤ P_n < 2^17
+     - 18
+   * - a parts
+     - saturated
+     - 18
+   * - coefficient parts
+     - limited to ±127
+     - 8
+   * - floor(F / 8)
+     - F ≤ 24 · 2 · 127² = 774,192 < 2^20
+     - 17
+   * - product
+     - \|x y\| ≤ 2^17 · 2^17 = 2^34
+     - 36
+   * - accumulator
+     - the numerator, \|num\| ≤ 2^32 + 6 · 2^35 < 2^38, is the largest sum, and a rounding constant adds less than 2^27
+     - 40
+   * - divider numerator
+     - cut at 2^34 - 1, which is above every E
+     - 34
+
+The schedule has no step that depends on the data, so the cycles below are
+also the worst case. They count from taking an estimate to the left record
+when no record waits, and stay within the 1,800-cycle stage limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+   * - autocorrelation and normalization
+     - 111
+   * - recursion, orders 1 to 8
+     - 583
+   * - overall channel energy and shifts
+     - 79
+   * - right-half filters and coefficient energy
+     - 264
+   * - header channel and right-half scale
+     - 61
+   * - left half
+     - 321
+   * - burst
+     - 1,419
+
 Prefilter
 ~~~~~~~~~
 
@@ -447,11 +523,12 @@ every 2I cycles while the other half fills the gap. A burst takes
 its combined slot is released 40 + 116 I cycles after it is accepted.
 
 
-prefilter_design takes 1,178 cycles from taking an estimate to its left
-record when no record waits. The prefilter takes 1,523 cycles from the
-right record to the frame when no request is refused, and one more
-cycle for each refused buffer read. model/prefilter.py gives both
-(design_cycles, filter_cycles, filter_reads).
+The cycles of prefilter_design are given with its datapath (Prefilter
+design). The prefilter takes 1,523 cycles from the right record to the
+frame when no request is refused, and one more cycle for each refused
+buffer read. model/prefilter.py gives the
+prefilter's figures (filter_cycles, filter_reads). Its design_cycles still
+counts the schedule of release 1.1, 1,178 cycles.
 
 Synthesis
 ---------

@@ -223,7 +223,7 @@ module prefilter_design (
   dest_t              write_dest;
   logic [3:0]         write_index;
   logic signed [39:0] write_re;
-  logic signed [39:0] write_im;
+  logic signed [17:0] write_im;
 
   logic pipeline_empty;
 
@@ -595,7 +595,7 @@ module prefilter_design (
   logic        [16:0] quotient;
   logic               lane;
   logic signed [39:0] numerator;
-  logic        [39:0] magnitude;
+  logic        [33:0] magnitude;
   logic               saturated;
 
   fraction_divider #(.WIDTH(34)) u_divider (
@@ -618,14 +618,14 @@ module prefilter_design (
 
   // the accumulators hold the numerator from its last term until the update
   assign numerator = lane ? acc_im : acc_re;
-  assign magnitude = numerator[39] ? 40'(-numerator) : 40'(numerator);
+  assign magnitude = numerator[39] ? 34'(-numerator) : 34'(numerator);
 
   // |numerator| >= 2^34, found beside the negation rather than after it
   assign saturated = numerator[39] ? ((numerator[39:34] != 6'b111111) | (numerator[33:0] == 34'd0)) : (numerator[39:34] != 6'd0);
 
   always_comb begin
     divide_start = (state == ST_DIVIDE_START);
-    divide_numerator = saturated ? 34'h3_FFFF_FFFF : magnitude[33:0];
+    divide_numerator = saturated ? 34'h3_FFFF_FFFF : magnitude;
     divide_denominator = error[33:0];
     if (scale_state == SCALE_START) begin
       divide_start = 1'b1;
@@ -1279,7 +1279,7 @@ module prefilter_design (
       write_dest <= shift_dest;
       write_index <= index3;
       write_re <= limited_re;
-      write_im <= limited_im;
+      write_im <= limited_im[17:0];
     end
   end
 
@@ -1354,7 +1354,9 @@ module prefilter_design (
   // phi[0] and the loaded power come from the normalization, the other
   // lags from their own sums
   for (genvar lag = 0; lag < TAPS; lag++) begin : g_phi
-    logic load;
+    logic               load;
+    logic signed [17:0] value_re;
+    logic signed [17:0] value_im;
 
     if (lag == 0) begin : g_first
       assign load = write_valid & (write_dest == DEST_NORM);
@@ -1368,12 +1370,31 @@ module prefilter_design (
       .test_enable (scan_en),
       .gated_clk   (phi_clk[lag])
     );
+
+    always_ff @(posedge phi_clk[lag] or negedge rst_n) begin
+      if (!rst_n) begin
+        value_re <= '0;
+        value_im <= '0;
+      end else begin
+        value_re <= write_re[17:0];
+        value_im <= write_im;
+      end
+    end
+
+    assign phi_re[lag] = value_re;
+    if (lag == 0) begin : g_loaded
+      assign loaded = value_im;
+    end else begin : g_lag
+      assign phi_im[lag] = value_im;
+    end
   end
 
   // both parts of a reflection coefficient come from one divider in turn
   for (genvar index = 1; index <= ORDER; index++) begin : g_a
-    logic load_re;
-    logic load_im;
+    logic               load_re;
+    logic               load_im;
+    logic signed [17:0] value_re;
+    logic signed [17:0] value_im;
 
     assign load_re = (reflection_write & ~lane & (order == 4'(index))) | (write_valid & (write_dest == DEST_A) & (write_index == 4'(index)));
     assign load_im = (reflection_write & lane & (order == 4'(index))) | (write_valid & (write_dest == DEST_A) & (write_index == 4'(index)));
@@ -1394,41 +1415,22 @@ module prefilter_design (
 
     always_ff @(posedge a_re_clk[index] or negedge rst_n) begin
       if (!rst_n) begin
-        a_re[index] <= '0;
+        value_re <= '0;
       end else begin
-        a_re[index] <= a_re_in;
+        value_re <= a_re_in;
       end
     end
 
     always_ff @(posedge a_im_clk[index] or negedge rst_n) begin
       if (!rst_n) begin
-        a_im[index] <= '0;
+        value_im <= '0;
       end else begin
-        a_im[index] <= a_im_in;
+        value_im <= a_im_in;
       end
     end
-  end
 
-  always_ff @(posedge phi_clk[0] or negedge rst_n) begin
-    if (!rst_n) begin
-      phi_re[0] <= '0;
-      loaded <= '0;
-    end else begin
-      phi_re[0] <= write_re[17:0];
-      loaded <= write_im[17:0];
-    end
-  end
-
-  for (genvar lag = 1; lag < TAPS; lag++) begin : g_phi_value
-    always_ff @(posedge phi_clk[lag] or negedge rst_n) begin
-      if (!rst_n) begin
-        phi_re[lag] <= '0;
-        phi_im[lag] <= '0;
-      end else begin
-        phi_re[lag] <= write_re[17:0];
-        phi_im[lag] <= write_im[17:0];
-      end
-    end
+    assign a_re[index] = value_re;
+    assign a_im[index] = value_im;
   end
 
   always_ff @(posedge coefficient_clk or negedge rst_n) begin
