@@ -191,9 +191,9 @@ module prefilter_design (
   logic [3:0] term;
   logic [1:0] step;
 
-  // pipeline: operands, partial products, terms, accumulators, shift,
-  // round and limit, then write back; data registers load every cycle, and
-  // the valid flags beside them say which values count
+  // pipeline: operands, products, accumulators, shift and limit, then write
+  // back; data registers load every cycle, and the valid flags beside them
+  // say which values count
   logic               valid1;
   kind_t              kind1;
   logic               first1;
