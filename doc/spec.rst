@@ -325,7 +325,8 @@ min(65535, floor(2^(15+2T) / M)), and 65535 when M = 0. This is
 2^26 / σ_y², with σ_y² = 2^8 noise F / 4^T the noise power of y.
 
 Datapath. Every sum runs through one pipeline: operands, with the second
-factor already recoded into radix-4 Booth digits, two 18 x 18 products,
+factor already recoded into nine radix-4 Booth digits, two 18 x 18 products
+(each as two parts, of digits 0 to 4 and 5 to 8), the sum of both products,
 the accumulator of the real or the imaginary part, shift and limit, and
 write back. A complex term takes two cycles, the real part first, and the
 a[0] term is issued as a product with 2^15. The first term of a sum adds
@@ -341,7 +342,7 @@ through its own clock gate, so its flip-flops need no hold multiplexer.
 The updates of an order run in pairs (*i*, *m* - *i*), and each issues its
 product terms before its a[i] term. The second update of a pair therefore
 reads a[i] before the first one writes it back, which the pipeline depth
-allows with two cycles to spare.
+allows with three cycles to spare.
 
 Every word is sized for the whole input range:
 
@@ -366,9 +367,9 @@ Every word is sized for the whole input range:
    * - floor(F / 8)
      - F ≤ 24 · 2 · 127² = 774,192 < 2^20
      - 17
-   * - product
-     - \|x y\| ≤ 2^17 · 2^17 = 2^34
-     - 36
+   * - product parts
+     - Booth digits lie in -2 to 2, so \|x\| (2 + 8 + 32 + 128 + 512) ≤ 2^17 · 682 < 2^27, and 2^17 · 170 < 2^25 for digits 5 to 8
+     - 28, 26
    * - accumulator
      - the numerator, \|num\| ≤ 2^32 + 6 · 2^35 < 2^38, is the largest sum, and a rounding constant adds less than 2^27
      - 40
@@ -386,19 +387,19 @@ when no record waits, and stay within the 1,800-cycle stage limit.
    * - phase
      - cycles
    * - autocorrelation and normalization
-     - 111
+     - 113
    * - recursion, orders 1 to 8
-     - 583
+     - 598
    * - overall channel energy and shifts
-     - 79
+     - 82
    * - right-half filters and coefficient energy
-     - 264
+     - 266
    * - header channel and right-half scale
-     - 61
+     - 62
    * - left half
-     - 321
+     - 324
    * - burst
-     - 1,419
+     - 1,445
 
 Prefilter
 ~~~~~~~~~

@@ -191,8 +191,8 @@ module prefilter_design (
   logic [3:0] term;
   logic [1:0] step;
 
-  // pipeline: operands, products, accumulators, shift and limit, then write
-  // back; data registers load every cycle, and the valid flags beside them
+  // pipeline: operands, products, their sum, accumulators, shift and limit,
+  // then write back; data registers load every cycle, and the valid flags beside them
   // say which values count
   logic               valid1;
   kind_t              kind1;
@@ -212,6 +212,16 @@ module prefilter_design (
   dest_t              dest2;
   logic [3:0]         index2;
 
+  logic               pair_valid;
+  kind_t              pair_kind;
+  logic               pair_first;
+  logic               pair_last;
+  dest_t              pair_dest;
+  logic [3:0]         pair_index;
+  logic [4:0]         pair_round_shift;
+  logic               pair_round_enable;
+  logic signed [39:0] pair_total;
+
   logic               valid3;
   dest_t              dest3;
   logic [3:0]         index3;
@@ -227,7 +237,7 @@ module prefilter_design (
 
   logic pipeline_empty;
 
-  assign pipeline_empty = ~(valid1 | valid2 | valid3 | write_valid);
+  assign pipeline_empty = ~(valid1 | valid2 | pair_valid | valid3 | write_valid);
 
   // term bounds of the current state
   logic [3:0] order;
@@ -1026,22 +1036,23 @@ module prefilter_design (
     end
   end
 
-  // stage 2: products; each row carries the usual sign-extension constant
-  // so that it is only 21 bits wide
-  function automatic logic signed [35:0] booth_product(input logic signed [17:0] x, input logic [26:0] digits);
-    logic [35:0] total;
+  // stage 2: each product in two parts, digits 0 to 4 and 5 to 8 of b, so
+  // that a part sums only five rows. Each row is written as {~sign, low
+  // bits}, which is its value plus 2^18, and the part then subtracts the
+  // sum of those offsets as one constant.
+  function automatic logic [27:0] booth_part(input logic signed [17:0] x, input logic [26:0] digits, input int first, input int count);
+    logic [27:0] total;
+    logic [27:0] offsets;
     logic [18:0] selected;
     total = '0;
-    for (int group = 0; group < 9; group++) begin
+    offsets = '0;
+    for (int group = first; group < first + count; group++) begin
       selected = (digits[group] ? {x[17], x} : (digits[9+group] ? {x, 1'b0} : 19'd0)) ^ {19{digits[18+group]}};
-      if (group == 0) begin
-        total = total + 36'({~selected[18], selected[18], selected[18], selected});
-      end else begin
-        total = total + (36'({1'b1, ~selected[18], selected}) << (2 * group));
-      end
-      total = total + (36'(digits[18+group]) << (2 * group));
+      total = total + (28'({~selected[18], selected[17:0]}) << (2 * (group - first)));
+      total = total + (28'(digits[18+group]) << (2 * (group - first)));
+      offsets = offsets + (28'(1) << (18 + 2 * (group - first)));
     end
-    return signed'(total);
+    return total - offsets;
   endfunction
 
   // rounding position of the destination, registered beside the products
@@ -1070,8 +1081,10 @@ module prefilter_design (
     endcase
   end
 
-  logic signed [35:0] product1;
-  logic signed [35:0] product2;
+  logic signed [27:0] low1;
+  logic signed [25:0] high1;
+  logic signed [27:0] low2;
+  logic signed [25:0] high2;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1081,8 +1094,10 @@ module prefilter_design (
       last2 <= 1'b0;
       dest2 <= DEST_NONE;
       index2 <= '0;
-      product1 <= '0;
-      product2 <= '0;
+      low1 <= '0;
+      high1 <= '0;
+      low2 <= '0;
+      high2 <= '0;
       round_shift2 <= '0;
       round_enable2 <= 1'b0;
     end else begin
@@ -1094,12 +1109,39 @@ module prefilter_design (
       last2 <= last1;
       dest2 <= dest1;
       index2 <= index1;
-      product1 <= booth_product(m1a, digits1);
-      product2 <= booth_product(m2a, digits2);
+      low1 <= signed'(booth_part(m1a, digits1, 0, 5));
+      high1 <= signed'(26'(booth_part(m1a, digits1, 5, 4)));
+      low2 <= signed'(booth_part(m2a, digits2, 0, 5));
+      high2 <= signed'(26'(booth_part(m2a, digits2, 5, 4)));
     end
   end
 
-  // stage 3: accumulators; the first term of a sum starts from the
+  // stage 3: both products of the cycle summed
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      pair_kind <= KIND_A;
+      pair_first <= 1'b0;
+      pair_last <= 1'b0;
+      pair_dest <= DEST_NONE;
+      pair_index <= '0;
+      pair_round_shift <= '0;
+      pair_round_enable <= 1'b0;
+      pair_total <= '0;
+    end else begin
+      pair_valid <= valid2;
+      pair_kind <= kind2;
+      pair_first <= first2;
+      pair_last <= last2;
+      pair_dest <= dest2;
+      pair_index <= index2;
+      pair_round_shift <= round_shift2;
+      pair_round_enable <= round_enable2;
+      pair_total <= 40'(low1) + (40'(high1) <<< 10) + 40'(low2) + (40'(high2) <<< 10);
+    end
+  end
+
+  // stage 4: accumulators; the first term of a sum starts from the
   // rounding constant of its destination, so that the shift below rounds
   logic signed [39:0] base;
   logic signed [39:0] sum;
@@ -1108,15 +1150,15 @@ module prefilter_design (
   logic signed [39:0] rounding;
 
   always_comb begin
-    rounding = round_enable2 ? (40'sd1 <<< round_shift2) : 40'sd0;
-    if (first2) begin
+    rounding = pair_round_enable ? (40'sd1 <<< pair_round_shift) : 40'sd0;
+    if (pair_first) begin
       base = rounding;
-    end else if (kind2 == KIND_B) begin
+    end else if (pair_kind == KIND_B) begin
       base = acc_im;
     end else begin
       base = acc_re;
     end
-    sum = base + 40'(product1) + 40'(product2);
+    sum = base + pair_total;
   end
 
   logic acc_re_clk;
@@ -1124,14 +1166,14 @@ module prefilter_design (
 
   clock_gate u_acc_re_gate (
     .clk         (clk),
-    .enable      (valid2 & (kind2 == KIND_A)),
+    .enable      (pair_valid & (pair_kind == KIND_A)),
     .test_enable (scan_en),
     .gated_clk   (acc_re_clk)
   );
 
   clock_gate u_acc_im_gate (
     .clk         (clk),
-    .enable      (valid2 & (kind2 == KIND_B)),
+    .enable      (pair_valid & (pair_kind == KIND_B)),
     .test_enable (scan_en),
     .gated_clk   (acc_im_clk)
   );
@@ -1153,7 +1195,7 @@ module prefilter_design (
   end
 
   always_comb begin
-    case (dest2)
+    case (pair_dest)
       DEST_PHI: begin
         shift2 = phi_shift;
       end
@@ -1179,14 +1221,14 @@ module prefilter_design (
       index3 <= '0;
       shift3 <= '0;
     end else begin
-      valid3 <= valid2 & last2;
-      dest3 <= dest2;
-      index3 <= index2;
+      valid3 <= pair_valid & pair_last;
+      dest3 <= pair_dest;
+      index3 <= pair_index;
       shift3 <= shift2;
     end
   end
 
-  // stage 4: shift and limit
+  // stage 5: shift and limit
   logic               norm_inject;
   dest_t              shift_dest;
   logic signed [39:0] shift_in_re;

@@ -31,12 +31,12 @@ RUNS = (
 )
 
 
-# schedule of prefilter_design: operands, products, accumulators, shift and
-# limit, then write back
-DRAIN = 5
-ACCUMULATED = 3
+# schedule of prefilter_design: operands, products, their sum, accumulators,
+# shift and limit, then write back
+DRAIN = 6
+ACCUMULATED = 4
 DIVISION = 2 * (1 + 18)
-SCALE = 56
+SCALE = 57
 
 
 def sum_cycles(first, last):
