@@ -993,8 +993,8 @@ module prefilter_design (
     return {minus, two, one};
   endfunction
 
-  logic       negate_first;
-  logic       negate_second;
+  logic        negate_first;
+  logic        negate_second;
   logic [17:0] b_first;
   logic [17:0] b_second;
 
