@@ -55,9 +55,10 @@ module prefilter_design (
     ST_SQUARE,
     ST_EXPONENT_WAIT,
     ST_EXPONENT,
-    ST_SHIFT,
     ST_HALF_WAIT,
     ST_HALF,
+    ST_ENERGY_WAIT,
+    ST_ENERGY,
     ST_PRODUCT_WAIT,
     ST_PRODUCT,
     ST_G,
@@ -66,8 +67,7 @@ module prefilter_design (
 
   typedef enum logic [1:0] {
     KIND_A,
-    KIND_B,
-    KIND_S
+    KIND_B
   } kind_t;
 
   typedef enum logic [1:0] {
@@ -133,8 +133,16 @@ module prefilter_design (
   logic signed [15:0] h_re [14];
   logic signed [15:0] h_im [14];
   logic        [15:0] noise;
+  logic               estimate_clk;
 
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
+  clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 14; index++) begin
         h_re[index] <= '0;
@@ -146,7 +154,7 @@ module prefilter_design (
       record_carrier <= '0;
       record_timeslot <= '0;
       record_offset <= '0;
-    end else if (accept) begin
+    end else begin
       for (int tap = 0; tap < TAPS; tap++) begin
         h_re[tap] <= estimate_channel0[32*tap +: 16];
         h_im[tap] <= estimate_channel0[32*tap+16 +: 16];
@@ -164,7 +172,7 @@ module prefilter_design (
 
   // working registers
   logic signed [17:0] phi_re [TAPS];
-  logic signed [17:0] phi_im [TAPS];
+  logic signed [17:0] phi_im [1:TAPS-1];
   logic signed [17:0] loaded;
   logic signed [17:0] a_re [1:ORDER];
   logic signed [17:0] a_im [1:ORDER];
@@ -173,8 +181,6 @@ module prefilter_design (
   logic        [4:0]  phi_shift;
   logic signed [4:0]  channel_shift;
   logic        [4:0]  exponent;
-  logic signed [5:0]  out_shift;
-  logic        [19:0] coefficient_energy;
   logic               half;
   logic        [15:0] coefficient_stage [COEFFICIENTS];
   logic        [35:0] channel_stage [TAPS];
@@ -185,71 +191,53 @@ module prefilter_design (
   logic [3:0] term;
   logic [1:0] step;
 
-  // pipeline: operands, partial products, terms, accumulators, shift,
-  // round and limit, then write back; data registers load every cycle, and
-  // the valid flags beside them say which values count
+  // pipeline: operands, products, their sum, accumulators, shift and limit,
+  // then write back; data registers load every cycle, and the valid flags beside them
+  // say which values count
   logic               valid1;
   kind_t              kind1;
-  form_t              form1;
   logic               first1;
   logic               last1;
   dest_t              dest1;
   logic [3:0]         index1;
   logic signed [17:0] m1a;
-  logic signed [17:0] m1b;
+  logic        [26:0] digits1;
   logic signed [17:0] m2a;
-  logic signed [17:0] m2b;
+  logic        [26:0] digits2;
 
   logic               valid2;
   kind_t              kind2;
-  logic               negate1;
-  logic               negate2;
-  logic               keep2;
   logic               first2;
   logic               last2;
   dest_t              dest2;
   logic [3:0]         index2;
-  logic signed [27:0] low1;
-  logic signed [26:0] high1;
-  logic signed [27:0] low2;
-  logic signed [26:0] high2;
+
+  logic               pair_valid;
+  kind_t              pair_kind;
+  logic               pair_first;
+  logic               pair_last;
+  dest_t              pair_dest;
+  logic [3:0]         pair_index;
+  logic [4:0]         pair_round_shift;
+  logic               pair_round_enable;
+  logic signed [39:0] pair_total;
 
   logic               valid3;
-  kind_t              kind3;
-  logic               first3;
-  logic               last3;
   dest_t              dest3;
   logic [3:0]         index3;
-  logic signed [39:0] term_a;
-  logic signed [39:0] term_b;
-
-  logic               valid4;
-  dest_t              dest4;
-  logic [3:0]         index4;
   logic signed [39:0] acc_re;
   logic signed [39:0] acc_im;
 
-  logic               valid5;
-  dest_t              dest5;
-  logic [3:0]         index5;
-  logic               round5;
-  logic signed [39:0] shifted_re;
-  logic signed [39:0] shifted_im;
 
-  logic               valid6;
-  dest_t              dest6;
-  logic [3:0]         index6;
-  logic signed [39:0] post_re;
-  logic signed [39:0] post_im;
-
-  logic               valid7;
-  logic        [13:0] square_re;
-  logic        [13:0] square_im;
+  logic               write_valid;
+  dest_t              write_dest;
+  logic [3:0]         write_index;
+  logic signed [39:0] write_re;
+  logic signed [17:0] write_im;
 
   logic pipeline_empty;
-  logic        [39:0] loaded_raw;
 
-  assign pipeline_empty = ~(valid1 | valid2 | valid3 | valid4 | valid5 | valid6 | valid7);
+  assign pipeline_empty = ~(valid1 | valid2 | pair_valid | valid3 | write_valid);
 
   // term bounds of the current state
   logic [3:0] order;
@@ -258,7 +246,6 @@ module prefilter_design (
   logic [3:0] update_index;
   logic [3:0] half_tap;
   logic [3:0] last_outer;
-  logic       single;
 
   assign order = outer;
 
@@ -307,6 +294,7 @@ module prefilter_design (
     X_A,
     X_UNIT,
     X_STAGE,
+    X_COEFFICIENT,
     X_NOISE
   } x_source_t;
 
@@ -316,6 +304,7 @@ module prefilter_design (
     Y_LOADED,
     Y_A,
     Y_STAGE,
+    Y_COEFFICIENT,
     Y_ENERGY
   } y_source_t;
 
@@ -334,7 +323,6 @@ module prefilter_design (
   logic [3:0]         x_a_index;
   logic [3:0]         y_a_index;
   logic [2:0]         y_phi_index;
-  logic signed [17:0] unit_im;
   logic [2:0]         tap_index;
   logic signed [17:0] x_re;
   logic signed [17:0] x_im;
@@ -357,9 +345,7 @@ module prefilter_design (
     x_a_index = term;
     y_a_index = '0;
     y_phi_index = '0;
-    unit_im = UNIT;
     tap_index = '0;
-    single = 1'b0;
 
     case (state)
       ST_PHI0: begin
@@ -394,40 +380,39 @@ module prefilter_design (
 
       ST_NUM: begin
         issue = 1'b1;
-        single = (term == 4'd0);
-        if (single) begin
-          issue_kind = KIND_S;
-        end else begin
+        if (term != 4'd0) begin
           x_source = X_A;
-          if (step[0]) begin
-            issue_kind = KIND_B;
-          end
+        end
+        if (step[0]) begin
+          issue_kind = KIND_B;
         end
         y_source = Y_PHI;
         y_phi_index = 3'(order - term);
         issue_first = (term == term_low);
-        term_last = single | step[0];
+        term_last = step[0];
         issue_last = (term == term_high) & term_last;
         issue_dest = DEST_NUM;
       end
 
       ST_UPDATE: begin
         issue = 1'b1;
-        issue_form = FORM_XCY;
         y_source = Y_A;
-        if (step == 2'd0) begin
-          issue_kind = KIND_S;
+        if (step[0]) begin
+          issue_kind = KIND_B;
+        end
+        // updates run in pairs (i, order - i), and the product terms come
+        // first, so that the second of a pair reads a[i] before the first
+        // writes it back
+        if (step[1]) begin
           y_a_index = update_index;
         end else begin
-          if (step == 2'd2) begin
-            issue_kind = KIND_B;
-          end
+          issue_form = FORM_XCY;
           x_source = X_A;
           x_a_index = order;
           y_a_index = 4'(order - update_index);
         end
-        issue_first = (step == 2'd0);
-        term_last = (step == 2'd2);
+        issue_first = ~step[1];
+        term_last = (step == 2'd3);
         issue_last = term_last;
         issue_dest = DEST_A;
         issue_index = update_index;
@@ -437,7 +422,6 @@ module prefilter_design (
         issue = 1'b1;
         issue_form = FORM_XCY;
         if (term == 4'd0) begin
-          unit_im = '0;
           y_source = Y_LOADED;
         end else begin
           x_source = X_A;
@@ -453,19 +437,16 @@ module prefilter_design (
       ST_GA, ST_G: begin
         issue = 1'b1;
         issue_form = FORM_CXY;
-        single = (term == 4'd0);
-        if (single) begin
-          issue_kind = KIND_S;
-        end else begin
+        if (term != 4'd0) begin
           x_source = X_A;
-          if (step[0]) begin
-            issue_kind = KIND_B;
-          end
+        end
+        if (step[0]) begin
+          issue_kind = KIND_B;
         end
         y_source = Y_PHI;
         y_phi_index = 3'(outer + term);
         issue_first = (term == 4'd0);
-        term_last = single | step[0];
+        term_last = step[0];
         issue_last = (term == term_high) & term_last;
         if (state == ST_GA) begin
           issue_dest = DEST_GA;
@@ -485,6 +466,16 @@ module prefilter_design (
         issue_dest = DEST_ENERGY;
       end
 
+      ST_ENERGY: begin
+        issue = 1'b1;
+        issue_form = FORM_XCY;
+        x_source = X_COEFFICIENT;
+        y_source = Y_COEFFICIENT;
+        issue_first = ~branch & (outer == 4'd0);
+        term_last = 1'b1;
+        issue_last = branch & (outer == 4'(FILTER_TAPS - 1));
+      end
+
       ST_HALF: begin
         issue = 1'b1;
         if (half) begin
@@ -493,22 +484,16 @@ module prefilter_design (
         end else begin
           tap_index = 3'(half_tap - term);
         end
-        single = (term == 4'd0);
-        if (single) begin
-          issue_kind = KIND_S;
-          if (half) begin
-            unit_im = -UNIT;
-          end
-        end else begin
+        if (term != 4'd0) begin
           x_source = X_A;
-          if (step[0]) begin
-            issue_kind = KIND_B;
-          end
+        end
+        if (step[0]) begin
+          issue_kind = KIND_B;
         end
         y_source = Y_H;
         y_h_index = branch ? 4'(TAPS + tap_index) : 4'(tap_index);
         issue_first = (term == term_low);
-        term_last = single | step[0];
+        term_last = step[0];
         issue_last = (term == term_high) & term_last;
         issue_dest = DEST_COEFFICIENT;
       end
@@ -548,7 +533,7 @@ module prefilter_design (
   assign y_a_re = a_re[y_a_index];
   assign y_a_im = a_im[y_a_index];
   assign y_phi_re = phi_re[y_phi_index];
-  assign y_phi_im = phi_im[y_phi_index];
+  assign y_phi_im = (y_phi_index == 3'd0) ? 18'sd0 : phi_im[y_phi_index];
 
   always_comb begin
     case (x_source)
@@ -560,6 +545,10 @@ module prefilter_design (
         x_re = x_a_re;
         x_im = x_a_im;
       end
+      X_COEFFICIENT: begin
+        x_re = 18'(signed'(coefficient_stage[0][7:0]));
+        x_im = 18'(signed'(coefficient_stage[0][15:8]));
+      end
       X_STAGE: begin
         x_re = channel_stage[0][17:0];
         x_im = channel_stage[0][35:18];
@@ -570,7 +559,7 @@ module prefilter_design (
       end
       default: begin
         x_re = UNIT;
-        x_im = unit_im;
+        x_im = '0;
       end
     endcase
     case (y_source)
@@ -590,8 +579,13 @@ module prefilter_design (
         y_re = channel_stage[0][17:0];
         y_im = channel_stage[0][35:18];
       end
+      Y_COEFFICIENT: begin
+        y_re = 18'(signed'(coefficient_stage[0][7:0]));
+        y_im = 18'(signed'(coefficient_stage[0][15:8]));
+      end
+      // the coefficient energy stays in the accumulator until its product
       Y_ENERGY: begin
-        y_re = 18'(coefficient_energy >> 3);
+        y_re = 18'(acc_re >>> 3);
         y_im = '0;
       end
       default: begin
@@ -601,44 +595,27 @@ module prefilter_design (
     endcase
   end
 
-  // dividers, shared by the reflection coefficients and the soft-bit scale
-  // numerators at or above the error limit saturate the reflection
-  // coefficient anyway, so they are cut to the divider's width
-  localparam logic [33:0] NUMERATOR_LIMIT = 34'h1_FFFF_FFFF;
+  // divider, shared by both parts of each reflection coefficient and the
+  // soft-bit scale; a numerator at or above the error limit saturates the
+  // reflection coefficient anyway, so it is cut to the divider's width
+  logic               divide_start;
+  logic        [33:0] divide_numerator;
+  logic        [33:0] divide_denominator;
+  logic               divide_done;
+  logic        [16:0] quotient;
+  logic               lane;
+  logic signed [39:0] numerator;
+  logic        [33:0] magnitude;
+  logic               saturated;
 
-  logic        divide_start;
-  logic [33:0] divide_numerator_re;
-  logic [33:0] divide_numerator_im;
-  logic [33:0] divide_denominator;
-  logic        divide_done;
-  logic        divide_done_im;
-  logic [16:0] quotient_re;
-  logic [16:0] quotient_im;
-  logic        negative_re;
-  logic        negative_im;
-  logic [33:0] numerator_re;
-  logic [33:0] numerator_im;
-  logic [39:0] magnitude_re;
-  logic [39:0] magnitude_im;
-
-  fraction_divider #(.WIDTH(34)) u_divider_re (
+  fraction_divider #(.WIDTH(34)) u_divider (
     .clk         (datapath_clk),
     .rst_n       (rst_n),
     .start       (divide_start),
-    .numerator   (divide_numerator_re),
+    .numerator   (divide_numerator),
     .denominator (divide_denominator),
     .done        (divide_done),
-    .quotient    (quotient_re)
-  );
-
-  fraction_divider #(.WIDTH(34)) u_divider_im (
-    .clk         (datapath_clk),
-    .rst_n       (rst_n),
-    .start       (divide_start),
-    .numerator   (divide_numerator_im),
-    .denominator (divide_denominator),
-    .done        (divide_done_im),
-    .quotient    (quotient_im)
+    .quotient    (quotient)
   );
 
   // soft-bit scale
@@ -646,35 +623,35 @@ module prefilter_design (
   logic [32:0]  scale_value;
   logic [5:0]   scale_zeros;
   logic [4:0]   scale_count;
-  logic [15:0]  scale;
   logic         scale_zero;
   logic signed [7:0] scale_right;
 
-  assign magnitude_re = acc_re[39] ? 40'(-acc_re) : 40'(acc_re);
-  assign magnitude_im = acc_im[39] ? 40'(-acc_im) : 40'(acc_im);
+  // the accumulators hold the numerator from its last term until the update
+  assign numerator = lane ? acc_im : acc_re;
+  assign magnitude = numerator[39] ? 34'(-numerator) : 34'(numerator);
+
+  // |numerator| >= 2^34, found beside the negation rather than after it
+  assign saturated = numerator[39] ? ((numerator[39:34] != 6'b111111) | (numerator[33:0] == 34'd0)) : (numerator[39:34] != 6'd0);
 
   always_comb begin
     divide_start = (state == ST_DIVIDE_START);
-    divide_numerator_re = numerator_re;
-    divide_numerator_im = numerator_im;
+    divide_numerator = saturated ? 34'h3_FFFF_FFFF : magnitude;
     divide_denominator = error[33:0];
     if (scale_state == SCALE_START) begin
       divide_start = 1'b1;
-      divide_numerator_re = 34'h1_0000_0000;
+      divide_numerator = 34'h1_0000_0000;
+    end
+    if (scale_state == SCALE_START || scale_state == SCALE_DIVIDE) begin
       divide_denominator = 34'(scale_value);
     end
   end
 
   // reflection coefficient, saturated inside the unit circle
-  logic signed [17:0] reflection_re;
-  logic signed [17:0] reflection_im;
-  logic [15:0]        size_re;
-  logic [15:0]        size_im;
+  logic signed [17:0] reflection;
+  logic [15:0]        size;
 
-  assign size_re = quotient_re[16] ? 16'd32767 : quotient_re[16:1];
-  assign size_im = quotient_im[16] ? 16'd32767 : quotient_im[16:1];
-  assign reflection_re = negative_re ? 18'(size_re) : -18'(size_re);
-  assign reflection_im = negative_im ? 18'(size_im) : -18'(size_im);
+  assign size = quotient[16] ? 16'd32767 : quotient[16:1];
+  assign reflection = numerator[39] ? 18'(size) : -18'(size);
 
   // issue control
   logic       term_done;
@@ -694,10 +671,7 @@ module prefilter_design (
       half <= 1'b0;
       record_valid <= 1'b0;
       record_half <= 1'b0;
-      negative_re <= 1'b0;
-      negative_im <= 1'b0;
-      numerator_re <= '0;
-      numerator_im <= '0;
+      lane <= 1'b0;
     end else begin
       if (record_taken) begin
         record_valid <= 1'b0;
@@ -779,12 +753,9 @@ module prefilter_design (
         end
 
         ST_NUM_WAIT: begin
-          if (valid4 && dest4 == DEST_NUM) begin
+          if (valid3 && dest3 == DEST_NUM) begin
             state <= ST_DIVIDE_START;
-            negative_re <= acc_re[39];
-            negative_im <= acc_im[39];
-            numerator_re <= (magnitude_re > 40'(NUMERATOR_LIMIT)) ? NUMERATOR_LIMIT : magnitude_re[33:0];
-            numerator_im <= (magnitude_im > 40'(NUMERATOR_LIMIT)) ? NUMERATOR_LIMIT : magnitude_im[33:0];
+            lane <= 1'b0;
           end
         end
 
@@ -793,7 +764,11 @@ module prefilter_design (
         end
 
         ST_DIVIDE: begin
-          if (divide_done) begin
+          if (divide_done & ~lane) begin
+            state <= ST_DIVIDE_START;
+            lane <= 1'b1;
+          end
+          if (divide_done & lane) begin
             term <= '0;
             if (order == 4'd1) begin
               state <= ST_ERROR_WAIT;
@@ -884,10 +859,6 @@ module prefilter_design (
         end
 
         ST_EXPONENT: begin
-          state <= ST_SHIFT;
-        end
-
-        ST_SHIFT: begin
           state <= ST_HALF_WAIT;
           half <= 1'b0;
         end
@@ -908,7 +879,7 @@ module prefilter_design (
                 outer <= '0;
                 branch <= ~branch;
                 if (branch) begin
-                  state <= ST_PRODUCT_WAIT;
+                  state <= ST_ENERGY_WAIT;
                 end
                 term <= next_term_low;
               end else begin
@@ -917,6 +888,23 @@ module prefilter_design (
               end
             end else begin
               term <= term + 4'd1;
+            end
+          end
+        end
+
+        ST_ENERGY_WAIT: begin
+          if (pipeline_empty) begin
+            state <= ST_ENERGY;
+          end
+        end
+
+        ST_ENERGY: begin
+          outer <= outer + 4'd1;
+          if (outer == 4'(FILTER_TAPS - 1)) begin
+            outer <= '0;
+            branch <= ~branch;
+            if (branch) begin
+              state <= ST_PRODUCT_WAIT;
             end
           end
         end
@@ -987,58 +975,121 @@ module prefilter_design (
     next_term_low = (next_position > 4'd6) ? 4'(next_position - 6) : 4'd0;
   end
 
-  // stage 1: operands
+  // stage 1: operands, with b already in radix-4 Booth digits; a negated
+  // product flips the sign of every digit
+  function automatic logic [26:0] booth_digits(input logic signed [17:0] value, input logic negate);
+    logic [18:0] bits;
+    logic [2:0]  code;
+    logic [8:0]  one;
+    logic [8:0]  two;
+    logic [8:0]  minus;
+    bits = {value, 1'b0};
+    for (int group = 0; group < 9; group++) begin
+      code = bits[2*group +: 3];
+      one[group] = code[0] ^ code[1];
+      two[group] = (code == 3'b011) | (code == 3'b100);
+      minus[group] = (code[2] & ~(code[1] & code[0])) ^ (negate & (one[group] | two[group]));
+    end
+    return {minus, two, one};
+  endfunction
+
+  logic        negate_first;
+  logic        negate_second;
+  logic [17:0] b_first;
+  logic [17:0] b_second;
+
+  always_comb begin
+    negate_first = (issue_kind == KIND_B) & (issue_form == FORM_XCY);
+    negate_second = ((issue_kind == KIND_A) & (issue_form == FORM_XY)) | ((issue_kind == KIND_B) & (issue_form == FORM_CXY));
+    if (issue_kind == KIND_B) begin
+      b_first = y_im;
+      b_second = y_re;
+    end else begin
+      b_first = y_re;
+      b_second = y_im;
+    end
+  end
+
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid1 <= 1'b0;
       kind1 <= KIND_A;
-      form1 <= FORM_XY;
       first1 <= 1'b0;
       last1 <= 1'b0;
       dest1 <= DEST_NONE;
       index1 <= '0;
       m1a <= '0;
-      m1b <= '0;
+      digits1 <= '0;
       m2a <= '0;
-      m2b <= '0;
+      digits2 <= '0;
     end else begin
       valid1 <= issue;
       kind1 <= issue_kind;
-      form1 <= issue_form;
       first1 <= issue_first;
       last1 <= issue_last;
       dest1 <= issue_dest;
       index1 <= issue_index;
       m1a <= x_re;
       m2a <= x_im;
-      if (issue_kind == KIND_B) begin
-        m1b <= y_im;
-        m2b <= y_re;
-      end else begin
-        m1b <= y_re;
-        m2b <= y_im;
-      end
+      digits1 <= booth_digits(b_first, negate_first);
+      digits2 <= booth_digits(b_second, negate_second);
     end
   end
 
-  // stage 2: partial products against the low and high halves of b
-  logic signed [9:0] low_b1;
-  logic signed [9:0] low_b2;
-  logic signed [8:0] high_b1;
-  logic signed [8:0] high_b2;
+  // stage 2: each product in two parts, digits 0 to 4 and 5 to 8 of b, so
+  // that a part sums only five rows. Each row is written as {~sign, low
+  // bits}, which is its value plus 2^18, and the part then subtracts the
+  // sum of those offsets as one constant.
+  function automatic logic [27:0] booth_part(input logic signed [17:0] x, input logic [26:0] digits, input int first, input int count);
+    logic [27:0] total;
+    logic [27:0] offsets;
+    logic [18:0] selected;
+    total = '0;
+    offsets = '0;
+    for (int group = first; group < first + count; group++) begin
+      selected = (digits[group] ? {x[17], x} : (digits[9+group] ? {x, 1'b0} : 19'd0)) ^ {19{digits[18+group]}};
+      total = total + (28'({~selected[18], selected[17:0]}) << (2 * (group - first)));
+      total = total + (28'(digits[18+group]) << (2 * (group - first)));
+      offsets = offsets + (28'(1) << (18 + 2 * (group - first)));
+    end
+    return total - offsets;
+  endfunction
 
-  assign low_b1 = signed'({1'b0, m1b[8:0]});
-  assign low_b2 = signed'({1'b0, m2b[8:0]});
-  assign high_b1 = m1b[17:9];
-  assign high_b2 = m2b[17:9];
+  // rounding position of the destination, registered beside the products
+  logic [4:0] round_shift;
+  logic       round_enable;
+  logic [4:0] round_shift2;
+  logic       round_enable2;
+
+  always_comb begin
+    round_enable = 1'b1;
+    case (dest1)
+      DEST_A, DEST_GA: begin
+        round_shift = 5'd14;
+      end
+      DEST_G: begin
+        round_shift = 5'(5'sd14 + channel_shift);
+      end
+      DEST_COEFFICIENT: begin
+        round_shift = 5'(exponent - 5'd1);
+        round_enable = (exponent != 5'd0);
+      end
+      default: begin
+        round_shift = '0;
+        round_enable = 1'b0;
+      end
+    endcase
+  end
+
+  logic signed [27:0] low1;
+  logic signed [25:0] high1;
+  logic signed [27:0] low2;
+  logic signed [25:0] high2;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid2 <= 1'b0;
       kind2 <= KIND_A;
-      negate1 <= 1'b0;
-      negate2 <= 1'b0;
-      keep2 <= 1'b0;
       first2 <= 1'b0;
       last2 <= 1'b0;
       dest2 <= DEST_NONE;
@@ -1047,364 +1098,449 @@ module prefilter_design (
       high1 <= '0;
       low2 <= '0;
       high2 <= '0;
+      round_shift2 <= '0;
+      round_enable2 <= 1'b0;
     end else begin
+      round_shift2 <= round_shift;
+      round_enable2 <= round_enable;
       valid2 <= valid1;
       kind2 <= kind1;
-      negate1 <= (kind1 == KIND_B) & (form1 == FORM_XCY);
-      negate2 <= ((kind1 == KIND_A) & (form1 == FORM_XY)) | ((kind1 == KIND_B) & (form1 == FORM_CXY));
-      keep2 <= (kind1 != KIND_S);
       first2 <= first1;
       last2 <= last1;
       dest2 <= dest1;
       index2 <= index1;
-      low1 <= m1a * low_b1;
-      high1 <= m1a * high_b1;
-      low2 <= m2a * low_b2;
-      high2 <= m2a * high_b2;
+      low1 <= signed'(booth_part(m1a, digits1, 0, 5));
+      high1 <= signed'(26'(booth_part(m1a, digits1, 5, 4)));
+      low2 <= signed'(booth_part(m2a, digits2, 0, 5));
+      high2 <= signed'(26'(booth_part(m2a, digits2, 5, 4)));
     end
   end
 
-  // stage 3: products combined into the terms of the sum; each product is
-  // negated by inverting its two parts and adding two, so that the whole
-  // term is a single carry-save sum
-  logic signed [39:0] mask1;
-  logic signed [39:0] mask2;
-  logic signed [39:0] low1_term;
-  logic signed [39:0] high1_term;
-  logic signed [39:0] low2_term;
-  logic signed [39:0] high2_term;
-  logic signed [39:0] combined;
-  logic signed [39:0] p2;
-
-  always_comb begin
-    mask1 = {40{negate1}};
-    mask2 = {40{negate2}};
-    low1_term = 40'(low1) ^ mask1;
-    high1_term = (40'(high1) <<< 9) ^ mask1;
-    low2_term = (40'(low2) ^ mask2) & {40{keep2}};
-    high2_term = ((40'(high2) <<< 9) ^ mask2) & {40{keep2}};
-    combined = low1_term + high1_term + low2_term + high2_term + 40'({negate1, 1'b0}) + 40'({negate2, 1'b0});
+  // stage 3: both products of the cycle summed
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+      pair_kind <= KIND_A;
+      pair_first <= 1'b0;
+      pair_last <= 1'b0;
+      pair_dest <= DEST_NONE;
+      pair_index <= '0;
+      pair_round_shift <= '0;
+      pair_round_enable <= 1'b0;
+      pair_total <= '0;
+    end else begin
+      pair_valid <= valid2;
+      pair_kind <= kind2;
+      pair_first <= first2;
+      pair_last <= last2;
+      pair_dest <= dest2;
+      pair_index <= index2;
+      pair_round_shift <= round_shift2;
+      pair_round_enable <= round_enable2;
+      pair_total <= 40'(low1) + (40'(high1) <<< 10) + 40'(low2) + (40'(high2) <<< 10);
+    end
   end
 
-  assign p2 = 40'(low2) + (40'(high2) <<< 9);
+  // stage 4: accumulators; the first term of a sum starts from the
+  // rounding constant of its destination, so that the shift below rounds
+  logic signed [39:0] base;
+  logic signed [39:0] sum;
+  logic [4:0]         shift2;
+  logic [4:0]         shift3;
+  logic signed [39:0] rounding;
+
+  always_comb begin
+    rounding = pair_round_enable ? (40'sd1 <<< pair_round_shift) : 40'sd0;
+    if (pair_first) begin
+      base = rounding;
+    end else if (pair_kind == KIND_B) begin
+      base = acc_im;
+    end else begin
+      base = acc_re;
+    end
+    sum = base + pair_total;
+  end
+
+  logic acc_re_clk;
+  logic acc_im_clk;
+
+  clock_gate u_acc_re_gate (
+    .clk         (clk),
+    .enable      (pair_valid & (pair_kind == KIND_A)),
+    .test_enable (scan_en),
+    .gated_clk   (acc_re_clk)
+  );
+
+  clock_gate u_acc_im_gate (
+    .clk         (clk),
+    .enable      (pair_valid & (pair_kind == KIND_B)),
+    .test_enable (scan_en),
+    .gated_clk   (acc_im_clk)
+  );
+
+  always_ff @(posedge acc_re_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_re <= '0;
+    end else begin
+      acc_re <= sum;
+    end
+  end
+
+  always_ff @(posedge acc_im_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_im <= '0;
+    end else begin
+      acc_im <= sum;
+    end
+  end
+
+  always_comb begin
+    case (pair_dest)
+      DEST_PHI: begin
+        shift2 = phi_shift;
+      end
+      DEST_A, DEST_GA: begin
+        shift2 = 5'd15;
+      end
+      DEST_G: begin
+        shift2 = 5'(5'sd15 + channel_shift);
+      end
+      DEST_COEFFICIENT: begin
+        shift2 = exponent;
+      end
+      default: begin
+        shift2 = '0;
+      end
+    endcase
+  end
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid3 <= 1'b0;
-      kind3 <= KIND_A;
-      first3 <= 1'b0;
-      last3 <= 1'b0;
       dest3 <= DEST_NONE;
       index3 <= '0;
-      term_a <= '0;
-      term_b <= '0;
+      shift3 <= '0;
     end else begin
-      valid3 <= valid2;
-      kind3 <= kind2;
-      first3 <= first2;
-      last3 <= last2;
-      dest3 <= dest2;
-      index3 <= index2;
-      term_a <= combined;
-      term_b <= p2;
+      valid3 <= pair_valid & pair_last;
+      dest3 <= pair_dest;
+      index3 <= pair_index;
+      shift3 <= shift2;
     end
   end
 
-  // stage 4: accumulators; the sum is split into halves with the upper half
-  // formed for both carries, which keeps the carry chain at half length
-  function automatic logic signed [39:0] carry_select(input logic signed [39:0] left, input logic signed [39:0] right);
-    logic [20:0] low;
-    logic [19:0] high;
-    logic [19:0] high_carry;
-    low = 21'(left[19:0]) + 21'(right[19:0]);
-    high = left[39:20] + right[39:20];
-    high_carry = left[39:20] + right[39:20] + 20'd1;
-    return {low[20] ? high_carry : high, low[19:0]};
-  endfunction
-
-  logic signed [39:0] base_re;
-  logic signed [39:0] base_im;
-  logic signed [39:0] term_im;
-
-  assign base_re = first3 ? 40'sd0 : acc_re;
-  assign base_im = first3 ? 40'sd0 : acc_im;
-  assign term_im = (kind3 == KIND_S) ? term_b : term_a;
-
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_re <= '0;
-      acc_im <= '0;
-      valid4 <= 1'b0;
-      dest4 <= DEST_NONE;
-      index4 <= '0;
-    end else begin
-      valid4 <= valid3 & last3;
-      dest4 <= dest3;
-      index4 <= index3;
-      if (valid3 & (kind3 != KIND_B)) begin
-        acc_re <= carry_select(base_re, term_a);
-      end
-      if (valid3 & (kind3 != KIND_A)) begin
-        acc_im <= carry_select(base_im, term_im);
-      end
-    end
-  end
-
-  // stage 5: shift, less one place where the result is rounded
+  // stage 5: shift and limit
   logic               norm_inject;
   dest_t              shift_dest;
   logic signed [39:0] shift_in_re;
   logic signed [39:0] shift_in_im;
   logic [4:0]         shift_amount;
-  logic               shift_round;
-  logic [4:0]         shift_first;
+  logic signed [39:0] shifted_re;
+  logic signed [39:0] shifted_im;
+  logic signed [39:0] limited_re;
+  logic signed [39:0] limited_im;
 
-  assign norm_inject = (state == ST_NORM);
+  // the normalization enters here, in the cycle after ST_NORM_SHIFT
+  always_ff @(posedge datapath_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      norm_inject <= 1'b0;
+    end else begin
+      norm_inject <= (state == ST_NORM_SHIFT);
+    end
+  end
+
+  function automatic logic signed [39:0] saturate18(input logic signed [39:0] value);
+    if (value[39:17] != {23{value[39]}}) begin
+      return value[39] ? -40'sd131072 : 40'sd131071;
+    end
+    return value;
+  endfunction
+
+  // symmetric limit at 2^bits - 1
+  function automatic logic signed [39:0] limit_symmetric(input logic signed [39:0] value, input int bits);
+    logic signed [39:0] top;
+    top = (40'sd1 <<< bits) - 40'sd1;
+    if (!value[39] && (value >>> bits) != 40'sd0) begin
+      return top;
+    end
+    if (value[39] && (((value >>> bits) != -40'sd1) || ((value & top) == 40'sd0))) begin
+      return -top;
+    end
+    return value;
+  endfunction
 
   always_comb begin
     if (norm_inject) begin
       shift_dest = DEST_NORM;
     end else begin
-      shift_dest = dest4;
+      shift_dest = dest3;
     end
     shift_in_re = norm_inject ? 40'(energy) : acc_re;
-    shift_in_im = norm_inject ? loaded_raw : acc_im;
+    shift_in_im = norm_inject ? 40'(error) : acc_im;
+    shift_amount = norm_inject ? phi_shift : shift3;
+    shifted_re = shift_in_re >>> shift_amount;
+    shifted_im = shift_in_im >>> shift_amount;
     case (shift_dest)
-      DEST_NORM, DEST_PHI: begin
-        shift_amount = phi_shift;
-        shift_round = 1'b0;
-      end
       DEST_A, DEST_GA: begin
-        shift_amount = 5'd15;
-        shift_round = 1'b1;
+        limited_re = saturate18(shifted_re);
+        limited_im = saturate18(shifted_im);
       end
       DEST_G: begin
-        shift_amount = 5'(5'sd15 + channel_shift);
-        shift_round = 1'b1;
+        limited_re = limit_symmetric(shifted_re, 13);
+        limited_im = limit_symmetric(shifted_im, 13);
       end
       DEST_COEFFICIENT: begin
-        shift_amount = exponent;
-        shift_round = (exponent != 5'd0);
-      end
-      default: begin
-        shift_amount = '0;
-        shift_round = 1'b0;
-      end
-    endcase
-    shift_first = shift_round ? 5'(shift_amount - 1) : shift_amount;
-  end
-
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid5 <= 1'b0;
-      dest5 <= DEST_NONE;
-      index5 <= '0;
-      round5 <= 1'b0;
-      shifted_re <= '0;
-      shifted_im <= '0;
-    end else begin
-      valid5 <= valid4 | norm_inject;
-      dest5 <= shift_dest;
-      index5 <= index4;
-      round5 <= shift_round;
-      shifted_re <= shift_in_re >>> shift_first;
-      shifted_im <= shift_in_im >>> shift_first;
-    end
-  end
-
-  // stage 6: round and limit; the limits are compared with the value
-  // before rounding, against thresholds moved to match, so that the
-  // compare does not wait for the rounding carry
-  logic signed [39:0] rounded_re;
-  logic signed [39:0] rounded_im;
-  logic signed [39:0] limited_re;
-  logic signed [39:0] limited_im;
-  logic signed [39:0] low;
-  logic signed [39:0] high;
-  logic signed [39:0] below;
-  logic signed [39:0] above;
-  logic               limited;
-  logic               limited_imaginary;
-
-  always_comb begin
-    limited = 1'b1;
-    limited_imaginary = 1'b1;
-    case (dest5)
-      DEST_A, DEST_GA: begin
-        low = -40'sd131072;
-        high = 40'sd131071;
-      end
-      DEST_G: begin
-        low = -40'sd8191;
-        high = 40'sd8191;
-      end
-      DEST_COEFFICIENT: begin
-        low = -40'sd127;
-        high = 40'sd127;
+        limited_re = limit_symmetric(shifted_re, 7);
+        limited_im = limit_symmetric(shifted_im, 7);
       end
       DEST_ERROR: begin
-        low = 40'sd1;
-        high = 40'sd8589934591;
-        limited_imaginary = 1'b0;
+        limited_im = shifted_im;
+        if (shifted_re[39] || shifted_re == 40'sd0) begin
+          limited_re = 40'sd1;
+        end else if (shifted_re[39:33] != 7'd0) begin
+          limited_re = 40'sd8589934591;
+        end else begin
+          limited_re = shifted_re;
+        end
       end
       default: begin
-        low = '0;
-        high = '0;
-        limited = 1'b0;
-        limited_imaginary = 1'b0;
+        limited_re = shifted_re;
+        limited_im = shifted_im;
       end
     endcase
-    if (round5) begin
-      below = (low <<< 1) - 40'sd1;
-      above = high <<< 1;
-    end else begin
-      below = low;
-      above = high;
-    end
-    rounded_re = round5 ? ((shifted_re + 40'sd1) >>> 1) : shifted_re;
-    rounded_im = round5 ? ((shifted_im + 40'sd1) >>> 1) : shifted_im;
-    limited_re = rounded_re;
-    limited_im = rounded_im;
-    if (limited) begin
-      if (shifted_re > above) begin
-        limited_re = high;
-      end else if (shifted_re < below) begin
-        limited_re = low;
-      end
-    end
-    if (limited_imaginary) begin
-      if (shifted_im > above) begin
-        limited_im = high;
-      end else if (shifted_im < below) begin
-        limited_im = low;
-      end
-    end
   end
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid6 <= 1'b0;
-      dest6 <= DEST_NONE;
-      index6 <= '0;
-      post_re <= '0;
-      post_im <= '0;
+      write_valid <= 1'b0;
+      write_dest <= DEST_NONE;
+      write_index <= '0;
+      write_re <= '0;
+      write_im <= '0;
     end else begin
-      valid6 <= valid5;
-      dest6 <= dest5;
-      index6 <= index5;
-      post_re <= limited_re;
-      post_im <= limited_im;
+      write_valid <= valid3 | norm_inject;
+      write_dest <= shift_dest;
+      write_index <= index3;
+      write_re <= limited_re;
+      write_im <= limited_im[17:0];
     end
   end
 
   // write back
   logic signed [7:0] coefficient_re;
   logic signed [7:0] coefficient_im;
-  logic signed [7:0] coefficient_square_im;
   logic              coefficient_write;
 
-  assign coefficient_re = post_re[7:0];
-  assign coefficient_im = half ? post_im[7:0] : -post_im[7:0];
-  assign coefficient_square_im = post_im[7:0];
-  assign coefficient_write = valid6 & (dest6 == DEST_COEFFICIENT);
+  assign coefficient_re = write_re[7:0];
+  assign coefficient_im = half ? write_im[7:0] : -write_im[7:0];
+  assign coefficient_write = write_valid & (write_dest == DEST_COEFFICIENT);
 
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
+  // register groups load on their own gated clocks, so that no flop
+  // needs a hold multiplexer
+  logic       coefficient_clk;
+  logic       channel_clk;
+  logic       channel_load;
+  logic       energy_clk;
+  logic       error_clk;
+  logic       error_load;
+  logic       scale_clk;
+  logic       scale_load;
+  logic       phi_clk [TAPS];
+  logic       a_re_clk [1:ORDER];
+  logic       a_im_clk [1:ORDER];
+  logic       reflection_write;
+  logic signed [17:0] a_re_in;
+  logic signed [17:0] a_im_in;
+
+  assign channel_load = (state == ST_SQUARE) | (write_valid & ((write_dest == DEST_GA) | (write_dest == DEST_G)));
+  assign error_load = (state == ST_NORM_WAIT) | ((state == ST_ERROR_WAIT) & (outer == 4'd0) & pipeline_empty) | (write_valid & (write_dest == DEST_ERROR));
+  assign scale_load = ((scale_state == SCALE_NORMALIZE) & ~scale_value[32]) | (write_valid & (write_dest == DEST_M));
+  assign reflection_write = (state == ST_DIVIDE) & divide_done;
+  assign a_re_in = reflection_write ? reflection : write_re[17:0];
+  assign a_im_in = reflection_write ? reflection : write_im[17:0];
+
+  clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (coefficient_write | (state == ST_ENERGY)),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_clk)
+  );
+
+  clock_gate u_channel_gate (
+    .clk         (clk),
+    .enable      (channel_load),
+    .test_enable (scan_en),
+    .gated_clk   (channel_clk)
+  );
+
+  clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (write_valid & ((write_dest == DEST_RAW) | (write_dest == DEST_ENERGY))),
+    .test_enable (scan_en),
+    .gated_clk   (energy_clk)
+  );
+
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (error_load),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (scale_load),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  // phi[0] and the loaded power come from the normalization, the other
+  // lags from their own sums
+  for (genvar lag = 0; lag < TAPS; lag++) begin : g_phi
+    logic               load;
+    logic signed [17:0] value_re;
+    logic signed [17:0] value_im;
+
+    if (lag == 0) begin : g_first
+      assign load = write_valid & (write_dest == DEST_NORM);
+    end else begin : g_other
+      assign load = write_valid & (write_dest == DEST_PHI) & (write_index == 4'(lag));
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (phi_clk[lag])
+    );
+
+    always_ff @(posedge phi_clk[lag] or negedge rst_n) begin
+      if (!rst_n) begin
+        value_re <= '0;
+        value_im <= '0;
+      end else begin
+        value_re <= write_re[17:0];
+        value_im <= write_im;
+      end
+    end
+
+    assign phi_re[lag] = value_re;
+    if (lag == 0) begin : g_loaded
+      assign loaded = value_im;
+    end else begin : g_lag
+      assign phi_im[lag] = value_im;
+    end
+  end
+
+  // both parts of a reflection coefficient come from one divider in turn
+  for (genvar index = 1; index <= ORDER; index++) begin : g_a
+    logic               load_re;
+    logic               load_im;
+    logic signed [17:0] value_re;
+    logic signed [17:0] value_im;
+
+    assign load_re = (reflection_write & ~lane & (order == 4'(index))) | (write_valid & (write_dest == DEST_A) & (write_index == 4'(index)));
+    assign load_im = (reflection_write & lane & (order == 4'(index))) | (write_valid & (write_dest == DEST_A) & (write_index == 4'(index)));
+
+    clock_gate u_re_gate (
+      .clk         (clk),
+      .enable      (load_re),
+      .test_enable (scan_en),
+      .gated_clk   (a_re_clk[index])
+    );
+
+    clock_gate u_im_gate (
+      .clk         (clk),
+      .enable      (load_im),
+      .test_enable (scan_en),
+      .gated_clk   (a_im_clk[index])
+    );
+
+    always_ff @(posedge a_re_clk[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        value_re <= '0;
+      end else begin
+        value_re <= a_re_in;
+      end
+    end
+
+    always_ff @(posedge a_im_clk[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        value_im <= '0;
+      end else begin
+        value_im <= a_im_in;
+      end
+    end
+
+    assign a_re[index] = value_re;
+    assign a_im[index] = value_im;
+  end
+
+  always_ff @(posedge coefficient_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 0; index < TAPS; index++) begin
-        phi_re[index] <= '0;
-        phi_im[index] <= '0;
-        channel_stage[index] <= '0;
-      end
-      for (int index = 1; index <= ORDER; index++) begin
-        a_re[index] <= '0;
-        a_im[index] <= '0;
-      end
       for (int index = 0; index < COEFFICIENTS; index++) begin
         coefficient_stage[index] <= '0;
       end
-      loaded <= '0;
-      error <= '0;
-      energy <= '0;
-      coefficient_energy <= '0;
-      scale_value <= '0;
-      valid7 <= 1'b0;
-      square_re <= '0;
-      square_im <= '0;
     end else begin
-      valid7 <= coefficient_write;
-      square_re <= 14'(coefficient_re * coefficient_re);
-      square_im <= 14'(coefficient_square_im * coefficient_square_im);
-      if (valid7) begin
-        coefficient_energy <= coefficient_energy + 20'(square_re) + 20'(square_im);
+      for (int index = 0; index < COEFFICIENTS - 1; index++) begin
+        coefficient_stage[index] <= coefficient_stage[index+1];
       end
-      if (state == ST_DIVIDE && divide_done) begin
-        a_re[order] <= reflection_re;
-        a_im[order] <= reflection_im;
-      end
-      if (state == ST_ERROR_WAIT && outer == 4'd0 && pipeline_empty) begin
-        if (loaded == 18'sd0) begin
-          error <= 40'd1;
-        end else begin
-          error <= 40'(loaded) << 15;
-        end
-      end
-      if (state == ST_HALF_WAIT) begin
-        coefficient_energy <= '0;
-      end
-      if (scale_state == SCALE_NORMALIZE && !scale_value[32]) begin
-        scale_value <= {scale_value[31:0], 1'b0};
-      end
-      if (state == ST_SQUARE) begin
-        for (int index = 0; index < TAPS - 1; index++) begin
-          channel_stage[index] <= channel_stage[index+1];
-        end
-        channel_stage[TAPS-1] <= channel_stage[0];
-      end
-      if (valid6) begin
-        case (dest6)
-          DEST_RAW: begin
-            energy <= post_re;
-          end
-          DEST_NORM: begin
-            phi_re[0] <= post_re[17:0];
-            phi_im[0] <= '0;
-            loaded <= post_im[17:0];
-          end
-          DEST_PHI: begin
-            phi_re[index6[2:0]] <= post_re[17:0];
-            phi_im[index6[2:0]] <= post_im[17:0];
-          end
-          DEST_A: begin
-            a_re[index6] <= post_re[17:0];
-            a_im[index6] <= post_im[17:0];
-          end
-          DEST_ERROR: begin
-            error <= post_re;
-          end
-          DEST_ENERGY: begin
-            energy <= post_re;
-          end
-          DEST_GA, DEST_G: begin
-            for (int index = 0; index < TAPS - 1; index++) begin
-              channel_stage[index] <= channel_stage[index+1];
-            end
-            channel_stage[TAPS-1] <= {post_im[17:0], post_re[17:0]};
-          end
-          DEST_COEFFICIENT: begin
-            for (int index = 0; index < COEFFICIENTS - 1; index++) begin
-              coefficient_stage[index] <= coefficient_stage[index+1];
-            end
-            coefficient_stage[COEFFICIENTS-1] <= {coefficient_im, coefficient_re};
-          end
-          DEST_M: begin
-            scale_value <= post_re[32:0];
-          end
-          default: begin
-          end
-        endcase
+      if (state == ST_ENERGY) begin
+        coefficient_stage[COEFFICIENTS-1] <= coefficient_stage[0];
+      end else begin
+        coefficient_stage[COEFFICIENTS-1] <= {coefficient_im, coefficient_re};
       end
     end
   end
+
+  // the squares pass rotates the staged taps once round
+  always_ff @(posedge channel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < TAPS; index++) begin
+        channel_stage[index] <= '0;
+      end
+    end else begin
+      for (int index = 0; index < TAPS - 1; index++) begin
+        channel_stage[index] <= channel_stage[index+1];
+      end
+      if (state == ST_SQUARE) begin
+        channel_stage[TAPS-1] <= channel_stage[0];
+      end else begin
+        channel_stage[TAPS-1] <= {write_im[17:0], write_re[17:0]};
+      end
+    end
+  end
+
+  always_ff @(posedge energy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy <= '0;
+    end else begin
+      energy <= write_re;
+    end
+  end
+
+  // the loaded power waits in the error register until the recursion starts
+  always_ff @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error <= '0;
+    end else if (state == ST_NORM_WAIT) begin
+      error <= energy + (40'(noise) << 8);
+    end else if (state == ST_ERROR_WAIT) begin
+      error <= (loaded == 18'sd0) ? 40'd1 : (40'(loaded) << 15);
+    end else begin
+      error <= write_re;
+    end
+  end
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_value <= '0;
+    end else if (write_valid & (write_dest == DEST_M)) begin
+      scale_value <= write_re[32:0];
+    end else begin
+      scale_value <= {scale_value[31:0], 1'b0};
+    end
+  end
+
 
   always_comb begin
     for (int index = 0; index < COEFFICIENTS; index++) begin
@@ -1425,7 +1561,7 @@ module prefilter_design (
 
   assign energy_length = bit_length(energy);
   assign error_length = bit_length(error);
-  assign loaded_length = bit_length(loaded_raw);
+  assign loaded_length = bit_length(error);
   assign channel_length = signed'({1'b0, energy_length}) - 7'sd21;
   assign exponent_bound = (7'd15 + 7'(phi_shift) + 7'(error_length) + 7'd1) >> 1;
   assign shift_sum = 8'sd15 - signed'({3'b000, exponent}) + signed'({3'b000, phi_shift}) + 8'(channel_shift);
@@ -1433,16 +1569,10 @@ module prefilter_design (
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       phi_shift <= '0;
-      loaded_raw <= '0;
       channel_shift <= '0;
       exponent <= '0;
-      out_shift <= '0;
       record_shift <= '0;
-      record_scale <= '0;
     end else begin
-      if (state == ST_NORM_WAIT) begin
-        loaded_raw <= energy + (40'(noise) << 8);
-      end
       if (state == ST_NORM_SHIFT) begin
         phi_shift <= (loaded_length > 6'd17) ? 5'(loaded_length - 17) : 5'd0;
       end
@@ -1450,20 +1580,14 @@ module prefilter_design (
         channel_shift <= 5'(channel_length >>> 1);
         exponent <= (exponent_bound > 7'd7) ? 5'(exponent_bound - 7) : 5'd0;
       end
-      if (state == ST_SHIFT) begin
-        if (shift_sum < -8'sd14) begin
-          out_shift <= -6'sd14;
-        end else if (shift_sum > 8'sd30) begin
-          out_shift <= 6'sd30;
-        end else begin
-          out_shift <= 6'(shift_sum);
-        end
-      end
       if (state == ST_HALF_WAIT && !record_valid) begin
-        record_shift <= out_shift;
-      end
-      if (state == ST_FINISH && pipeline_empty && scale_state == SCALE_DONE) begin
-        record_scale <= scale;
+        if (shift_sum < -8'sd14) begin
+          record_shift <= -6'sd14;
+        end else if (shift_sum > 8'sd30) begin
+          record_shift <= 6'sd30;
+        end else begin
+          record_shift <= 6'(shift_sum);
+        end
       end
     end
   end
@@ -1473,7 +1597,7 @@ module prefilter_design (
   logic signed [7:0] scale_double;
 
   assign scale_length = 8'sd33 - signed'({2'b00, scale_zeros});
-  assign scale_double = signed'({out_shift[5], out_shift, 1'b0});
+  assign scale_double = signed'({record_shift[5], record_shift, 1'b0});
   assign scale_right = scale_length - scale_double;
 
   always_ff @(posedge datapath_clk or negedge rst_n) begin
@@ -1482,14 +1606,14 @@ module prefilter_design (
       scale_zeros <= '0;
       scale_count <= '0;
       scale_zero <= 1'b0;
-      scale <= '0;
+      record_scale <= '0;
     end else begin
       case (scale_state)
         SCALE_IDLE: begin
-          if (valid6 && dest6 == DEST_M) begin
+          if (write_valid && write_dest == DEST_M) begin
             scale_zeros <= '0;
             scale_count <= '0;
-            scale_zero <= (post_re[32:0] == 33'd0);
+            scale_zero <= (write_re[32:0] == 33'd0);
             scale_state <= SCALE_NORMALIZE;
           end
         end
@@ -1509,13 +1633,13 @@ module prefilter_design (
           if (divide_done) begin
             scale_state <= SCALE_DONE;
             if (scale_zero || scale_right < 8'sd0) begin
-              scale <= 16'hFFFF;
+              record_scale <= 16'hFFFF;
             end else if (scale_right > 8'sd17) begin
-              scale <= '0;
-            end else if ((quotient_re >> scale_right) > 17'd65535) begin
-              scale <= 16'hFFFF;
+              record_scale <= '0;
+            end else if ((quotient >> scale_right) > 17'd65535) begin
+              record_scale <= 16'hFFFF;
             end else begin
-              scale <= 16'(quotient_re >> scale_right);
+              record_scale <= 16'(quotient >> scale_right);
             end
           end
         end
