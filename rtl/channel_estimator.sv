@@ -63,9 +63,10 @@ module channel_estimator (
   localparam logic [3:0] LAST_PASS = 4'd14;
   localparam logic [3:0] FIRST_ENERGY_PASS = 4'd6;
 
-  // every wide sum is written out as a ripple-carry chain: the flow maps "+"
-  // onto prefix adders of more than twice the cells, and these chains have
-  // the slack
+  // The lane totals and the offset comparison are written out as
+  // ripple-carry chains, because the flow maps "+" onto prefix adders of more
+  // than twice the cells and these two have the slack. The running sums and
+  // the slide feed the chains through a select and keep "+".
   function automatic logic [36:0] ripple(input logic [35:0] a, input logic [35:0] b, input logic carry_in);
     logic [36:0] carry;
     logic [35:0] sum;
@@ -227,7 +228,6 @@ module channel_estimator (
   logic [15:0] new_edge;
   logic [15:0] old_edge;
   logic [71:0] step_rows;
-  logic [36:0] step_sum;
   logic [20:0] stepped;
   logic [1:0][1:0] step_shift;
   logic        noise_rotate;
@@ -689,7 +689,7 @@ module channel_estimator (
       logic [15:0] operand;
       logic        negate;
       logic [20:0] base;
-      logic [36:0] sum;
+      logic [20:0] sum;
       always_comb begin
         if (residual_tap) begin
           operand = chain[c][b][0][15:0];
@@ -700,8 +700,8 @@ module channel_estimator (
         end
       end
       assign base = running_first ? 21'd0 : running[b][c];
-      assign sum = ripple({{15{base[20]}}, base}, widen(operand) ^ {36{negate}}, negate);
-      assign running_next[b][c] = sum[20:0];
+      assign sum = base + ({{5{operand[15]}}, operand} ^ {21{negate}}) + {20'd0, negate};
+      assign running_next[b][c] = sum;
     end
   end
 
@@ -768,8 +768,7 @@ module channel_estimator (
   end
 
   assign step_rows = compress({{15{step_head[20]}}, step_head}, widen(new_edge) ^ {36{~new_sign}}, widen(old_edge) ^ {36{old_sign}}, ~new_sign);
-  assign step_sum = ripple(step_rows[35:0], step_rows[71:36], old_sign);
-  assign stepped = step_sum[20:0];
+  assign stepped = step_rows[20:0] + step_rows[56:36] + {20'd0, old_sign};
 
   for (genvar c = 0; c < 2; c++) begin : g_step_shift
     for (genvar b = 0; b < 2; b++) begin : g_branch
