@@ -26,33 +26,59 @@ combined slot, never in registers that the next burst overwrites.
    * - unit
      - module
      - job
+     - cells
+     - cycles a burst
    * - intake
      - intake
      - framing checks, derotation, slot allocation, writes both branches
+     - 7,889
+     - 156
    * - channel estimator
      - channel_estimator
      - timing search, least-squares estimate of 7 taps per branch, noise power
+     - 6,118
+     - 1,073 (1,378 at most)
    * - prefilter design
      - prefilter_design
      - fixed-point Levinson-type recursion, once for each half
+     - 15,109
+     - 1,445
    * - prefilter
      - prefilter
      - applies each half's feedforward filters, sums the branches, writes both halves and the header
+     - 12,720
+     - 1,523 (1,679 at most)
    * - trellis
      - trellis_engine, branch_metric, add_compare_select, soft_decision
      - DDFSE over both halves, soft bits
+     - 23,932
+     - 1,940
    * - soft output
      - soft_output
      - reads the soft-bit SRAMs, streams 64-bit words with tags
+     - 1,113
+     - 44
    * - ring
      - ring_node, ring_bridge
      - ring protocol, command and reply FIFOs, registers, table access
+     - 1,727
+     - 
    * - transmit pipe
      - transmit_pipe
      - two register stages of the 72-bit bus
+     - 144
+     - 
    * - wrappers
      - sram_512x32, clock_gate, synchronizer, reset_synchronizer
      - kit cells and macros behind project modules
+     - 1,128
+     - 
+
+Cells are counted by unit with the hierarchy kept and without buffers
+(``make count UNITS=4`` on commit 4b63c76); the wrappers' figure
+includes the eight SRAMs. Cycles are those of one burst with every memory
+request granted, and in parentheses at the worst case of the unit's
+memory conflicts.
 
 Burst geometry
 ~~~~~~~~~~~~~~
@@ -657,7 +683,11 @@ design). The prefilter takes 1,523 cycles from the right record to the
 frame when no request is refused, and one more cycle for each refused
 buffer read. model/prefilter.py gives the
 prefilter's figures (filter_cycles, filter_reads). Its design_cycles still
-counts the schedule of release 1.1, 1,178 cycles.
+counts the schedule of release 1.1, 1,178 cycles, and model/estimator.py's
+cycle and read figures count the estimator of release 1.1 (637 cycles),
+so ``python3 -m model.schedule`` gives release 1.1's stage cycles for
+those two units. The period and the rate are set by the trellis either
+way.
 
 Synthesis
 ---------
