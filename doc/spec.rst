@@ -696,49 +696,52 @@ Yosys reads the RTL with ``read_slang`` and maps it to the kit's cells with
 ABC. Five register groups are mapped to flip-flops by name ahead of any
 optimization (``SYNTH_KEEP_REGISTERS`` in ``flow/config.mk``): the soft
 decision's ``quad_low`` and ``mask_low``, the trellis's
-``issue_hypothesis`` and the two estimator lanes' ``partial_sum``.
-Left to itself, synthesis folds 28 of their bits into constants or
-merges them with equal registers, and the comparison of the netlist with
-the RTL then finds no partner for them. Keeping them adds 1,656 cells
-(164,901 at synthesis, run route-4). A name in the list that matches no
-register stops synthesis before a netlist is written (``make test-keep``).
+``issue_hypothesis``, and the estimator's ``partial_sum`` and
+``partial_carry``. Left to itself, synthesis folds some of their bits into
+constants or merges them with equal registers, and the comparison of the
+netlist with the RTL then finds no partner for them. In release 1.1,
+keeping them added 1,656 cells (164,901 at synthesis, run route-4). A name
+in the list that matches no register stops synthesis before a netlist is
+written (``make test-keep``).
 
 Floorplan
 ---------
 
 Size as built. The estimate was about 33,000 cells. At the configured
-BRANCH_METRIC_UNITS = 4 the units synthesize to 90,562 cells counted by
-unit, without ABC's buffers (``runs/cell-count.rst``, ``make count``),
-about 2.8 times the estimate; the flat netlist of run route-5 holds
-164,901 cells at synthesis with those buffers, which the flow removes
-before the floorplan. The design is neither padded nor cut to the
-estimate, so the outline follows the cells as built.
+BRANCH_METRIC_UNITS = 4 the units synthesize to 70,411 cells counted by
+unit without buffers (the unit table above, ``make count``), about 2.1
+times the estimate; release 1.1 held 90,562. The flat netlist of commit
+4b63c76 holds 61,288 cells and the eight SRAMs at synthesis without ABC's
+buffers, which the flow removes before the floorplan (126,673 with them).
+The design is neither padded nor cut to the estimate, so the outline
+follows the cells as built. Where the cells went in release 1.1, and the
+plan by which release 2.0 recovered about a fifth of them, is recorded in
+``runs/area-1.rst``.
 
 The outline is a rectangle of 1.6:1, east-west, sized for 52% starting
 utilization of the standard cells after scan replacement plus the eight
-SRAMs. In run route-5 the scan-replaced netlist holds 1,314,749 µm² of
+SRAMs. For commit 4b63c76 the scan-replaced netlist holds 1,089,402 µm² of
 standard cells and the SRAMs 637,759 µm² (8 x 79,720 µm²), so the core is
-(1,314,749 + 637,759) / 0.52 = 3,754,823 µm², snapped to the placement
-grid as 2,450.88 x 1,530.90 µm (52.04% starting utilization). With the
-core margin on each side the die is 2,466.24 x 1,546.02 µm, or
-3,812,856 µm². That is 1.58 times the planned 2.42 mm², because the units
-synthesize to about 2.8 times the planned cells while the SRAMs keep
-their planned size.
+(1,089,402 + 637,759) / 0.52 = 3,321,463 µm², snapped to the placement
+grid as 2,305.44 x 1,440.18 µm (52.02% starting utilization). With the
+core margin on each side the die is 2,320.80 x 1,455.30 µm, or
+3,377,460 µm², 11% less than release 1.1's 3,812,856 µm². The area falls
+less than the cell count, because flip-flops keep most of it.
 
-Outline limit. The die area is at most 3,815,000 µm², the outline at
-RTL freeze (die 2,466.24 x 1,546.02 µm at 52% starting utilization) with
-the rounding of the figure above. The RTL and synthesis are frozen, so
-the netlist and the outline repeat from run to run; sign-off reads the
-figure die_area_um2 from the final layout and holds it to the limit.
+Outline limit. The die area is at most 3,815,000 µm², the outline of
+release 1.1 at RTL freeze with the rounding of its figure, and stays so
+until release 2.0's die is signed off. Sign-off reads the figure
+die_area_um2 from the final layout and holds it to the limit.
 
 The SRAMs stand in two rows along the north and south edges of the core,
 with their signal pins, which are all on one edge of the macro, facing the
 logic between the rows. North, west to east: u_buffer0, u_buffer1, the
 sample pins, u_buffer2, u_buffer3, in R0. South: u_inverse, u_combined,
 the soft-bit, ring and test pins, u_soft0, u_soft1, in MX. A row holds
-1,666.56 µm of macro with 20.16 µm channels between neighbours, which
-leaves a centre gap of about 720 µm for the pins. The band between the rows
-is 1,527.12 - 2 x 191.34 = 1,144 µm high before the 15.12 µm halos. The
+1,666.56 µm of macro (4 x 416.64 µm) with 20.16 µm channels between
+neighbours, which leaves a centre gap of 598.56 µm for the pins, and the
+core must be at least about 1,790 µm wide for that. The band between the
+rows is 1,056.06 µm high before the 15.12 µm halos. The
 transmit bus enters at the west edge and leaves at the east edge, at
 mid-height, and its two stages are placed beside their pins.
 

@@ -31,8 +31,9 @@ The interface is specified in `doc/interface.rst`, the design in
 
 The block comes in two revisions. The base revision goes to first
 silicon. The ECO revision is a scripted change of the base's routed
-database (`flow/eco.tcl`) with 0.06 ns of hold uncertainty and a 1.0 ns
-max transition, and goes to the next stepping. It changes no RTL, so
+database (`flow/eco.tcl`, then `flow/eco_hold.tcl`, which repairs hold
+once more on the extraction of the ECO's own route) with 0.06 ns of hold
+uncertainty and a 1.0 ns max transition, and goes to the next stepping. It changes no RTL, so
 `eco/` holds no patch. It adds and resizes cells, so that stepping changes
 the front-end layers as well as metal (`doc/integration.rst`). In each
 detailed route of the ECO, every clock net is held as special wires, so
@@ -179,7 +180,10 @@ Other targets:
 | `make -k checks-own` | the own checks below, on the final files |
 | `make -k test-checks` | each own check on a bad input and on the good one, and synthesis on a misspelt kept register (`make test-keep`) |
 | `make slack` | setup and hold WNS and TNS by clock and mode at the slow corner on the placed database (`SLACK_DB` names another), one OpenROAD session a mode; a report, not a check |
-| `make count UNITS=4` | cell count by unit (`scripts/cells_by_unit.py build/count/4/cells.txt`) |
+| `make count UNITS=4` | cell count and area by unit (`scripts/cells_by_unit.py build/count/4/cells.txt`) |
+| `make kinds UNITS=4` | cells by unit and kind of operator, multipliers and reads by index by shape (`scripts/cells_by_kind.tcl`, `scripts/cells_by_kind.py`) |
+| `make causes CAUSE_DB=FILE` | cells of a database by the flow step that made them, and flip-flops by unit (`scripts/cells_by_cause.py`; `--fanout 8` adds the fewest buffers that the nets over the fanout limit need) |
+| `make slack-units SLACK_DB=FILE` | setup slack of every endpoint by unit, functional mode, slow corner, before routing (`scripts/slack_by_unit.tcl`) |
 | `python3 -m model.schedule` | cycles per burst for 4 to 8 branch-metric units |
 | `python3 -m model.equalizer` | bit error rates of the model through multipath channels |
 | `python3 -m model.cases` | regenerates `tests/cases/` |
