@@ -205,7 +205,6 @@ module channel_estimator (
   logic        residual_load;
   logic        residual_tap;
   logic        residual_done;
-  logic [2:0]  residual_index;
   logic        residual_sign;
   logic        running_update;
   logic        running_first;
@@ -636,8 +635,14 @@ module channel_estimator (
   // noise beats: load the observation, then take off each tap's contribution
   assign residual_load = residual_active & (residual_beat == 3'd0) & sample_ready;
   assign residual_tap = residual_active & (residual_beat != 3'd0);
-  assign residual_index = residual_beat - 3'd1;
-  assign residual_sign = estimate_training[5'd8 + {1'b0, residual_observation} - {2'd0, residual_index}];
+
+  // The training bit of the next beat's tap is looked up as the beat
+  // advances, so that the variable select is off the running sums' path.
+  always_ff @(posedge clk) begin
+    if (residual_load | residual_tap) begin
+      residual_sign <= estimate_training[5'd8 + {1'b0, residual_observation} - {2'd0, residual_beat}];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
