@@ -86,8 +86,9 @@ $(CLOCK_BRANCHES): $(CTS) $(ROOT)/flow/clock_branches.py
 $(CTS_REPAIRED): $(CLOCK_BRANCHES) $(ROOT)/flow/cts_repair.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/cts_repair.tcl > $(LOG)/4_3_cts_repaired.log 2>&1 || { tail -20 $(LOG)/4_3_cts_repaired.log; exit 1; }
 
-$(GLOBAL_ROUTE): $(CTS_REPAIRED) $(ROOT)/flow/global_route.tcl $(ROOT)/flow/chains.tcl $(CONSTRAINTS)
+$(GLOBAL_ROUTE): $(CTS_REPAIRED) $(ROOT)/flow/global_route.tcl $(ROOT)/flow/global_route_repair.tcl $(ROOT)/flow/chains.tcl $(CONSTRAINTS)
 	$(OPENROAD) flow/global_route.tcl > $(LOG)/5_1_global_route.log 2>&1 || { tail -20 $(LOG)/5_1_global_route.log; exit 1; }
+	$(OPENROAD) flow/global_route_repair.tcl > $(LOG)/5_1_global_route_repair.log 2>&1 || { tail -20 $(LOG)/5_1_global_route_repair.log; exit 1; }
 
 $(ROUTED): $(GLOBAL_ROUTE) $(ROOT)/flow/detail_route.tcl $(ROOT)/flow/antenna.tcl
 	$(OPENROAD) flow/detail_route.tcl > $(LOG)/5_2_route.log 2>&1 || { tail -20 $(LOG)/5_2_route.log; exit 1; }

@@ -26,30 +26,5 @@ foreach corner {slow fast} {
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH) -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence $::env(CTS_REPAIR_SEQUENCE)
 
-# chains of rebuffer cells go, as after placement, and sizing closes the rest
-source flow/chains.tcl
-remove_rebuffer_chains
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence "sizeup,swap"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
-detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_repaired.rpt -verbose
-
-repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-check_antennas
-check_placement -verbose
-
-estimate_parasitics -global_routing
-report_design_area
-report_check_types -max_slew -max_capacitance -max_fanout
-foreach corner {slow fast} {
-    puts [format "%s after repair: setup wns %.3f tns %.2f, hold wns %.3f tns %.2f" $corner \
-        [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-        [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-}
-report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 3 > $reports/global_route_paths.txt
-report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -digits 3 > $reports/global_route_hold_paths.txt
-
 global_connect
-write_guides $::env(OUT)/5_1_global_route.guide
-write_db $::env(OUT)/5_1_global_route.odb
+write_db $::env(OUT)/5_1_global_route_timing.odb
