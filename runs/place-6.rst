@@ -88,7 +88,7 @@ training bit (the sign of the noise beat's tap), its fanout to the 21-bit
 running sums of both branches and parts, the sum, and the chain select, to
 the chain registers: 7.72 ns of logic with placement parasitics, and over
 the period with global-route wires. The training bit is now looked up a
-cycle ahead as the beat advances, in a register (commit after 4b63c76).
+cycle ahead as the beat advances, in a register (commit 2710115).
 Earlier in the same placement the sums themselves had been ripple chains
 (-0.073 ns placed on commit 82cf59c), and they use the flow's adders since.
 
