@@ -208,7 +208,12 @@ def remove_delay(name):
     odb.dbInst_destroy(cell)
     odb.dbNet_destroy(between)
 
-for round_number in range(12):
+# A cell taken back is not tried again at once on the same pin, so that a
+# pin whose gap lies just past one cell's delay does not swing between the
+# two states.
+taken_back = {name: None for name in srams}
+rounds = 16
+for round_number in range(rounds):
     design.evalTclString("detailed_placement")
     design.evalTclString("estimate_parasitics -placement")
     mean = statistics.mean(arrival(pin) for pin in register_pins)
@@ -223,14 +228,15 @@ for round_number in range(12):
         if gap < 0:
             if not chains[name]:
                 raise SystemExit(f"{name}: the branch alone is later than the lead")
+            taken_back[name] = chains[name][-1].getMaster().getName()
             remove_delay(name)
             continue
-        fitting = [cell for nominal, cell in delay_cells if nominal <= gap + tolerance]
+        fitting = [cell for nominal, cell in delay_cells if nominal <= gap + tolerance and cell != taken_back[name]]
         add_delay(name, fitting[0] if fitting else delay_cells[-1][1])
     if settled:
         break
 else:
-    raise SystemExit(f"SRAM clock pins not within {tolerance} ns of a {lead} ns lead after 12 rounds")
+    raise SystemExit(f"SRAM clock pins not within {tolerance} ns of a {lead} ns lead after {rounds} rounds")
 
 design.evalTclString("check_placement -verbose")
 design.evalTclString("global_connect")
