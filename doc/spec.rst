@@ -31,12 +31,12 @@ combined slot, never in registers that the next burst overwrites.
    * - intake
      - intake
      - framing checks, derotation, slot allocation, writes both branches
-     - 7,889
+     - 7,856
      - 156
    * - channel estimator
      - channel_estimator
      - timing search, least-squares estimate of 7 taps per branch, noise power
-     - 6,118
+     - 6,035
      - 1,073 (1,378 at most)
    * - prefilter design
      - prefilter_design
@@ -75,7 +75,7 @@ combined slot, never in registers that the next burst overwrites.
      - 
 
 Cells are counted by unit with the hierarchy kept and without buffers
-(``make count UNITS=4`` on commit 4b63c76); the wrappers' figure
+(``make count UNITS=4`` on commit 2710115); the wrappers' figure
 includes the eight SRAMs. Cycles are those of one burst with every memory
 request granted, and in parentheses at the worst case of the unit's
 memory conflicts.
@@ -708,11 +708,11 @@ Floorplan
 ---------
 
 Size as built. The estimate was about 33,000 cells. At the configured
-BRANCH_METRIC_UNITS = 4 the units synthesize to 70,411 cells counted by
+BRANCH_METRIC_UNITS = 4 the units synthesize to 70,295 cells counted by
 unit without buffers (the unit table above, ``make count``), about 2.1
 times the estimate; release 1.1 held 90,562. The flat netlist of commit
-4b63c76 holds 61,288 cells and the eight SRAMs at synthesis without ABC's
-buffers, which the flow removes before the floorplan (126,673 with them).
+2710115 holds 61,161 cells and the eight SRAMs at synthesis without ABC's
+buffers, which the flow removes before the floorplan (126,419 with them).
 The design is neither padded nor cut to the estimate, so the outline
 follows the cells as built. Where the cells went in release 1.1, and the
 plan by which release 2.0 recovered about a fifth of them, is recorded in
@@ -720,12 +720,12 @@ plan by which release 2.0 recovered about a fifth of them, is recorded in
 
 The outline is a rectangle of 1.6:1, east-west, sized for 52% starting
 utilization of the standard cells after scan replacement plus the eight
-SRAMs. For commit 4b63c76 the scan-replaced netlist holds 1,089,402 µm² of
+SRAMs. For commit 2710115 the scan-replaced netlist holds 1,089,204 µm² of
 standard cells and the SRAMs 637,759 µm² (8 x 79,720 µm²), so the core is
-(1,089,402 + 637,759) / 0.52 = 3,321,463 µm², snapped to the placement
-grid as 2,305.44 x 1,440.18 µm (52.02% starting utilization). With the
-core margin on each side the die is 2,320.80 x 1,455.30 µm, or
-3,377,460 µm², 11% less than release 1.1's 3,812,856 µm². The area falls
+(1,089,204 + 637,759) / 0.52 = 3,321,083 µm², snapped to the placement
+grid as 2,304.96 x 1,440.18 µm (52.02% starting utilization). With the
+core margin on each side the die is 2,320.32 x 1,455.30 µm, or
+3,376,762 µm², 11% less than release 1.1's 3,812,856 µm². The area falls
 less than the cell count, because flip-flops keep most of it.
 
 Outline limit. The die area is at most 3,815,000 µm², the outline of
@@ -739,7 +739,7 @@ logic between the rows. North, west to east: u_buffer0, u_buffer1, the
 sample pins, u_buffer2, u_buffer3, in R0. South: u_inverse, u_combined,
 the soft-bit, ring and test pins, u_soft0, u_soft1, in MX. A row holds
 1,666.56 µm of macro (4 x 416.64 µm) with 20.16 µm channels between
-neighbours, which leaves a centre gap of 598.56 µm for the pins, and the
+neighbours, which leaves a centre gap of about 598 µm for the pins, and the
 core must be at least about 1,790 µm wide for that. The band between the
 rows is 1,056.06 µm high before the 15.12 µm halos. The
 transmit bus enters at the west edge and leaves at the east edge, at
