@@ -53,20 +53,25 @@ def clock_nets(port):
     return labelled.values()
 
 # The tree builder sometimes clusters a register with others far away
-# (a west transmit register on an east leaf). Such a register moves to
-# the nearest leaf of its own branch that has a load to spare.
+# (a west transmit register on an east leaf), or hangs it on a trunk net
+# among buffers. Such a register moves to the nearest leaf of its own
+# branch that has a load to spare.
 reach = float(os.environ["CLOCK_LEAF_REACH"])
 max_loads = int(os.environ["CTS_CLUSTER_SIZE"])
 for port in ("clk_eq", "clk_tx", "clk_ring"):
     leaves = []
+    nets = []
     for net, group in clock_nets(port):
         loads = [i for i in net.getITerms() if i.isInputSignal()]
         source = driver(net)
-        if source is not None and loads and all(is_register(i.getInst()) for i in loads):
+        if source is None or not loads:
+            continue
+        nets.append((net, group, source))
+        if all(is_register(i.getInst()) for i in loads):
             leaves.append((net, group, source))
     moved = 0
-    for net, group, source in leaves:
-        for sink in [i for i in net.getITerms() if i.isInputSignal()]:
+    for net, group, source in nets:
+        for sink in [i for i in net.getITerms() if i.isInputSignal() and is_register(i.getInst())]:
             if distance(sink, source) <= reach:
                 continue
             options = [(distance(sink, other_source), other)
