@@ -31,3 +31,5 @@ views-1,3fb9a11,4,hand-off views of route-10 and eco-10 written again with anten
 place-5,e553434,4,placed and trees repaired on release 1.1's netlist: ties shared and no dummy loads (95243 cells after the tree repair),0.049,0.00,0.050,not routed,not routed,1314749,2450.88 x 1530.90,52.04%
 eco-11,23e2d7e,4,ECO with the new hold stage on release 1.1's routed base; 0 of 2456 clock nets changed; sign-off not run,0.156,0.00,0.051,not reported,0,1314749,2450.88 x 1530.90,52.04%
 place-6,4b63c76,4,trees repaired; global route stopped (tool crash in the rebuffer-chain removal after a repair to -0.343 ns),0.055,0.00,0.049,0 (before repair),not routed,1089402,2305.44 x 1440.18,52.02%
+route-12,621ad3d,4,GDS of the base; sign-off run not the release run: FAIL on one clock pin slew (150.11 ps at typ) and the record check; mutants open; 73774 placed cells,0.080,0.00,0.050,0,0,1089204,2304.96 x 1440.18,52.02%
+eco-12,621ad3d,4,ECO with its hold stage on route-12; 0 of 2323 clock nets changed; sign-off not run; func-mode port hold 0.024 ns,0.232,0.00,0.050,not reported,not run,1089204,2304.96 x 1440.18,52.02%

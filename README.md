@@ -13,7 +13,8 @@ clocked at 117 MHz (equalizer), 104 MHz (transmit bus) and 26 MHz
 
 ![placement of the base revision by unit](doc/floorplan.png)
 
-Placement of the base revision, drawn from its final database by
+Placement of the base revision of main (run route-12, release 2.0's RTL),
+drawn from its final database by
 `scripts/floorplan_image.py` (`make -f flow/Makefile floorplan-image`):
 cells coloured by unit, the eight SRAMs outlined and named along the top
 and bottom edges, the two transmit stages in red at the left and right
@@ -121,14 +122,68 @@ Release 1.0's figures (route-8, eco-4) are in those runs' records; the
 base's are the same, and the ECO's differ in setup (0.172 ns), hold
 (0.049 ns), moved cells (38) and clock nets (10 of 2,456 changed).
 
-After release 1.1, main changes the hand-off views and the order of
-`make test`. The abstract LEF of each revision carries the antenna gate
-and diffusion area behind each signal pin (run views-1, on the release
-run's layouts, with every other view file unchanged). `make test` runs
-the flow's placement beside the benches: `.ci/run` on a clean clone of
-b44c82a passed in 17 min 15 s, against 25 min 41 s with them in series (9e6f012), and
-its placed database is byte for byte the one of the full flow. No
-layout, constraint or sign-off figure changed.
+### Release 2.0, in progress
+
+Main holds release 2.0, a derivative of the same block with the same
+function at the ports, interfaces, SRAMs, clocks, modes and pins, in
+fewer cells and a smaller die. It is not released yet: its release run,
+one `make signoff` from a clean checkout, has not been made, and the
+figures above remain release 1.1's. Where release 1.1's cells went, and the
+plan of savings, is recorded in `runs/area-1.rst`. The changes:
+
+- RTL of four units, each held to the unchanged model by its unit
+  testbench over many seeds and at the input extremes, with the bounds of
+  every word in `doc/spec.rst`: the intake derotates through carry-save
+  trees of signed-digit rows, the channel estimator runs on one multiplier,
+  prefilter design on one divider with Booth-coded products and clock-gated
+  register groups, and the prefilter forms its products in radix-4
+  carry-save form. Cycles a burst: estimator 1,073 (637 before), prefilter
+  design 1,445 (1,178), the rest unchanged; a burst still takes 1,941 cycles.
+- Flow: tie cells shared by up to 8 neighbouring loads (`flow/ties.py`),
+  clock trees without dummy loads, the global route stage in two sessions,
+  an SRAM clock tuning that cannot swing, and the ECO's second hold stage
+  on its own extraction (`flow/eco_hold.tcl`, run eco-11: 0.038 to
+  0.051 ns on release 1.1's base).
+
+| figure | release 1.1 (route-10) | main (route-12) |
+|---|---|---|
+| cells by unit, hierarchy kept, no buffers | 90,562 | 70,295 (`make count`, commit 2710115) |
+| cells as placed, fillers and antenna diodes aside | 101,112 | 73,774 |
+| standard-cell area as placed | 1,594,968 µm² | 1,284,300 µm² |
+| flip-flops | 10,916 | 9,804 |
+| die | 2,466.24 x 1,546.02 µm, 3,812,856 µm² | 2,320.32 x 1,455.30 µm, 3,376,762 µm² |
+| worst setup, slow corner | 0.114 ns | 0.080 ns (flow's extraction) |
+| worst hold, fast corner | 0.050 ns | 0.050 ns (flow's extraction) |
+
+`signoff run` on route-12's build (not the release run, not recorded)
+gave `SIGNOFF FAIL burst_equalizer (not signed off): 28 passed; failed:
+clocks, record; open: mutants`. Setup, hold, slew, equivalence with the
+synthesized netlist and with the RTL, DRC (0), LVS, antenna, IR drop
+(0.079%), crossings, coverage and the bench passed, and power fell from
+75.2 to 49.4 mW. The clocks check failed on one register's clock slew,
+150.11 ps against 150 ps at the typical corner; `flow/clock_branches.py`
+now moves such a register off its trunk net, and at the tree stage its
+slew falls from 0.357 to 0.157 ns (slow corner), but no routed layout with
+that change has been signed off. The record check fails because the run
+is held to release 1.1's recorded figures, which the release run of 2.0
+replaces. The own checks all passed on route-12. The ECO on route-12 (its
+new hold stage included) changed 44 and moved 30 of 73,774 cells, added
+126, kept every one of the 2,323 clock nets, and kept hold buffers at
+0.90% of the cell area. Its worst hold endpoint in the functional mode
+file is a port path (sample_carrier[0] into the intake) at 0.024 ns:
+met, but under the flow's 0.05 ns margin, because the ECO repairs hold
+against `constraints/eco/flow.sdc`, which does not time that port path as
+the mode file does. The mutant draw of the new RTL gives 25 of 30 and 18 of
+20 in control; its survivors and their reasons are in `signoff/pending`.
+`model/schedule.py` still gives release 1.1's cycles for the estimator and
+prefilter design, because the model is kept as it is.
+
+After release 1.1 and before this work, main also changed the hand-off
+views and the order of `make test`. The abstract LEF of each revision
+carries the antenna gate and diffusion area behind each signal pin (run
+views-1, on release 1.1's layouts). `make test` runs the flow's placement
+beside the benches: `.ci/run` on a clean clone of b44c82a passed in
+17 min 15 s, against 25 min 41 s with them in series (9e6f012).
 
 Open items stand in `signoff/pending` with their figures.
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote on
