@@ -178,7 +178,7 @@ the mode file does. The mutant draw of the new RTL gives 25 of 30 and 18 of
 `model/schedule.py` still gives release 1.1's cycles for the estimator and
 prefilter design, because the model is kept as it is.
 
-After release 1.1 and before this work, main also changed the hand-off
+Between release 1.1 and these changes, main also changed the hand-off
 views and the order of `make test`. The abstract LEF of each revision
 carries the antenna gate and diffusion area behind each signal pin (run
 views-1, on release 1.1's layouts). `make test` runs the flow's placement
