@@ -122,7 +122,9 @@ module ring_bridge #(
   logic [31:0] command_data;
 
   assign active = decode_stage | access_stage | wait_stage | reply_stage;
-  assign command_pop = ~command_empty & ~reply_full & ~active;
+  // only a read needs room for its reply, so a write never waits behind
+  // replies that the master has not collected
+  assign command_pop = ~command_empty & ~active & (command_next[48] | ~reply_full);
 
   clock_gate u_command_gate (
     .clk         (clk_eq),

@@ -120,8 +120,10 @@ module ring_node (
 
   // outgoing byte
   logic       substitute;
+  logic       command_mark;
   logic [7:0] reply_byte;
   logic [7:0] out_byte;
+  logic [7:0] out_register;
 
   assign substitute = byte_valid & frame_carry & ready & (position >= 4'd1) & (position <= 4'd6);
 
@@ -143,25 +145,29 @@ module ring_node (
       out_byte = {command, hop - 6'd1};
     end else if (substitute) begin
       out_byte = reply_byte;
-    end else if (take) begin
-      out_byte = TAKEN;
-    end else if (deliver) begin
-      out_byte = REPLY;
     end else if (acting) begin
-      out_byte = REFUSED;
+      out_byte = {REFUSED[7:1], take | deliver};
     end else begin
       out_byte = ring_in_data;
     end
   end
 
+  // fifo_ready, command_full and reads_full fall asynchronously when a reset
+  // asserts, so the decision is registered in one flop (bit 0) and bit 1 of a
+  // write or read mark is derived from it after the register. Both bits then
+  // follow one settled value, and the mark is always 0x01 or 0x02.
   always_ff @(posedge clk or negedge node_rst_n) begin
     if (!node_rst_n) begin
       ring_out_valid <= 1'b0;
-      ring_out_data <= '0;
+      out_register <= '0;
+      command_mark <= 1'b0;
     end else begin
       ring_out_valid <= byte_valid;
-      ring_out_data <= out_byte;
+      out_register <= out_byte;
+      command_mark <= acting & (frame_command != COLLECT);
     end
   end
+
+  assign ring_out_data = {out_register[7:2], out_register[1] & ~(command_mark & out_register[0]), out_register[0]};
 
 endmodule
