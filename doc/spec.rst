@@ -711,8 +711,8 @@ Size as built. The estimate was about 33,000 cells. At the configured
 BRANCH_METRIC_UNITS = 4 the units synthesize to 70,295 cells counted by
 unit without buffers (the unit table above, ``make count``), about 2.1
 times the estimate; release 1.1 held 90,562. The flat netlist of commit
-2710115 holds 61,161 cells and the eight SRAMs at synthesis without ABC's
-buffers, which the flow removes before the floorplan (126,419 with them).
+f971786 holds 61,082 cells and the eight SRAMs at synthesis without ABC's
+buffers, which the flow removes before the floorplan (126,255 with them).
 The design is neither padded nor cut to the estimate, so the outline
 follows the cells as built. Where the cells went in release 1.1, and the
 plan by which release 2.0 recovered about a fifth of them, is recorded in
@@ -720,12 +720,12 @@ plan by which release 2.0 recovered about a fifth of them, is recorded in
 
 The outline is a rectangle of 1.6:1, east-west, sized for 52% starting
 utilization of the standard cells after scan replacement plus the eight
-SRAMs. For commit 2710115 the scan-replaced netlist holds 1,089,204 µm² of
+SRAMs. For commit f971786 the scan-replaced netlist holds 1,088,214 µm² of
 standard cells and the SRAMs 637,759 µm² (8 x 79,720 µm²), so the core is
-(1,089,204 + 637,759) / 0.52 = 3,321,083 µm², snapped to the placement
-grid as 2,304.96 x 1,440.18 µm (52.02% starting utilization). With the
-core margin on each side the die is 2,320.32 x 1,455.30 µm, or
-3,376,762 µm², 11% less than release 1.1's 3,812,856 µm². The area falls
+(1,088,214 + 637,759) / 0.52 = 3,319,179 µm², snapped to the placement
+grid as 2,304.48 x 1,440.18 µm (52.00% starting utilization). With the
+core margin on each side the die is 2,319.84 x 1,455.30 µm, or
+3,376,063 µm², 11% less than release 1.1's 3,812,856 µm². The area falls
 less than the cell count, because flip-flops keep most of it.
 
 Outline limit. The die area is at most 3,815,000 µm², the outline of
