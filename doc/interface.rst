@@ -3,8 +3,8 @@ Burst equalizer interface
 
 This manual gives what is seen at the ports and registers of ``burst_equalizer``.
 A user, or a testbench, needs nothing else to drive the block and check its
-results. Sizes and formats inside the block are given in the specification
-(``doc/spec.rst``) only where they reach a port.
+results. Sizes and formats inside the block are given here only where they
+reach a port, and the rest are in the Burst equalizer specification.
 
 Clocks and resets
 -----------------
@@ -33,7 +33,11 @@ Clocks and resets
      - rst_ring_n
      - ring node, ring side of both ring FIFOs
 
-The three clocks are mutually asynchronous. Every reset is active low.
+The three clocks are mutually asynchronous. A clock may run slower than
+its frequency in the table, down to 25 MHz for clk_eq and clk_ring and
+100 MHz for clk_tx, at which the minimum reset lengths still give a full
+cycle. clk_eq must not be slower than clk_ring, because the ring timing
+below assumes it. Every reset is active low.
 Assertion is asynchronous, and deassertion passes a two-flop synchronizer
 in the domain, so the logic leaves reset on the second rising edge of its
 clock after the pin rises. With ``test_mode`` high the synchronizers are
@@ -72,18 +76,22 @@ What each reset alone does
    * - rst_ring_n
      - clears the ring node, both ring FIFOs on both sides, and discards
        replies that were not collected. Frames passing during the reset are lost.
-     - ring_out_valid low. After release the node ignores ring input until
-       it has seen ring_in_valid low for one cycle.
+     - ring_out_valid low. After release the node ignores ring input, and
+       forwards none of it, until it has seen ring_in_valid low for one cycle.
 
 While rst_eq_n is low the node refuses every frame, and it goes on
-refusing frames whose eighth byte passes at the first or second clk_ring
-edge after the pin rises. From the third edge on it takes them again.
+refusing frames whose eighth byte passes at the first, second or third
+clk_ring edge after the pin rises. From the fourth edge on it takes them
+again. The one exception is a write or read frame whose eighth byte
+arrives in the clk_ring cycle in which rst_eq_n asserts. It can still be
+marked 0x01, and its command is then lost.
 
 A reset of the ring FIFOs always clears both sides together, so neither
 side can see old entries after a reset of one domain. No port accepts a
 transfer while the logic behind it is in reset: the sample port holds
 sample_ready low, the soft-bit port holds soft_valid low, and the ring node
-refuses frames while either clk_eq or the ring FIFOs are in reset.
+refuses frames while either clk_eq or the ring FIFOs are in reset, apart
+from the frame in the cycle of assertion described above.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -269,7 +277,9 @@ either a burst is in progress or a free burst slot exists for the next one.
 There are six burst slots. A slot is freed once the prefilter has read the
 burst, so with the pipeline full sample_ready falls at a sample that would
 carry sample_first, and rises again when a slot frees. Inside a burst
-sample_ready stays high.
+sample_ready stays high while enable is set. If enable is cleared inside a
+burst, sample_ready is held low and the rest of the burst is taken once
+enable is set again.
 
 Malformed bursts
 ~~~~~~~~~~~~~~~~
@@ -335,8 +345,9 @@ Ring
 ----
 
 The register ring is an 8-bit daisy chain with a valid bit, on clk_ring.
-The block is one node: every cycle it passes ring_in to ring_out with one
-cycle of delay, changing only the bytes described below.
+The block is one node. It passes each valid byte from ring_in to ring_out
+with one cycle of delay, changing only the bytes described below, except
+after rst_ring_n (What each reset alone does).
 
 Frames
 ~~~~~~
@@ -413,9 +424,12 @@ the mark.
 
 A write or read frame is refused when the command FIFO is full, when
 clk_eq or the ring FIFOs are in reset, or, for a read, when four reads are
-already outstanding (taken and not yet collected). A collect frame is
-refused when no reply has arrived yet. A reply leaves the node only in a
-collect frame, so the node never adds a frame to the ring and never needs
+already outstanding (taken and not yet collected). The node judges these
+states as they stand at the clk_ring edge of the frame's seventh byte. The
+command FIFO holds four commands. A collect frame is refused when no reply
+has reached the node by its first byte. Bytes 1 to 6 of a refused collect
+frame may carry parts of the oldest reply. A reply leaves the node only in
+a collect frame, so the node never adds a frame to the ring and never needs
 to stall it.
 
 For a collect frame with a reply ready, the node replaces bytes 1 to 6 with
@@ -431,11 +445,18 @@ Commands are executed in the order in which they were taken. A read is
 executed after every write taken before it, so a read of an address just
 written returns the new value. A command is taken in the clk_ring cycle of
 its eighth byte. It reaches clk_eq after at most 4 clk_ring cycles and is
-executed within 4 clk_eq cycles after that.
+executed within 4 clk_eq cycles after that, whatever the number of
+uncollected replies. Only a read needs room in the reply FIFO, which holds
+four replies, one for each read that can be outstanding. A read's reply
+reaches the node within 4 clk_ring cycles of its execution, and a collect
+frame whose first byte passes later is answered.
 
-A command taken shortly before rst_eq_n or rst_ring_n asserts may be lost.
-The master detects the loss of clk_eq state by reading CONTROL, whose
-``enable`` bit reads 0 after a clk_eq reset.
+A command that has not been executed when rst_eq_n or rst_ring_n asserts
+may be lost. By the bound above, that is a command taken within 4 clk_ring
+cycles plus 4 clk_eq cycles before the reset asserts, or one marked 0x01
+in the clk_ring cycle in which rst_eq_n asserts. The master detects the
+loss of clk_eq state by reading CONTROL, whose ``enable`` bit reads 0 after
+a clk_eq reset.
 
 Address map
 ~~~~~~~~~~~
@@ -450,11 +471,14 @@ Address map
    * - 0x0000
      - CONTROL
      - read, write
-     - [0] enable; other bits read 0
+     - [0] enable, which gates the sample port only. Bursts already
+       accepted are still delivered. Other bits read 0.
    * - 0x0001
      - STATUS
      - read
-     - [0] enable; [1] a burst is in the pipeline; [7:4] BRANCH_METRIC_UNITS
+     - [0] enable. [1] a burst is in the pipeline, from the burst's first
+       sample until its last soft-bit word is taken or it is dropped.
+       [7:4] BRANCH_METRIC_UNITS.
    * - 0x0002
      - ACCEPTED
      - read
@@ -474,7 +498,8 @@ Address map
 
 A write to a read-only register or to an address that is not listed has no
 effect. A read of an address that is not listed returns 0. Every register
-above is cleared by rst_eq_n.
+above is cleared by rst_eq_n. ACCEPTED, DROPPED and DELIVERED count an
+event within 8 clk_eq cycles of the transfer that completes it.
 
 Tables
 ~~~~~~
@@ -486,7 +511,8 @@ Tables
      - contents
    * - 0 to 447
      - least-squares inverses: training sequence *t* at 56 *t*, tap *j* at
-       8 *j* within it, then observation pairs (see the specification)
+       8 *j* within it, then observation pairs (Burst equalizer
+       specification, Table memory)
    * - 448 to 455
      - the 26 bits of training sequence 0 to 7, bit *i* in [*i*]
    * - 456 to 487

@@ -9,8 +9,8 @@ its midamble, designs and applies a two-branch prefilter, and runs an
 writes max-log soft bits for the channel decoder. The downlink modulator's
 72-bit transmit bus passes through the block in its own clock domain. The
 block is one flat level, ``burst_equalizer``, with eight single-port 512x32
-SRAMs. What is seen at the ports and registers is given in
-``doc/interface.rst``.
+SRAMs. What is seen at the ports and registers is given in the Burst
+equalizer interface.
 
 Units and pipeline
 ------------------
@@ -77,8 +77,12 @@ combined slot, never in registers that the next burst overwrites.
 Cells are counted by unit with the hierarchy kept and without buffers
 (``make count UNITS=4`` on commit 2710115); the wrappers' figure
 includes the eight SRAMs. Cycles are those of one burst with every memory
-request granted, and in parentheses at the worst case of the unit's
-memory conflicts.
+request granted. In parentheses are the most that the unit's memory
+conflicts allow while the intake writes at most one burst into the bank
+that the unit reads during its run, as at one normal burst every 2,048
+cycles. Sample input at full rate, malformed runs included, delays the
+estimator and the prefilter on the bank being written, and the bursts
+behind them, for as long as it lasts. No accepted burst is lost.
 
 Burst geometry
 ~~~~~~~~~~~~~~
@@ -229,9 +233,10 @@ did not use, or else the lowest free slot in the other bank. A
 sample_first inside a burst reuses that burst's slot. Consecutive bursts
 therefore sit in different banks. The estimator works two bursts ahead of
 the prefilter, so in steady state both read one bank, and the prefilter's
-reads win there (``doc/interface.rst``, memory access outcomes). Samples without sample_first outside a burst
-count once for each run, and only a sample_first ends a run. A sample with
-both flags inside a burst counts two drops, in consecutive cycles.
+reads win there (Burst equalizer interface, Memory access outcomes).
+Samples without sample_first outside a burst count once for each run, and
+only a sample_first ends a run. A sample with both flags inside a burst
+counts two drops, in consecutive cycles.
 
 Table memory
 ~~~~~~~~~~~~
@@ -243,8 +248,8 @@ taps. Coefficient *P[j][m]* (tap *j*, observation *m*) is at address
 *m*, as a signed 16-bit value scaled by 2^17. Any 16-bit value is accepted,
 so a table loaded over the ring need not be an exact inverse. Words 448 to
 455 hold the training sequences and 456 to 487 the training-sequence map
-(``doc/interface.rst``). ``model/tables.py`` computes the inverses from the
-training sequences.
+(Burst equalizer interface, Tables). ``model/tables.py`` computes the
+inverses from the training sequences.
 
 Combined memory
 ~~~~~~~~~~~~~~~
@@ -388,12 +393,14 @@ taken as soon as it is valid. estimate_valid then rises 1,072 cycles after
 the descriptor is taken. A beat that needs both memories waits until both
 grant it in one cycle, so a lost grant on one memory costs a repeated read
 on the other. The estimator loses every conflict (Burst equalizer
-interface, memory access outcomes), and each lost grant costs it one cycle.
-Over a burst the intake writes 156 samples and the prefilter reads at most
-136, and a ring command takes a frame of 8 clk_ring cycles, so at most 13
-table commands fall within the 450 cycles that read the table. A burst
-therefore takes at most 1,073 + 156 + 136 + 13 = 1,378 cycles in the
-estimator, within the stage limit of 1,800.
+interface, Memory access outcomes), and each lost grant costs it one cycle.
+With at most one burst written into its bank during the run (Units and
+pipeline), the intake writes there at most 156 samples and the prefilter
+reads at most 136. At the rated clocks a ring command takes a frame of at
+least 8 clk_ring cycles, so at most 13 table commands fall within the 450
+cycles that read the table. A burst then takes at most
+1,073 + 156 + 136 + 13 = 1,378 cycles in the estimator, within the stage
+limit of 1,800.
 
 Prefilter design
 ~~~~~~~~~~~~~~~~
@@ -638,7 +645,8 @@ parts are round(c(Re g - Im g)) and round(c(Re g + Im g)) with c = 11585 / 2^14,
 rounded to the nearest integer with halves away from zero. The product of a
 tap and symbol *l* is the entry for *l* mod 2 turned exactly by ⌊*l*/2⌋
 quarter turns. Tap parts are clipped to ±2047 and sample parts to ±8191 as
-they are read.
+they are read. The rotation is formed from the clipped parts and is not
+clipped.
 
 The path metrics are 14-bit and modulo. The new state *x* takes the
 previous state that minimises PM(s) + BM(s, x), comparing by the sign of
@@ -655,8 +663,9 @@ candidates PM(s) + BM(s, x) of the step. For each bit of *s*, with
     soft = sign(Δ) · min(127, ⌊(|Δ| · scale + 2^15) / 2^16⌋)
 
 The scale is 2^26 / σ², saturated to 16 bits, where σ² is the noise power
-of y in LSB², so that one soft unit is a quarter of a natural
-log-likelihood ratio.
+of y in LSB² as the estimator's noise gives it, so that one soft unit is
+about 9/64 of a natural log-likelihood ratio, because the residuals of a
+7-tap fit to 16 observations hold about 9/16 of the noise power.
 
 The trellis runs steps 87 to 145 of each half, 59 in all. Steps 88 to 145
 give the data symbols 87 to 144. The steps for positions 146 and 147 are
@@ -716,7 +725,7 @@ buffers, which the flow removes before the floorplan (126,419 with them).
 The design is neither padded nor cut to the estimate, so the outline
 follows the cells as built. Where the cells went in release 1.1, and the
 plan by which release 2.0 recovered about a fifth of them, is recorded in
-``runs/area-1.rst``.
+the run record Area analysis of release 1.1.
 
 The outline is a rectangle of 1.6:1, east-west, sized for 52% starting
 utilization of the standard cells after scan replacement plus the eight
