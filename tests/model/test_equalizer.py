@@ -21,24 +21,33 @@ NOISY_ERROR_RATE = 0.05
 SATURATED_ERROR = math.sqrt(4095 * 256)
 
 
-# known miss, kept and listed: at offset +3 the prefilter window of the
-# last right-half symbols reaches past sample 155, which reads as zero, and
-# the hilly burst here loses bit 345
-@pytest.mark.xfail(strict=True, reason="listed miss: prefilter window past sample 155 at offset +3")
+NOISELESS_OFFSETS = (-4, -3, 0, 3, 4)
+
+# listed misses as (profile, offset, soft bit), wrong or zero without noise:
+# the right-half prefilter windows of the last data symbols reach past
+# sample 155, which reads as zero, so a late burst on a long channel loses
+# its last bits. the set must match exactly, to keep the list true
+NOISELESS_MISSES = {
+    ("hilly", 3, 345),
+    ("hilly", 4, 342),
+    ("hilly", 4, 344),
+    ("hilly", 4, 345),
+}
+
+
 def test_noiseless_bursts_are_exact():
     table = tables.table_image(cases.training_map())
-    misses = []
+    misses = set()
     for seed, profile in enumerate(ALL_PROFILES):
-        for offset in (-3, 0, 3):
+        for offset in NOISELESS_OFFSETS:
             code = (seed + offset) % 8
             generated = channel.generate(100 + seed, code, profile, offset, None)
             soft = equalizer.equalize_burst(generated["samples"], code, table)["soft"]
             decided = equalizer.hard_bits(soft)
-            wrong = [index for index, bit in enumerate(generated["bits"]) if decided[index] != bit]
-            weak = [index for index, value in enumerate(soft) if value == 0]
-            if wrong or weak:
-                misses.append((profile, offset, wrong, weak))
-    assert misses == []
+            for index, bit in enumerate(generated["bits"]):
+                if decided[index] != bit or soft[index] == 0:
+                    misses.add((profile, offset, index))
+    assert misses == NOISELESS_MISSES
 
 
 @pytest.mark.parametrize("profiles", [ALL_PROFILES, ("late_taps",)], ids=["all", "late_taps"])
