@@ -80,18 +80,17 @@ What each reset alone does
        forwards none of it, until it has seen ring_in_valid low for one cycle.
 
 While rst_eq_n is low the node refuses every frame, and it goes on
-refusing frames whose eighth byte passes at the first, second or third
-clk_ring edge after the pin rises. From the fourth edge on it takes them
-again. The one exception is a write or read frame whose eighth byte
-arrives in the clk_ring cycle in which rst_eq_n asserts. It can still be
-marked 0x01, and its command is then lost.
+refusing frames whose eighth byte passes at the first or second clk_ring
+edge after the pin rises. From the third edge on it takes them again. A
+write or read frame whose eighth byte is registered at the instant
+rst_eq_n asserts leaves marked 0x01 or 0x02, and if it is marked 0x01 its
+command is lost.
 
 A reset of the ring FIFOs always clears both sides together, so neither
 side can see old entries after a reset of one domain. No port accepts a
 transfer while the logic behind it is in reset: the sample port holds
 sample_ready low, the soft-bit port holds soft_valid low, and the ring node
-refuses frames while either clk_eq or the ring FIFOs are in reset, apart
-from the frame in the cycle of assertion described above.
+refuses frames while either clk_eq or the ring FIFOs are in reset.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -424,13 +423,11 @@ the mark.
 
 A write or read frame is refused when the command FIFO is full, when
 clk_eq or the ring FIFOs are in reset, or, for a read, when four reads are
-already outstanding (taken and not yet collected). The node judges these
-states as they stand at the clk_ring edge of the frame's seventh byte. The
-command FIFO holds four commands. A collect frame is refused when no reply
-has reached the node by its first byte. Bytes 1 to 6 of a refused collect
-frame may carry parts of the oldest reply. A reply leaves the node only in
-a collect frame, so the node never adds a frame to the ring and never needs
-to stall it.
+already outstanding (taken and not yet collected). The command FIFO holds
+four commands. A collect frame is refused when no reply has reached the
+node by its first byte. Bytes 1 to 6 of a refused collect frame may carry
+parts of a reply. A reply leaves the node only in a collect frame, so the
+node never adds a frame to the ring and never needs to stall it.
 
 For a collect frame with a reply ready, the node replaces bytes 1 to 6 with
 the reply's address and data as they pass, and marks the frame 0x03. The
@@ -453,8 +450,7 @@ frame whose first byte passes later is answered.
 
 A command that has not been executed when rst_eq_n or rst_ring_n asserts
 may be lost. By the bound above, that is a command taken within 4 clk_ring
-cycles plus 4 clk_eq cycles before the reset asserts, or one marked 0x01
-in the clk_ring cycle in which rst_eq_n asserts. The master detects the
+cycles plus 4 clk_eq cycles before the reset asserts. The master detects the
 loss of clk_eq state by reading CONTROL, whose ``enable`` bit reads 0 after
 a clk_eq reset.
 
