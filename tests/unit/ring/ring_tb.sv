@@ -224,6 +224,24 @@ module ring_tb;
     end
   end
 
+  // table writes and the rise of enable, with the clk_eq edge that made them
+  integer      written_address [$];
+  logic [31:0] written_data [$];
+  real         written_time [$];
+  real         enable_rise = -1.0;
+
+  always @(posedge clk_eq) begin
+    if (table_request === 1'b1 && table_write === 1'b1) begin
+      written_address.push_back(table_addr);
+      written_data.push_back(table_wdata);
+      written_time.push_back($realtime);
+    end
+  end
+
+  always @(posedge enable) begin
+    enable_rise = $realtime;
+  end
+
   // ring_out_valid is low while rst_ring_n is low
   always @(posedge clk_ring) begin
     #1;
@@ -325,6 +343,7 @@ module ring_tb;
   logic [7:0] run_out [32];
   logic       run_out_valid [32];
   integer     run_cycle [32];
+  real        run_edge [32];
 
   task automatic send_run(input integer length, input integer gap);
     for (int index = 0; index < length + gap; index++) begin
@@ -333,6 +352,7 @@ module ring_tb;
       @(posedge clk_ring);
       #2;
       run_cycle[index] = ring_cycle;
+      run_edge[index] = $realtime - 2.0;
       run_out_valid[index] = ring_out_valid;
       run_out[index] = ring_out_data;
       if (index >= length && ring_out_valid !== 1'b0) begin
@@ -608,6 +628,113 @@ module ring_tb;
     end
     drain_replies();
     expect_no_reply(what);
+  endtask
+
+  logic [15:0] write_address [$];
+  logic [31:0] write_data [$];
+  real         write_edge [$];
+
+  // The read limit holds back reads only. A write taken while four replies
+  // wait uncollected must still be executed within the bound of every taken
+  // command, 4 clk_ring cycles and 4 clk_eq cycles after its eighth byte.
+  task automatic write_behind_replies();
+    real         bound;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic        taken;
+    logic        executed;
+    integer      word;
+
+    drain_replies();
+    ring_write(16'h0000, 32'h0, 1);
+    idle(8);
+    for (int index = 0; index < 4; index++) begin
+      ring_read(16'h1000 + 16'(index), 1);
+    end
+    idle(20);
+    write_address.delete();
+    write_data.delete();
+    write_edge.delete();
+    written_address.delete();
+    written_data.delete();
+    written_time.delete();
+    enable_rise = -1.0;
+
+    // CONTROL first, then six table words, each sent again while refused
+    for (int index = 0; index < 7; index++) begin
+      address = index == 0 ? 16'h0000 : 16'h1064 + 16'(index - 1);
+      data = index == 0 ? 32'h1 : 32'(uniform(32'h7fffffff));
+      taken = 1'b0;
+      for (int attempt = 0; attempt < 20 && !taken; attempt++) begin
+        frame(WRITE, address, data, 1);
+        if (got_mark === TAKEN) begin
+          taken = 1'b1;
+          write_address.push_back(address);
+          write_data.push_back(data);
+          write_edge.push_back(run_edge[7]);
+        end else if (got_mark !== REFUSED) begin
+          fail($sformatf("write behind replies: write %h marked %h", address, got_mark));
+        end
+        if (attempt == 0 && got_mark !== TAKEN) begin
+          fail($sformatf("write behind replies: write %h marked %h at its first sending", address, got_mark));
+        end
+      end
+      if (!taken) begin
+        fail($sformatf("write behind replies: write %h refused 20 times", address));
+      end
+    end
+    idle(8);
+
+    // execution times, before any reply is collected
+    bound = 4.0 * ring_period + 8.0 * eq_half * (1.0 + eq_jitter);
+    for (int index = 0; index < write_address.size(); index++) begin
+      executed = 1'b0;
+      if (write_address[index] == 16'h0000) begin
+        executed = enable_rise >= write_edge[index] && enable_rise <= write_edge[index] + bound;
+      end else begin
+        word = write_address[index] - 16'h1000;
+        for (int entry = 0; entry < written_address.size(); entry++) begin
+          if (written_address[entry] == word && written_data[entry] === write_data[index] && written_time[entry] >= write_edge[index] && written_time[entry] <= write_edge[index] + bound) begin
+            executed = 1'b1;
+          end
+        end
+      end
+      if (!executed) begin
+        fail($sformatf("write behind replies: write %h taken at %0.1f ns not executed within %0.1f ns", write_address[index], write_edge[index], bound));
+      end
+    end
+
+    drain_replies();
+    expect_no_reply("write behind replies");
+    check_memory("write behind replies");
+  endtask
+
+  // A write taken behind four uncollected replies is executed long before a
+  // later rst_ring_n, so the word keeps the new value through the reset.
+  task automatic write_before_ring_reset();
+    ring_write(16'h1007, 32'h1111_1111, 1);
+    idle(8);
+    if (memory[7] !== 32'h1111_1111) begin
+      fail($sformatf("write before rst_ring_n: word 7 is %h after its first write", memory[7]));
+    end
+    for (int index = 0; index < 4; index++) begin
+      ring_read(16'h1007, 1);
+    end
+    frame(WRITE, 16'h1007, 32'h2222_2222, 1);
+    if (got_mark !== TAKEN) begin
+      fail($sformatf("write before rst_ring_n: write behind four replies marked %h", got_mark));
+    end
+    idle(100);
+    clear_windows();
+    pulse_reset(KIND_RING, RESET_MINIMUM);
+    #2;
+    idle(2);
+    ring_read(16'h1007, 1);
+    drain_replies();
+    if (got_mark !== REPLY || got_data !== 32'h2222_2222) begin
+      fail($sformatf("write before rst_ring_n: word 7 reads %h marked %h after the reset, expected 22222222", got_data, got_mark));
+    end
+    check_memory("write before rst_ring_n");
   endtask
 
   // one frame with a reset pulse that asserts in a given cycle of it
@@ -891,6 +1018,10 @@ module ring_tb;
     clk_eq_run = 1'b1;
     idle(8);
     check_memory("command FIFO full");
+
+    // writes behind four uncollected replies
+    write_behind_replies();
+    write_before_ring_reset();
 
     // resets alone and together, in every cycle of a frame and around it
     runs = 0;
