@@ -81,10 +81,10 @@ What each reset alone does
 
 While rst_eq_n is low the node refuses every frame, and it goes on
 refusing frames whose eighth byte passes at the first or second clk_ring
-edge after the pin rises. From the third edge on it takes them again. A
-write or read frame whose eighth byte is registered at the instant
-rst_eq_n asserts leaves marked 0x01 or 0x02, and if it is marked 0x01 its
-command is lost.
+edge after the pin rises. From the third edge on it takes them again. When
+rst_eq_n asserts shortly before the clk_ring edge that registers the eighth
+byte of a write or read frame, the frame leaves marked 0x01 or 0x02, and if
+it is marked 0x01 its command is lost.
 
 A reset of the ring FIFOs always clears both sides together, so neither
 side can see old entries after a reset of one domain. No port accepts a
