@@ -31,7 +31,7 @@ combined slot, never in registers that the next burst overwrites.
    * - intake
      - intake
      - framing checks, derotation, slot allocation, writes both branches
-     - 7,856
+     - 7,888
      - 156
    * - channel estimator
      - channel_estimator
@@ -61,7 +61,7 @@ combined slot, never in registers that the next burst overwrites.
    * - ring
      - ring_node, ring_bridge
      - ring protocol, command and reply FIFOs, registers, table access
-     - 1,727
+     - 1,719
      - 
    * - transmit pipe
      - transmit_pipe
@@ -75,7 +75,7 @@ combined slot, never in registers that the next burst overwrites.
      - 
 
 Cells are counted by unit with the hierarchy kept and without buffers
-(``make count UNITS=4`` on commit 2710115); the wrappers' figure
+(``make count UNITS=4`` on commit f971786); the wrappers' figure
 includes the eight SRAMs. Cycles are those of one burst with every memory
 request granted. In parentheses are the most that the unit's memory
 conflicts allow while the intake writes at most one burst into the bank
@@ -724,7 +724,7 @@ Floorplan
 ---------
 
 Size as built. The estimate was about 33,000 cells. At the configured
-BRANCH_METRIC_UNITS = 4 the units synthesize to 70,295 cells counted by
+BRANCH_METRIC_UNITS = 4 the units synthesize to 70,319 cells counted by
 unit without buffers (the unit table above, ``make count``), about 2.1
 times the estimate; release 1.1 held 90,562. The flat netlist of commit
 f971786 holds 61,082 cells and the eight SRAMs at synthesis without ABC's
