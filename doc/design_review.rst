@@ -140,8 +140,10 @@ Second review
      - Read data has no defined way back onto a ring that cannot stall.
      - high
      - A collect frame carries the oldest reply, and reads beyond four
-       outstanding are refused.
-     - ``test=table``
+       outstanding are refused. Only a read waits for room in the reply
+       FIFO, so writes are executed while replies wait uncollected.
+     - ``test=table``; ring unit test (writes behind four uncollected
+       replies, a write queued behind them across rst_ring_n)
    * - 16
      - A ring reset in mid-frame leaves this node, or the next, reading
        frames shifted by some bytes.
