@@ -19,8 +19,10 @@ lock,design,bench,mutants,coverage -j 6``, 6 min 12 s)::
             note: survivor 100 (control): rtl/prefilter_design.sv:1243: u_prefilter_design.norm_inject is never reset
             note: survivor 107 (control): rtl/prefilter_design.sv:975: 'next_position > 4'd6' inverted, in the logic of u_prefilter_design.next_term_low
 
-The draw and its survivors are those of commit 2710115, which the
-pending rows name; no mutant of the ring node or bridge was drawn. The
+The survivors are those that the pending rows name from the draw on
+commit 2710115. Every mutant drawn in the ring node and bridge (in
+``mutants/mutants.csv``, ring_node.sv:46 and ring_bridge.sv:198 among
+them) is caught or proved equivalent. The
 survivors' proof logs (``proofs/proof4.log``, ``proof31.log`` and the
 rest) are empty, and each proof's command line still reads
 ``prlimit --cpu=20 --core=0 yosys-abc ...`` whatever the patience, so
