@@ -541,11 +541,14 @@ Output *p* (87 to 147) of the right half uses the samples
 sample outside 0 to 155 counts as zero. Because of this, the last data
 symbols of the right half are decided wrongly in some noiseless bursts
 that arrive late on a long channel, mostly with soft values of ±127, and
-this miss is open. Over 30 noiseless bursts for each case, soft bits 337
-to 347 are wrong in 1, 5 and 9 bursts of the model's hilly profile at
-timing offsets 0, +3 and +4 (2, 7 and 19 bits) and in 8 bursts of its
-late_taps profile at +4 (18 bits), and in no burst of the other four
-profiles or at offsets -4 and -3. The sum over both branches is
+this miss is open. Over 30 noiseless bursts for each case (seeds 200 to
+229, ``python3 scripts/noiseless_misses.py``), soft bits 337 to 347 are
+wrong in 1, 5 and 9 bursts of the model's hilly profile at timing offsets
+0, +3 and +4 (2, 7 and 19 bits) and in 8 bursts of its late_taps profile
+at +4 (18 bits), and in no burst of the other four profiles or at offsets
+-4 and -3. Apart from this, one of the 30 hilly bursts has soft bit 231
+wrong at offsets -4, 0, +3 and +4, away from the window's end. Its cause
+has not been established, and it is open too. The sum over both branches is
 y = round(Σ / 2^T) for T > 0 and Σ 2^-T otherwise, limited to ±8191, and
 the left half stores conj(y).
 
