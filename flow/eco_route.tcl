@@ -438,7 +438,12 @@ proc eco_antenna_rounds {{tag eco}} {
         foreach inst [$block getInsts] {
             dict set before [$inst getName] 1
         }
+        # The clock nets are held while diodes go in. A diode placed over a
+        # clock net's route makes the global router drop that net's wire,
+        # and nothing in the ECO routes a clock net again.
+        set held [eco_hold_nets {} 1]
         repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+        eco_release_nets $held
         set added [expr {[llength [$block getInsts]] - [dict size $before]}]
         if {$added == 0} {
             break
@@ -488,16 +493,31 @@ proc eco_freeze {} {
         }
     }
     set_dont_use $sequential
+    set ::eco_routed_clocks {}
     foreach name $clock_nets {
-        [$block findNet $name] setDoNotTouch 1
+        set net [$block findNet $name]
+        $net setDoNotTouch 1
+        if {[$net getWire] ne "NULL"} {
+            dict set ::eco_routed_clocks $name 1
+        }
     }
-    puts "frozen: [dict size $frozen] cells, [llength $clock_nets] clock nets"
+    puts "frozen: [dict size $frozen] cells, [llength $clock_nets] clock nets, [dict size $::eco_routed_clocks] of them routed"
     return [list $frozen $clock_nets]
 }
 
+# Every clock net that was routed when the stage froze it must still have
+# its wire.
 proc eco_thaw {clock_nets} {
     set block [ord::get_db_block]
+    set lost {}
     foreach name $clock_nets {
-        [$block findNet $name] setDoNotTouch 0
+        set net [$block findNet $name]
+        $net setDoNotTouch 0
+        if {[dict exists $::eco_routed_clocks $name] && [$net getWire] eq "NULL"} {
+            lappend lost $name
+        }
+    }
+    if {[llength $lost]} {
+        error "clock nets without their wire: $lost"
     }
 }
