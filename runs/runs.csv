@@ -33,3 +33,6 @@ eco-11,23e2d7e,4,ECO with the new hold stage on release 1.1's routed base; 0 of 
 place-6,4b63c76,4,trees repaired; global route stopped (tool crash in the rebuffer-chain removal after a repair to -0.343 ns),0.055,0.00,0.049,0 (before repair),not routed,1089402,2305.44 x 1440.18,52.02%
 route-12,621ad3d,4,GDS of the base; sign-off run not the release run: FAIL on one clock pin slew (150.11 ps at typ) and the record check; mutants open; 73774 placed cells,0.080,0.00,0.050,0,0,1089204,2304.96 x 1440.18,52.02%
 eco-12,621ad3d,4,ECO with its hold stage on route-12; 0 of 2323 clock nets changed; sign-off not run; func-mode port hold 0.024 ns,0.232,0.00,0.050,not reported,not run,1089204,2304.96 x 1440.18,52.02%
+route-13,a379fd8,4,GDS of the base in the clean-checkout make signoff; SIGNOFF OPEN (mutants only); own checks passed; 73869 placed cells,0.027,0.00,0.052,0,0,1088214,2304.48 x 1440.18,52.00%
+eco-13,a379fd8,4,ECO in the same make signoff; 2 of 2367 clock nets left without wires by the antenna round; SIGNOFF FAIL (routing lvs parasitics),0.107,0.00,0.051,not reported,0,1088214,2304.48 x 1440.18,52.00%
+eco-14,e9cf2cc,4,ECO built again on route-13's base with the clock nets held in the antenna round; 0 of 2367 clock nets changed; SIGNOFF OPEN (mutants only); own checks passed,0.107,0.00,0.051,not reported,0,1088214,2304.48 x 1440.18,52.00%
