@@ -15,7 +15,9 @@ in every one compared (the stages' counts and slack, sign-off's slack by
 mode and corner, area, drop, power and DRC, and the own checks). The
 release run of commit f4640ac (release 1.1, runs route-10 and eco-10)
 gave the base's figures of route-8 again in every one compared, and the
-ECO's as the ECO table gives them for eco-10.
+ECO's as the ECO table gives them for eco-10. Release 2.0 (commit
+c78c3f1, runs route-14 and eco-15) is a new layout of fewer cells on a
+smaller die, and its figures stand in the README's targets table.
 
 Base revision
 -------------
@@ -210,11 +212,18 @@ that it ripped up (run eco-5). Holding every unchanged net left pins of
 new and resized cells unreachable under held wires (run eco-6), and the
 first form that held the clock nets with the cells kept clear of them
 stopped in the router's writer (run eco-7). Since run eco-8 the clock
-nets are held in both routes, and none changes.
+nets are held in both routes, and none changes. In the first ECO of
+release 2.0's layout the antenna round placed diodes beside two trellis
+clock nets, and the global router dropped both nets' wires, which no
+route restored (run eco-13). The clock nets are now also held while the
+diodes go in, and the stage stops on any clock net that has lost its
+wire (runs eco-14 and eco-15, 0 of 2,367 clock nets changed).
 
 Hold at the fast corner is at the flow's margin of 0.05 ns in the base
 (route-10), and in the ECO of release 1.1 at 0.038 ns, under that margin,
 at u_buffer1's A_DIN[10] (eco-10; 0.049 ns in eco-4): met with the 0.06 ns
 uncertainty, with no further margin kept and no hold repair after the
-route. The SRAM timing rests on the kit's Liberty, which
+route. Release 2.0's ECO repairs hold once more on the extraction of its
+own route (``flow/eco_hold.tcl``), and its worst endpoint at the fast
+corner is 0.0503 ns (eco-15). The SRAM timing rests on the kit's Liberty, which
 covers no A_DLY setting, and LVS treats the SRAMs as black boxes.

@@ -100,11 +100,11 @@ VDD and VSS are the block's supply pins: vertical TopMetal1 straps, 2.2
 from TopMetal2, which the block leaves free. Each SRAM's VDD!, VDDARRAY!
 and VSS! pins are joined inside the block.
 
-Sign-off measured a static drop of 0.080% with every TopMetal1 pin shape
-as an ideal source (32 on VDD, 33 on VSS) and the workload's activity:
-0.955 mV on VSS and 0.920 mV on VDD in the base revision (run route-10),
-0.956 mV and 0.919 mV in the ECO revision (run eco-10). Of the 2.5%
-budget of each rail the chip may use 2.42% for its own grid up to those
+Sign-off measured a static drop of 0.070% with every TopMetal1 pin shape
+as an ideal source (30 on VDD, 31 on VSS) and the workload's activity:
+0.786 mV on VSS and 0.842 mV on VDD in the base revision (run route-14),
+0.786 mV and 0.838 mV in the ECO revision (run eco-15). Of the 2.5%
+budget of each rail the chip may use 2.43% for its own grid up to those
 pins.
 
 SRAMs
@@ -204,13 +204,13 @@ database by ``scripts/pin_antenna.py`` and written by
 ``scripts/lef_antenna.py``. The metal inside the block between a pin and
 its cells is not written as partial metal area: the block's own antenna
 check covers it as routed, but a chip check that sums metal over both
-levels for a cumulative ratio sees only the chip's share. In both
-revisions, 140 inputs reach 0.109 µm² of gate, 2 reach 0.213 µm², 30
-reach 0.315 µm², and the clock pins 1.451 (clk_tx), 2.902 (clk_ring) and
-4.352 µm² (clk_eq); every output has 1.414 µm² of driver diffusion (run
-views-1). Release 1.1's views (commit f4640ac) were written before this
-step, and their abstract has no antenna values; the rest of their files
-equal those of run views-1, apart from the date line of the parasitics.
+levels for a cumulative ratio sees only the chip's share. In the base
+revision 139 inputs reach 0.109 µm² of gate and 32 reach 0.315 µm², in
+the ECO revision 146 and 25. In both, scan_en reaches 0.725 µm², the
+clock pins 1.451 (clk_tx), 2.902 (clk_ring) and 4.352 µm² (clk_eq), and
+every output has 1.414 µm² of driver diffusion (run route-14's views).
+Release 1.1's views (commit f4640ac) were written before this step, and
+their abstract has no antenna values.
 
 The pin order of both revisions is committed in
 ``doc/pin_order_base.txt`` and ``doc/pin_order_eco.txt``, written from
@@ -219,9 +219,9 @@ their databases by ``scripts/pin_order.py``. The two are the same.
 Measured
 --------
 
-Worst slack from sign-off of release 1.1, in ns, with 5% on-chip
-variation and each corner's extraction (base run route-10 at 0.04 ns hold
-uncertainty, ECO run eco-10 at 0.06 ns):
+Worst slack from sign-off of release 2.0, in ns, with 5% on-chip
+variation and each corner's extraction (base run route-14 at 0.04 ns hold
+uncertainty, ECO run eco-15 at 0.06 ns):
 
 .. list-table::
    :header-rows: 1
@@ -231,24 +231,24 @@ uncertainty, ECO run eco-10 at 0.06 ns):
      - typical setup / hold
      - fast setup / hold
    * - base, func
-     - 0.114 / 0.065
-     - 2.144 / 0.056
-     - 2.824 / 0.050
+     - 0.027 / 0.065
+     - 2.087 / 0.077
+     - 2.774 / 0.052
    * - base, shift
-     - 2.869 / 0.066
-     - 4.854 / 0.056
-     - 6.005 / 0.050
+     - 2.889 / 0.065
+     - 4.973 / 0.077
+     - 6.083 / 0.052
    * - ECO, func
-     - 0.156 / 0.056
-     - 2.146 / 0.045
-     - 2.826 / 0.038
+     - 0.107 / 0.056
+     - 2.088 / 0.069
+     - 2.775 / 0.051
    * - ECO, shift
-     - 2.879 / 0.056
-     - 4.861 / 0.045
-     - 6.009 / 0.038
+     - 2.969 / 0.056
+     - 5.016 / 0.069
+     - 6.108 / 0.051
 
-In the sessions that wrote the timing models of release 1.1, which have
-no port budgets and the base's clock uncertainties, the block read
-0.178 ns (base) and 0.197 ns (ECO) of setup slack at the slow corner, and
-0.050 and 0.069 ns of hold at the fast corner (runs route-10 and
-eco-10).
+In the sessions that wrote the timing models of release 2.0, one corner
+a session, which have no port budgets and the base's clock uncertainties,
+the block read 0.082 ns (base) and 0.161 ns (ECO) of setup slack at the
+slow corner, and 0.053 and 0.072 ns of hold at the fast corner (runs
+route-14 and eco-15).

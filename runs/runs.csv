@@ -36,3 +36,5 @@ eco-12,621ad3d,4,ECO with its hold stage on route-12; 0 of 2323 clock nets chang
 route-13,a379fd8,4,GDS of the base in the clean-checkout make signoff; SIGNOFF OPEN (mutants only); own checks passed; 73869 placed cells,0.027,0.00,0.052,0,0,1088214,2304.48 x 1440.18,52.00%
 eco-13,a379fd8,4,ECO in the same make signoff; 2 of 2367 clock nets left without wires by the antenna round; SIGNOFF FAIL (routing lvs parasitics),0.107,0.00,0.051,not reported,0,1088214,2304.48 x 1440.18,52.00%
 eco-14,e9cf2cc,4,ECO built again on route-13's base with the clock nets held in the antenna round; 0 of 2367 clock nets changed; SIGNOFF OPEN (mutants only); own checks passed,0.107,0.00,0.051,not reported,0,1088214,2304.48 x 1440.18,52.00%
+route-14,c78c3f1,4,release 2.0: base of the clean-checkout make signoff (exit 0); SIGNOFF OPEN (mutants only); layout identical to route-13,0.027,0.00,0.052,0,0,1088214,2304.48 x 1440.18,52.00%
+eco-15,c78c3f1,4,release 2.0: ECO in the same run; SIGNOFF OPEN (mutants only); 0 of 2367 clock nets changed; own checks passed,0.107,0.00,0.051,not reported,0,1088214,2304.48 x 1440.18,52.00%

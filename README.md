@@ -13,7 +13,7 @@ clocked at 117 MHz (equalizer), 104 MHz (transmit bus) and 26 MHz
 
 ![placement of the base revision by unit](doc/floorplan.png)
 
-Placement of the base revision of main (run route-12, release 2.0's RTL),
+Placement of the base revision of release 2.0 (run route-14),
 drawn from its final database by
 `scripts/floorplan_image.py` (`make -f flow/Makefile floorplan-image`):
 cells coloured by unit, the eight SRAMs outlined and named along the top
@@ -56,80 +56,24 @@ The releases are named by commit and run; the repository carries no tags.
 |---|---|---|---|
 | 1.0 | a5406c6 | route-8, eco-4 | both revisions: the base for first silicon, the ECO at 0.06 ns of hold uncertainty and 1.0 ns max transition. The ECO's route moved 10 of 2,456 clock nets, the one own check that failed, listed in `signoff/pending`; `make signoff` exited 1 on it, after 4 h 42 min |
 | 1.1 | f4640ac | route-10, eco-10 | the ECO holds every clock net as special wires in each of its detailed routes and legalizes new and resized cells clear of the clock wires, so every clock wire stays as the base routed it (runs eco-5 to eco-10); sign-off holds the committed pin orders to those built from each final database; the README's picture shows the placement by unit. The base revision is unchanged |
+| 2.0 | c78c3f1 | route-14, eco-15 | the same function at the ports in 27% fewer cells and an 11% smaller die, both revisions laid out anew: the RTL of four units rewritten, tie cells shared and trees built without dummy loads; the ring bridge executes writes whatever replies wait uncollected, and the ring node's mark comes from one flop; the ECO holds the clock nets while its antenna round inserts diodes |
 
-Release 1.1 is commit f4640ac. One `make signoff` on a fresh clone of that
-commit, with an empty `build/` and nothing pulled or restarted, built both
-revisions (runs route-10 and eco-10) in 3 h 1 min (10,833 s) and gave:
+Release 2.0 is commit c78c3f1. One `make signoff` on a fresh clone of
+that commit, with an empty `build/` and nothing pulled or restarted,
+built both revisions (runs route-14 and eco-15) in 2 h 19 min (8,327 s) and gave:
 
     SIGNOFF OPEN burst_equalizer (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, levels, faults, record
     SIGNOFF OPEN burst_equalizer_eco (not signed off): 29 passed; open: mutants; not applicable: lock, levels, faults, record
 
 `make signoff` exited 0: both sign-off runs, the views, every own check
 of both revisions and the closing reports exited 0
-(`sign-off exit: base 0, ECO 0; views 0; own checks 0; reports 0`).
-Neither revision is signed off: the only open check is the mutant bar of
-both, the 'tool:' rows of `signoff/pending`. Lock is not applicable in a
-clone with no locked limits beside it; `signoff lock` passes in the
-working checkout. The base's figures in that run equal route-8's (slack
-by mode and corner, cells, area, DRC, drop, power, the own checks) and
-its layout picture is identical to route-8's; the ECO keeps 0 of 2,456
-clock nets changed, with 64 resized and 42 moved of the base's 101,112
-cells (0.06%) and hold buffers at 1.20% of the cell area. The figures
-below come from that run.
+(`sign-off exit: base 0, ECO 0; views 0; own checks 0; reports 0`). Neither revision is signed
+off: the only open check of both is the mutant bar, under the rows of
+`signoff/pending`. Lock is not applicable in a clone with no locked
+limits beside it; `signoff lock` passes in the working checkout. The
+figures below come from that run.
 
-Closed: setup and hold at every corner in both modes, slew, capacitance
-and fanout, antenna, DRC, LVS, static IR drop, equivalence with the
-synthesized netlist and with the RTL, crossings, coverage and the bench on
-RTL and netlists, the committed pin orders, and for the ECO its own
-targets (0.06 ns hold uncertainty, 1.0 ns max transition, changed cells,
-hold-buffer share, every clock wire kept) and sign-off's frozen
-comparison with the base. Open, in `signoff/pending`: the mutant bar at
-25 of 30 for both configurations (a 'tool:' row: the five survivors
-change no output, and the proof's 20 s CPU limit did not grow with
-`patience`, runs mutants-1 and mutants-2 (signoff 1.6d), and tried again
-in route-9, route-10 and mutants-3 with the same result; no own check stands in,
-since a proof of the survivors would repeat the command's own check, so
-the reasons stand in the row). Weakness: the ECO's worst hold endpoint,
-u_buffer1's A_DIN[10], is at 0.038 ns, met with the 0.06 ns uncertainty
-but under the flow's 0.05 ns margin and 0.011 ns below eco-4's (run
-eco-10). The design holds about 2.8 times its planned cells
-(`runs/cell-count.rst`).
-
-| target | specification | base (release 1.1) | ECO (release 1.1) |
-|---|---|---|---|
-| burst period | at most 2,048 cycles | 1,941 cycles (4 units), bench `test=workload` (route-10) | same RTL |
-| testbench, RTL and netlists | every run passes | 17 of 17 bench items, gatesim 24 of 24 (route-10) | gatesim 24 of 24 (eco-10) |
-| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 in control (route-10), open | the same (eco-10), open |
-| coverage | 90% of lines and of branches | 98.7% of lines, 97.1% of branches (route-10) | same RTL |
-| size | about 33,000 cells | 90,562 cells by unit at 4 units (place-4) | 186 cells added (eco-10) |
-| outline | die at most 3,815,000 µm², 52% starting utilization | 2,466.24 x 1,546.02 µm, 3,812,856 µm², 52.04% (route-10) | unchanged (eco-10) |
-| setup, every mode and corner, 5% OCV | met | 0.114 ns worst, func slow (route-10) | 0.156 ns worst, func slow (eco-10) |
-| hold, every mode and corner | met, at 0.04 ns (base) and 0.06 ns (ECO) uncertainty | 0.050 ns worst, fast (route-10) | 0.038 ns worst, fast (eco-10) |
-| max transition on core nets | 1.5 ns (base), 1.0 ns (ECO), SRAM pins their own | met (route-10) | met (eco-10) |
-| antenna | no net over the ratio | none (route-10) | none (eco-10) |
-| static IR drop | 2.5% per rail | 0.080% (0.955 mV), fed at every TopMetal1 pin (route-10) | 0.080% (0.956 mV) (eco-10) |
-| power | | 75.2 mW (route-10) | 75.2 mW (eco-10) |
-| SRAM clock lead | 0.6 to 0.8 ns | 0.642 to 0.730 ns, slow corner (route-10, own check) | the same (eco-10, own check) |
-| transmit stages | within 300 ps of their mean | 1.572 and 1.589 ns stage means (route-10, own check) | the same (eco-10, own check) |
-| hold buffers | under 8% of cell area (ECO) | 1.10% (route-10, own check) | 1.20% (eco-10, own check) |
-| changed cells | at most 4% of the base's (ECO) | | 64 resized, 42 moved, of 101,112: 0.06% (eco-10, own check) |
-| clock tree, SRAMs, pins, power grid | unchanged (ECO) | | frozen check passed; SRAMs and supply wires unchanged; 0 of 2,456 clock nets changed (eco-10, own check) |
-| function | equivalent to the frozen netlist (ECO) | equiv and rtl passed (route-10) | equiv passed, rtl passed (eco-10) |
-| DRC, LVS | clean | DRC 0 markers, LVS clean, SRAMs as black boxes (route-10) | DRC 0 markers, LVS clean (eco-10) |
-| pin order | the committed order | equal to `doc/pin_order_base.txt`, rebuilt check (route-10) | equal to `doc/pin_order_eco.txt`, rebuilt check (eco-10) |
-
-Release 1.0's figures (route-8, eco-4) are in those runs' records; the
-base's are the same, and the ECO's differ in setup (0.172 ns), hold
-(0.049 ns), moved cells (38) and clock nets (10 of 2,456 changed).
-
-### Release 2.0, in progress
-
-Main holds release 2.0, a derivative of the same block with the same
-function at the ports, interfaces, SRAMs, clocks, modes and pins, in
-fewer cells and a smaller die. It is not released yet: its release run,
-one `make signoff` from a clean checkout, has not been made, and the
-figures above remain release 1.1's. Where release 1.1's cells went, and the
-plan of savings, is recorded in `runs/area-1.rst`. The changes:
+What changed from release 1.1:
 
 - RTL of four units, each held to the unchanged model by its unit
   testbench over many seeds and at the input extremes, with the bounds of
@@ -139,55 +83,81 @@ plan of savings, is recorded in `runs/area-1.rst`. The changes:
   register groups, and the prefilter forms its products in radix-4
   carry-save form. Cycles a burst: estimator 1,073 (637 before), prefilter
   design 1,445 (1,178), the rest unchanged; a burst still takes 1,941 cycles.
+  Where release 1.1's cells went, and the plan of savings, is recorded in
+  `runs/area-1.rst`.
+- Ring. The bridge held every command while the reply FIFO was full, so a
+  write behind four uncollected read replies waited for the master's
+  collects, and the command FIFO then filled and refused later writes. Only
+  reads wait for room now. The node's mark bits took the FIFO-ready,
+  command-full and reads-full states, which fall asynchronously when a
+  reset asserts, through different logic into different flops. The
+  decision now sits in one flop, and bit 1 of a write or read mark is
+  derived from it after the register. The ring unit testbench covers both:
+  writes behind four uncollected replies, one queued across rst_ring_n,
+  and a sweep of the rst_eq_n assertion around the eighth byte's edge on a
+  gate netlist with a delay per gate, which found 0x00 and 0x03 marks in
+  the old node and finds none now.
 - Flow: tie cells shared by up to 8 neighbouring loads (`flow/ties.py`),
   clock trees without dummy loads, the global route stage in two sessions,
-  an SRAM clock tuning that cannot swing, and the ECO's second hold stage
-  on its own extraction (`flow/eco_hold.tcl`, run eco-11: 0.038 to
-  0.051 ns on release 1.1's base).
+  an SRAM clock tuning that cannot swing, far registers moved off any
+  clock net to a leaf, the ECO's second hold stage on its own extraction
+  (`flow/eco_hold.tcl`), and the clock nets held as special wires while
+  the ECO's antenna round inserts diodes.
+- Outline derived again from the cells as built: 2,319.84 x 1,455.30 µm,
+  same pin edges, order and layers, same SRAM rows.
 
-| figure | release 1.1 (route-10) | main (route-12) |
-|---|---|---|
-| cells by unit, hierarchy kept, no buffers | 90,562 | 70,295 (`make count`, commit 2710115) |
-| cells as placed, fillers and antenna diodes aside | 101,112 | 73,774 |
-| standard-cell area as placed | 1,594,968 µm² | 1,284,300 µm² |
-| flip-flops | 10,916 | 9,804 |
-| die | 2,466.24 x 1,546.02 µm, 3,812,856 µm² | 2,320.32 x 1,455.30 µm, 3,376,762 µm² |
-| worst setup, slow corner | 0.114 ns | 0.080 ns (flow's extraction) |
-| worst hold, fast corner | 0.050 ns | 0.050 ns (flow's extraction) |
+Run route-13, the first clean-checkout run of the ring mend (commit
+a379fd8), gave the same base; its ECO (run eco-13) left two clock nets of
+the trellis without wires, because the antenna round's diodes made the
+global router drop them, and failed sign-off's routing, LVS and
+parasitics checks. The ECO built again on that base with the fix (run
+eco-14, commit e9cf2cc) gave SIGNOFF OPEN with only the mutant rows open,
+before the release run.
 
-`signoff run` on route-12's build (not the release run, not recorded)
-gave `SIGNOFF FAIL burst_equalizer (not signed off): 28 passed; failed:
-clocks, record; open: mutants`. Setup, hold, slew, equivalence with the
-synthesized netlist and with the RTL, DRC (0), LVS, antenna, IR drop
-(0.079%), crossings, coverage and the bench passed, and power fell from
-75.2 to 49.4 mW. The clocks check failed on one register's clock slew,
-150.11 ps against 150 ps at the typical corner; `flow/clock_branches.py`
-now moves such a register off its trunk net, and at the tree stage its
-slew falls from 0.357 to 0.157 ns (slow corner), but no routed layout with
-that change has been signed off. The record check fails because the run
-is held to release 1.1's recorded figures, which the release run of 2.0
-replaces. The own checks all passed on route-12. The ECO on route-12 (its
-new hold stage included) changed 44 and moved 30 of 73,774 cells, added
-126, kept every one of the 2,323 clock nets, and kept hold buffers at
-0.90% of the cell area. Its worst hold endpoint in the functional mode
-file is a port path (sample_carrier[0] into the intake) at 0.024 ns:
-met, but under the flow's 0.05 ns margin, because the ECO repairs hold
-against `constraints/eco/flow.sdc`, which does not time that port path as
-the mode file does. The mutant draw of the new RTL gives 25 of 30 and 18 of
-20 in control; its survivors and their reasons are in `signoff/pending`.
-`model/schedule.py` still gives release 1.1's cycles for the estimator and
-prefilter design, because the model is kept as it is.
+| target | specification | base, release 2.0 | ECO, release 2.0 | base, release 1.1 (route-10) | ECO, release 1.1 (eco-10) |
+|---|---|---|---|---|---|
+| burst period | at most 2,048 cycles | 1,941 cycles (4 units), bench `test=workload` (route-14) | same RTL | 1,941 cycles | same RTL |
+| testbench, RTL and netlists | every run passes | 17 of 17 bench items, gatesim 24 of 24 (route-14) | gatesim 24 of 24 (eco-15) | 17 of 17, 24 of 24 | 24 of 24 |
+| mutants | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 in control (route-14), open | the same (eco-15), open | 25 of 30, 19 of 20, open | the same, open |
+| coverage | 90% of lines and of branches | 98.8% of lines, 97.3% of branches (route-14) | same RTL | 98.7%, 97.1% | same RTL |
+| size | about 33,000 cells | 73,869 cells as placed with the SRAMs, fillers and antenna diodes aside (route-14); 70,319 by unit (`make count`, f971786) | 166 cells added (eco-15) | 101,112 as placed; 90,562 by unit | 186 added |
+| standard-cell area as placed | | 1,286,315 µm², 9,805 flip-flops (route-14) | | 1,594,968 µm², 10,916 flip-flops | |
+| outline | die at most 3,815,000 µm², 52% starting utilization | 2,319.84 x 1,455.30 µm, 3,376,063 µm², 52.00% (route-14) | unchanged (eco-15) | 2,466.24 x 1,546.02 µm, 3,812,856 µm², 52.04% | unchanged |
+| setup, every mode and corner, 5% OCV | met | 0.027 ns worst, func slow (route-14) | 0.107 ns worst, func slow (eco-15) | 0.114 ns | 0.156 ns |
+| hold, every mode and corner | met, at 0.04 ns (base) and 0.06 ns (ECO) uncertainty | 0.052 ns worst, fast (route-14) | 0.051 ns worst, fast (eco-15) | 0.050 ns | 0.038 ns |
+| max transition on core nets | 1.5 ns (base), 1.0 ns (ECO), SRAM pins their own | met (route-14) | met (eco-15) | met | met |
+| clock slew | 150 ps | 96 ps worst, typical corner (route-14) | 96 ps (eco-15) | met | met |
+| antenna | no net over the ratio | none (route-14) | none (eco-15) | none | none |
+| static IR drop | 2.5% per rail | 0.070% (0.84 mV), fed at every TopMetal1 pin (route-14) | 0.070% (0.84 mV) (eco-15) | 0.080% (0.955 mV) | 0.080% (0.956 mV) |
+| power | | 50.4 mW (route-14) | 50.4 mW (eco-15) | 75.2 mW | 75.2 mW |
+| SRAM clock lead | 0.6 to 0.8 ns | 0.653 to 0.727 ns, slow corner (route-14, own check) | the same (eco-15, own check) | 0.642 to 0.730 ns | the same |
+| transmit stages | within 300 ps of their mean | 1.493 and 1.504 ns stage means (route-14, own check) | the same (eco-15, own check) | 1.572 and 1.589 ns | the same |
+| hold buffers | under 8% of cell area (ECO) | 0.76% (route-14, own check) | 0.87% (eco-15, own check) | 1.10% | 1.20% |
+| changed cells | at most 4% of the base's (ECO) | | 64 resized, 38 of them moved, of 73,869: 0.09% (eco-15, own check) | | 64 resized, 42 moved, of 101,112: 0.06% |
+| clock tree, SRAMs, pins, power grid | unchanged (ECO) | | frozen check passed; SRAMs and supply wires unchanged; 0 of 2,367 clock nets changed (eco-15, own check) | | frozen passed; 0 of 2,456 clock nets changed |
+| ECO hold endpoints after its route | 0.05 ns, the flow's margin | | 0.0503 ns worst, u_intake.current_carrier[1] (eco-15, `make eco-hold-endpoints`) | | 0.038 ns (u_buffer1 A_DIN[10]) |
+| function | equivalent to the frozen netlist (ECO) | equiv and rtl passed (route-14) | equiv passed, rtl passed (eco-15) | passed | passed |
+| DRC, LVS | clean | DRC 0 markers, LVS clean, SRAMs as black boxes (route-14) | DRC 0 markers, LVS clean (eco-15) | clean | clean |
+| pin order | the committed order | equal to `doc/pin_order_base.txt`, rebuilt check (route-14) | equal to `doc/pin_order_eco.txt`, rebuilt check (eco-15) | equal | equal |
 
-Between release 1.1 and these changes, main also changed the hand-off
-views and the order of `make test`. The abstract LEF of each revision
-carries the antenna gate and diffusion area behind each signal pin (run
-views-1, on release 1.1's layouts). `make test` runs the flow's placement
-beside the benches: `.ci/run` on a clean clone of b44c82a passed in
-17 min 15 s, against 25 min 41 s with them in series (9e6f012).
+Release 1.1 is commit f4640ac: one `make signoff` on a fresh clone built
+both revisions (runs route-10 and eco-10) in 3 h 1 min and gave SIGNOFF
+OPEN for both with only the mutant rows open, and exited 0. Release 1.0's
+figures (route-8, eco-4) are in those runs' records.
 
-Open items stand in `signoff/pending` with their figures.
 `runs/signoff.csv` holds the figures that `signoff run --record` wrote on
-both revisions; the record check holds later runs to them.
+both revisions in release 2.0's run; the record check holds later runs to
+them.
+
+### Open items
+
+| item | figure | reason | where |
+|---|---|---|---|
+| mutant bar, both revisions | 25 of 30 caught (26 needed), 18 of 20 in control | tool: the proofs run under a fixed 20 s CPU limit whatever the patience (run mutants-4). Four survivors change no output, each with its reason in the row. No own check stands in, since a proof of the survivors would repeat the command's own check | `signoff/pending`, rows `mutants` |
+| mutant prefilter_design.sv:393 | every burst's outputs 14 cycles earlier, values unchanged | the bench compares soft words, not cycles, and holds the twelve runs allowed; the prefilter unit test's cycle check catches it | `signoff/pending`, rows `mutants:all` |
+| last data bits of the right half, noiseless, late bursts on long channels | soft bits 337 to 347 wrong in 1, 5 and 9 of 30 hilly bursts at offsets 0, +3 and +4 (2, 7 and 19 bits) and 8 of 30 late_taps bursts at +4 (18 bits), mostly at ±127 | the prefilter's window for the last outputs reaches past sample 155, which counts as zero; not mended | the model test's listed misses, `doc/spec.rst` (Prefilter) |
+| soft bit 231, one hilly burst | wrong at offsets -4, 0, +3 and +4 in 1 of 30 noiseless hilly bursts | not established; the model test's seeds do not reach it | `doc/spec.rst` (Prefilter), `scripts/noiseless_misses.py` |
+| setup margin of the base | 0.027 ns at the slow corner, func mode (u_prefilter_design.state[0] to digits2[26]) | met; the least of any release | run route-14 |
 
 ## Use
 
