@@ -85,18 +85,12 @@ What changed from release 1.1:
   design 1,445 (1,178), the rest unchanged; a burst still takes 1,941 cycles.
   Where release 1.1's cells went, and the plan of savings, is recorded in
   `runs/area-1.rst`.
-- Ring. The bridge held every command while the reply FIFO was full, so a
-  write behind four uncollected read replies waited for the master's
-  collects, and the command FIFO then filled and refused later writes. Only
-  reads wait for room now. The node's mark bits took the FIFO-ready,
-  command-full and reads-full states, which fall asynchronously when a
-  reset asserts, through different logic into different flops. The
-  decision now sits in one flop, and bit 1 of a write or read mark is
-  derived from it after the register. The ring unit testbench covers both:
-  writes behind four uncollected replies, one queued across rst_ring_n,
-  and a sweep of the rst_eq_n assertion around the eighth byte's edge on a
-  gate netlist with a delay per gate, which found 0x00 and 0x03 marks in
-  the old node and finds none now.
+- Ring: a write is executed whatever replies wait uncollected, since only
+  reads wait for room in the reply FIFO, and the node keeps a write or
+  read frame's decision in one flop, so a reset asserting at the eighth
+  byte's edge gives the mark 0x01 or 0x02 and never 0x00 or 0x03. The ring
+  unit testbench covers both, the second by a sweep of the rst_eq_n
+  assertion on gate netlists with a delay per gate.
 - Flow: tie cells shared by up to 8 neighbouring loads (`flow/ties.py`),
   clock trees without dummy loads, the global route stage in two sessions,
   an SRAM clock tuning that cannot swing, far registers moved off any
